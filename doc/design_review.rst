@@ -1,0 +1,215 @@
+.. ==========================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ==========================================================================
+
+==================================
+Kereru-CCP slice: design review
+==================================
+
+1 Scope
+=======
+
+The plan was reviewed by reading, against the requirements, for faults that
+a concrete case can show. Each finding below gives the failing case, its
+severity, the fix that the specification now carries or the reason for
+none, and the testbench run or flow run that covers it. Findings DR-01 to
+DR-18 come from the first review of the plan, R2-1 to R2-6 from a second
+review of the plan, and DW-1 onwards from the design work itself. Runs are
+named by their testbench plusargs (``test=NAME``) or by the flow record in
+runs/.
+
+2 Findings
+==========
+
+The following table lists every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-01
+     - An output held not-ready while inputs run at full rate overruns a
+       fixed-latency pipeline, a full bank queue or a full XON queue.
+     - serious
+     - Every ready is credit-based with room reserved for all in flight.
+       Bank queues keep room for SWEEP, CUT and TABLE. A SWEEP sends an
+       XON only into a free slot and otherwise retries next period.
+     - test=stalls
+   * - DR-02
+     - One hot flow, or distinct flows of one macro, read and write one
+       single-port macro per op and cap below line rate.
+     - serious
+     - Ops on a row in flight or in the write buffer issue no read. The xor
+       mapping spreads strided flows. Distinct rows of one macro still cap
+       at one descriptor per two cycles, a stated limitation.
+     - test=rates
+   * - DR-03
+     - A small packet passes behind a deferred large one of the same flow.
+     - serious
+     - TOKEN defers while the deferred flag is set. Only a full-release
+       XON clears it.
+     - test=order
+   * - DR-04
+     - Two BECNs on the flows of one sender word, one cycle apart, restore
+       the first flow's old time.
+     - serious
+     - The CNP generator compares and forwards on the word address and
+       merges the half that it writes.
+     - test=cnp
+   * - DR-05
+     - The kit's macro model ORs writes, so init and updates corrupt rows.
+     - serious
+     - The project's overwrite model is named in the sign-off
+       configuration. No logic uses read data outside the cycle after a
+       read.
+     - test=registers
+   * - DR-06
+     - Verdict latency has no cycle in reserve.
+     - minor
+     - Latency is counted in edges. Empty op and verdict queues are
+       bypassed.
+     - test=latency
+   * - DR-07
+     - Toggle handshakes replay or invent an access after one side's reset.
+     - serious
+     - Four-phase request and acknowledge acting on a rising request. A
+       core reset answers SLVERR.
+     - test=resets
+   * - DR-08
+     - Six pairs with 9 um channels take almost the whole core width.
+     - serious
+     - Channel width is (core width - 200.6 um) / 6. Most macro wires
+       leave over the macros. The floorplan check holds the widths.
+     - floorplan check in CI; first global route (open)
+   * - DR-09
+     - Macro inputs need about 4,000 hold buffers.
+     - serious
+     - Macro clocks lead their input flops by at least 30 ps at FF.
+     - first clock-tree run (open)
+   * - DR-10
+     - At BANKS = 2 a bank spans two channels 42 um apart.
+     - minor
+     - Stated in the plan. The sizing record checks it before BANKS = 2 is
+       chosen.
+     - sizing record in runs/
+   * - DR-11
+     - Power vias through M6 and M7 need landings on reserved tracks.
+     - minor
+     - Landings sit on the four free tracks of every five. The rule report
+       measures them.
+     - rule report (open)
+   * - DR-12
+     - A clock-gated counter or pointer sees no edge during a synchronous
+       reset and keeps garbage.
+     - serious
+     - Every gate's enable is ORed with its domain's reset.
+     - test=resets, gate-level runs from random starts
+   * - DR-13
+     - From a random start, sender entries read valid and a first BECN
+       sends a CNP with a random QP.
+     - serious
+     - Init clears all twelve macros.
+     - test=cnp
+   * - DR-14
+     - Init leaves rows at zero, so the first packet of every flow defers
+       and rates crawl.
+     - serious
+     - Init writes every row from the defaults. Rates saturate at MIN_RATE
+       and MAX_RATE.
+     - test=init
+   * - DR-15
+     - An XON queued while its port is not-ready is overtaken by a pass
+       verdict of the same flow.
+     - serious
+     - A verdict waits for every older XON of its flow. An XON waits for
+       every older verdict of its bank.
+     - test=xon
+   * - DR-16
+     - A software read-modify-write of a row restores old tokens and clears
+       the deferred flag.
+     - serious
+     - TABLE writes are masked and merged in the bank pipeline. The
+       deferred flag is read-only.
+     - test=table
+   * - DR-17
+     - Saturating same-macro traffic starves a TABLE read, and an AXI
+       reset then pairs a new request with the old acknowledge.
+     - serious
+     - Queue room is reserved for TABLE, which bounds every core-side
+       access. The AXI reset's minimum length covers the bound, and the
+       core exports a busy level.
+     - test=resets
+   * - DR-18
+     - A ready stays high for some edges after its reset pin falls.
+     - minor
+     - Superseded by R2-4. The reset begins at a stated edge, and from that
+       edge no port accepts a transfer.
+     - test=resets
+   * - R2-1
+     - A flow offered more than its rate is never released, because held
+       packets keep its tokens below the XON threshold.
+     - serious
+     - Each sweep of a deferred flow releases its refilled bytes as an XON
+       quantum in units of 8 KB, with a per-flow release credit. The
+       deferred flag clears only with the full release.
+     - test=order
+   * - R2-2
+     - A global stamp order of verdicts and XONs forms a cycle with
+       descriptor order and hangs both ports.
+     - serious
+     - No global stamp. Each bank has its own XON queue and each XON is
+       ordered only against its own bank's verdicts.
+     - test=xon
+   * - R2-3
+     - Every XON takes a cycle from the verdict port.
+     - serious
+     - A verdict waits only for XONs of its own flow, so both ports move in
+       one cycle. The workload run carries steady deferrals and XONs.
+     - test=workload
+   * - R2-4
+     - An asynchronously asserted reset changes crossing signals and
+       boundary handshakes within a cycle, where the other domain or a
+       neighbour samples them.
+     - serious
+     - Assertion is synchronized as well as release. The minimum reset
+       lengths include the two-cycle delay.
+     - test=resets
+   * - R2-5
+     - A core reset alone strands held packets and unanswered descriptors
+       at the neighbours.
+     - serious
+     - The interface specification requires the neighbours to discard them
+       by the end of init. The testbench's egress model does so.
+     - test=resets
+   * - R2-6
+     - A software read-modify-write of a sender entry restores an old CNP
+       time.
+     - serious
+     - Software writes change only QP, address handle and valid. The time
+       and the expired bit are kept in the pipeline.
+     - test=cnp
+   * - DW-1
+     - A 22-bit CNP time wraps after 4.19 ms, so a flow silent for a
+       multiple of the wrap can have a BECN suppressed.
+     - serious
+     - A scrub marks entries expired once their interval has passed, well
+       before the wrap.
+     - test=cnp (scrub of a long silence is not reached in a short run)
+   * - DW-2
+     - The E2I ready cannot see whether the next descriptor is a CNP, so
+       its bank room check applies to every descriptor.
+     - minor
+     - E2I needs less room than I2E, so I2E congestion stalls I2E first.
+       Listed as a limitation.
+     - test=rates
+   * - DW-3
+     - The CUT multiply cannot close in the one-cycle forwarding loop.
+     - minor
+     - Only TOKEN behind TOKEN forwards in one cycle. Every other same-flow
+       pair at distance one takes one bubble.
+     - test=samecycle

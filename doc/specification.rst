@@ -1,0 +1,585 @@
+.. ==========================================================================
+.. specification.rst : design specification of ccp_slice
+.. ==========================================================================
+
+==================================
+Kereru-CCP slice: specification
+==================================
+
+1 Design
+========
+
+``ccp_slice`` is the congestion-control translation proxy of one
+400GbE/NDR port pair of an InfiniBand-to-Ethernet gateway. The chip top
+places eight of them. The slice is hardened flat as one level on ASAP7 at
+1.0625 GHz, with twelve single-port ``fakeram_256x128`` macros and about
+50,000 placed instances.
+
+Three paths share one store of 2,048 flows:
+
+* The IB-to-Ethernet path (I2E) debits each IB descriptor's length from its
+  flow's token bucket and returns a pass or defer verdict. A deferred flow
+  is released by XON events once its tokens refill.
+* The Ethernet-to-IB path (E2I) maps a CE mark to the IB FECN bit, passes
+  the edited descriptor on, and consumes the CNPs of rate-limited flows,
+  each of which cuts the flow's rate.
+* A timer wheel sweeps every flow once per 4,250 cycles (4 us) for token
+  refill, alpha decay and rate increase.
+
+A CNP generator answers backward-marked IB descriptors with RoCEv2 CNP
+headers, at most one per flow per CNP interval. An AXI4-Lite port on its own
+clock holds the parameters, the event counters and indirect access to the
+flow rows and sender entries.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document gives the implementation plan: units, state
+layouts, arithmetic, pipelines, floorplan, clocking, power grid and
+budgets.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+==========  ==========  =========  ===========================================
+Clock       Source      Period     Notes
+==========  ==========  =========  ===========================================
+clk_core    clk_core    941.17 ps  53.125 GBd lane rate divided by 50
+clk_axi     clk_axi     1882.35 ps clk_core divided by 2 in the chip clock
+                                   generator, rising edges aligned at the pins
+shift       both ports  5000 ps    scan shift mode
+==========  ==========  =========  ===========================================
+
+The two functional clocks are synchronous and are timed together. Inside the
+slice the clk_axi tree is balanced to the clk_core tree, so a transfer
+between the domains is an ordinary timed register-to-register path. Every
+such transfer uses a four-phase request and acknowledge that acts only on a
+rising request (section 11).
+
+2.2 Resets
+----------
+
+Each reset pin is sampled by a ``ccp_reset_sync`` of two flip-flops on its
+domain's clock, which synchronizes both assertion and release. The
+synchronized reset is used as a synchronous reset by every register of the
+domain, gates every boundary ready and valid of the domain, and is ORed
+into the enable of every clock gate of the domain, so that every gated
+register sees a clock edge while reset is asserted. The synchronizer
+flip-flops are never gated and are kept out of the scan chains. In test
+mode they are bypassed from the pins.
+
+Assertion is synchronized as well as release, because the synchronized
+reset drives crossing signals and boundary handshakes that a running
+neighbour or the other domain samples. An asynchronously asserted reset
+would change them at any time within a cycle. The cost is two cycles of
+delay before the reset takes effect, which the minimum reset lengths of the
+interface specification include.
+
+===========  =========  =====================================================
+Reset        Minimum    Reason
+===========  =========  =====================================================
+rst_core_n   4 cycles   2 synchronizer edges, 1 reset edge, and 2 clk_axi
+             clk_core   edges at which the register port sees the core down
+rst_axi_n    80 cycles  2 synchronizer edges and the longest core-side
+             clk_axi    access of 128 clk_core cycles (section 11.3)
+===========  =========  =====================================================
+
+A core reset alone returns the core domain to its defaults and runs the
+init sequence (section 12). An AXI reset alone clears only the AXI4-Lite
+protocol state.
+
+2.3 Modes
+---------
+
+The slice has two timing modes. ``func`` holds ``scan_en`` and
+``test_mode`` low by case analysis. ``shift`` holds both high and clocks
+both clocks at 5 ns. Scan is full, with eight chains, and a chain never
+mixes clk_core and clk_axi flip-flops. ASAP7 scan flip-flops have only an
+inverted output, so the chains invert. The RTL declares the scan ports,
+drives ``scan_out`` low and leaves ``scan_in`` unread. Chains are stitched
+after placement.
+
+Clock gating is used throughout through ``ccp_clock_gate``, a wrapper of the
+kit's integrated clock gate, whose test enable is driven by ``scan_en``.
+
+3 Units
+=======
+
+The RTL has one module per file. The following table gives each unit with
+its first size estimate at BANKS = 4. Measured counts are in the sizing
+record of runs/.
+
+=====================  =========================================================  =========
+Module                 Function                                                   Estimate
+=====================  =========================================================  =========
+ccp_slice              top level, reset synchronizers, unit wiring                --
+ccp_bank (x BANKS)     op queue, macro access, write buffers, forwarding,         21,000
+                       DCQCN arithmetic, flow-state macros of the bank
+ccp_i2e_dispatch       IB intake, bank routing, credits, BECN requests            2,500
+ccp_verdict_merge      reorder buffer, verdict port, XON queues and port          2,000
+ccp_timer_wheel        wheel counter, sweep and scrub schedule, time counter      500
+ccp_e2i                RoCE intake, CE to FECN edit, CNP consume, CUT ops,        3,000
+                       output queue
+ccp_cnp_gen            sender table and its macros, CNP interval check,           5,000
+                       CNP header build, CNP queue
+ccp_axil_slave         AXI4-Lite protocol on clk_axi                              1,000
+ccp_regs               parameters, counters, indirect access, init sequencer      5,000
+ccp_skid, ccp_fifo     boundary registers and queues                              4,000
+ccp_sram_256x128       macro wrapper                                              --
+ccp_clock_gate         integrated clock gate wrapper                              --
+ccp_sync               two-stage synchronizer                                     --
+ccp_reset_sync         reset synchronizer with test bypass                        --
+=====================  =========================================================  =========
+
+4 Memories
+==========
+
+The twelve macros are ``fakeram_256x128``, each 16.72 by 84 um, with a
+one-cycle read, no write mask and every pin on the left edge in M4. The
+kit's simulation model ORs a write into the old contents and reads unknown
+data when the macro is not enabled. The project therefore simulates the
+macro with its own model, which overwrites. No logic uses read data except
+in the cycle after the read.
+
+=================  ========  ===========================  ==========================================
+Store              Macros    Contents                     Mapping
+=================  ========  ===========================  ==========================================
+flow state         F0 to F7  one 128-bit row per flow     macro = flow[2:0] ^ flow[5:3] ^ flow[8:6],
+                                                          row = flow[10:3]
+sender table       S0 to S3  two 64-bit entries a word    macro = flow[2:1], word = flow[10:3],
+                                                          half = flow[0]
+=================  ========  ===========================  ==========================================
+
+The xor spreads strided flow allocations over the macros and keeps the
+mapping one to one, since flow[2:0] is recovered from the macro and the
+row. Bank ``b`` owns the flow-state macros ``m`` with ``m mod BANKS = b``.
+
+5 State layouts
+===============
+
+5.1 Flow row
+------------
+
+The flow row has the following fields.
+
+=======  ==============  =====  ===========================================
+Bits     Field           Width  Unit and range
+=======  ==============  =====  ===========================================
+17:0     rate_current    18     bytes per sweep period, MIN_RATE..MAX_RATE
+35:18    rate_target     18     bytes per sweep period, MIN_RATE..MAX_RATE
+51:36    alpha           16     fraction of 65,536
+75:52    tokens          24     signed bytes, -2^23..BUCKET_SIZE
+95:76    byte_count      20     64-byte units, saturating
+99:96    timer_stage     4      sweeps since the last cut, saturating at 15
+103:100  byte_stage      4      byte thresholds since the last cut, sat. 15
+104      deferred        1      a deferred packet awaits a full release
+105      cnp_seen        1      a cut took place in this sweep period
+125:106  release_credit  20     bytes refilled and not yet released
+127:126  --              2      0
+=======  ==============  =====  ===========================================
+
+A rate of 18 bits covers 262,143 bytes per 4 us, or 524 Gb/s, above the
+400 Gb/s line rate of 200,000 bytes per period.
+
+5.2 Sender entry
+----------------
+
+The sender entry has the following fields. Entry ``flow[0]`` of a word
+lies in bits ``64 x flow[0] + 63 .. 64 x flow[0]``.
+
+=======  ========  =====  ==================================================
+Bits     Field     Width  Meaning
+=======  ========  =====  ==================================================
+23:0     dqp       24     destination QP
+39:24    ah        16     address handle
+40       valid     1      written by software
+41       expired   1      the last CNP lies at least CNP_INTERVAL back
+63:42    time      22     acceptance time of the last CNP's BECN, clk_core
+                          cycles modulo 2^22
+=======  ========  =====  ==================================================
+
+The time wraps every 4.19 ms. A flow that stays silent longer must still
+get its CNP, so the timer wheel scrubs the sender table. Every 64 cycles the
+CNP generator reads one sender word and sets ``expired`` in each valid half
+whose elapsed time ``(now - time) mod 2^22`` has reached CNP_INTERVAL. Each
+word is scrubbed once every 65,536 cycles. CNP_INTERVAL is at most
+2^21 - 1 cycles, so an entry is marked expired at most 2^21 + 65,536 cycles
+after its last CNP, well before its time can wrap. A BECN then sends a CNP
+when the entry is valid and either expired or at least CNP_INTERVAL old.
+
+6 DCQCN arithmetic
+==================
+
+6.1 Ops
+-------
+
+Four kinds of op act on a flow row. All arithmetic is on integers with the
+widths of section 5. ``clamp(x)`` limits a rate to MIN_RATE..MAX_RATE.
+
+TOKEN, with length ``L`` in bytes::
+
+    pass          = !deferred && tokens >= L
+    tokens'       = max(tokens - L, -2^23)
+    deferred'     = deferred || !pass
+    byte_count'   = min(byte_count + ceil(L / 64), 2^20 - 1)
+
+CUT::
+
+    cut           = (rate_current * alpha) >> 17
+    rate_target'  = clamp(rate_current)
+    rate_current' = clamp(rate_current - cut)
+    alpha'        = alpha + ((65535 - alpha) >> ALPHA_SHIFT)
+    timer_stage', byte_stage', byte_count' = 0
+    cnp_seen'     = 1
+
+SWEEP::
+
+    tokens'       = min(tokens + rate_current, BUCKET_SIZE)
+    refilled      = max(tokens' - tokens, 0)
+    if cnp_seen:
+        alpha' = alpha;  cnp_seen' = 0;  stages and rates unchanged
+    else:
+        alpha'        = alpha - (alpha >> ALPHA_SHIFT)
+        timer_stage'  = min(timer_stage + 1, 15)
+        if byte_count >= BYTE_THRESHOLD:
+            byte_stage' = min(byte_stage + 1, 15);  byte_count' = 0
+        high = max(timer_stage', byte_stage');  low = min(timer_stage', byte_stage')
+        if high < RECOVERY_STEPS:  rate_target' = rate_target
+        elif low < RECOVERY_STEPS: rate_target' = clamp(rate_target + RATE_AI)
+        else:                      rate_target' = clamp(rate_target + RATE_HAI)
+        rate_current' = clamp((rate_target' + rate_current) >> 1)
+
+The refill uses the rate before this sweep's increase. The XON part of a
+SWEEP then runs on the deferred flag and the release credit::
+
+    if not deferred:
+        release_credit' = 0
+    else:
+        credit = min(release_credit + refilled, 2^20 - 1)
+        if tokens' >= XON_THRESHOLD:          quantum = 31
+        else:                                 quantum = min(credit >> 13, 30)
+        if quantum > 0 and an XON slot is free:
+            send XON(flow, quantum)
+            if quantum == 31: deferred' = 0; release_credit' = 0
+            else:             release_credit' = credit - quantum * 8192
+        else:
+            release_credit' = credit
+
+TABLE read returns the row. TABLE write replaces the fields named by its
+mask (interface specification, section 5.2) and never the deferred flag.
+
+6.2 Why a deferred flow is released in quanta
+----------------------------------------------
+
+Every TOKEN op debits its length, also when it defers, because the egress
+sends a held packet without a new check. The tokens therefore count the
+bucket less the bytes held at the egress. A flow offered more than its rate
+stays in debt: with a rate of 100,000 bytes a period and 120,000 offered,
+the tokens fall by 20,000 a period and never reach the XON threshold. A
+release only at the threshold would stop the flow for good. Each sweep
+therefore releases the bytes that it refilled, as a quantum of 8 KB units,
+and keeps the rest as credit for the next period. The flag stays set, so
+newer packets still queue behind the held ones. The full release comes
+when the backlog has been paid for.
+
+6.3 Range checks
+----------------
+
+``rate_current * alpha`` is at most 2^18 x 2^16, so the cut needs a 34-bit
+product of which bits 33:17 are kept. ``tokens + rate_current`` needs 25
+bits before the minimum. ``rate_target + RATE_HAI`` needs 19 bits before the
+clamp. The release credit gains at most one rate a period, below 2^18, so a
+20-bit credit saturates only when the XON port is held not-ready for four
+periods or more. Credit lost then delays the flow but never releases bytes
+that were not refilled.
+
+7 Bank
+======
+
+7.1 Op queue
+------------
+
+Each bank has one op queue of 16 entries. An entry holds the op kind, the
+flow, the TOKEN length and the verdict sequence number. Ops that arrive at
+one edge are written in the order TOKEN, CUT, SWEEP, TABLE. TOKEN and CUT
+ops arrive one edge after their descriptor was accepted. The SWEEP op of
+the k-th row of bank ``b`` arrives at the edge after wheel cycle
+``2 x BANKS x k + 2 x b``. The k-th row is row ``k div (8 / BANKS)`` of the
+bank's macro ``k mod (8 / BANKS)``. A TABLE op arrives when the register
+port issues it.
+
+Room is reserved so the queue never overflows. The I2E intake accepts only
+while every bank has room for the TOKEN ops in flight to it and for one
+CUT, one SWEEP and one TABLE op. The E2I intake accepts only while every
+bank has room for the CUT ops in flight and one SWEEP and one TABLE op.
+Each bank has at most one SWEEP per 2 x BANKS cycles and the register port
+has at most one TABLE op outstanding, so SWEEP and TABLE ops always find
+room, and a TABLE op waits behind at most 15 ops.
+
+An empty queue is bypassed, so an op can be in the issue stage one edge
+after its descriptor was accepted.
+
+7.2 Pipeline
+------------
+
+The bank takes at most one op a cycle, in queue order, through four
+stages. The edges are counted from the acceptance of an IB descriptor.
+
+=====  ============  ======================================================
+Edge   Stage         Work
+=====  ============  ======================================================
+1      issue (S1)    op selected. Its flow is compared with the ops in S2,
+                     S3, S4 and with the write buffer of its macro. A miss
+                     reads the macro at the next edge. A hit reads nothing.
+2      read (S2)     macro read. Forwarding selects are registered.
+3      row (S3)      row register: the newest of S4's result, the write
+                     buffer entry and the macro data
+4      result (S4)   result register: the op's arithmetic on the row, or on
+                     S4's own result for a TOKEN directly behind a TOKEN of
+                     the same flow
+5      --            verdict in the west output register; row in the
+                     write buffer
+6      --            receiver takes the verdict
+=====  ============  ======================================================
+
+The same-flow rule closes a one-cycle loop: from the result register
+through the forwarding multiplexer, the token debit and the pass compare
+back to the result register. The flow compare is made in S1 and carried
+as a registered select, so the loop holds no compare. Only the token debit
+closes in one cycle. Any other op directly behind an op of the same flow,
+and any op directly behind a CUT of the same flow, waits one cycle in S1,
+so its row comes through S3. This lets the CUT multiply, the SWEEP
+increase and the TABLE merge take their own cycle, and lets the CUT's
+subtraction finish on the way out of S4.
+
+7.3 Write buffers
+-----------------
+
+Each flow-state macro has a write buffer of four rows. A result enters the
+buffer of its macro at the edge after S4, and merges with an entry of the
+same row. The buffer drains its oldest entry in a cycle in which the macro
+is not read. An op in S1 that misses and would read stalls when the buffer
+has fewer free entries than one plus the ops of that macro in S2 to S4;
+the macro then drains. Init writes bypass the buffers.
+
+Every op thus needs one macro access for a row that is not in flight and
+none for a row in flight. The rates that follow are given in the interface
+specification, section 7. Uniformly random flows run at one descriptor a
+cycle. One flow runs at 1 - 1/(2 x BANKS), because the bank's sweep slots
+take the rest. Distinct rows of one macro cap at one descriptor every two
+cycles, a read and a write each. That is the contention that the latency
+target excludes and that the xor mapping makes rare.
+
+7.4 Outputs
+-----------
+
+From S4 a bank sends each TOKEN's verdict (sequence number and defer bit)
+to the verdict merge, each XON (flow and quantum) to its own XON queue in
+the merge, and each TABLE result to the register port. A SWEEP sends an
+XON only when its XON queue has a free slot counting the XON in S4.
+
+8 Verdict and XON merge
+=======================
+
+8.1 Verdicts
+------------
+
+The I2E intake numbers each accepted descriptor with a 5-bit sequence
+number and writes its flow and tag into a 32-entry reorder buffer. The
+bank writes the defer bit into the same entry. The head entry moves into
+the verdict output register as soon as its verdict is present, bypassing
+the buffer when it is empty. The intake holds 32 credits, one per entry,
+and a credit returns when its verdict leaves the buffer.
+
+8.2 XONs and their order
+------------------------
+
+Each bank has an XON queue of four entries. The merge counts, for each
+bank, the verdicts that the bank has made, the verdicts released to the
+verdict output register, and the verdicts taken at the port. An XON is
+stamped with its bank's made count when it enters the queue.
+
+* The head of a bank's XON queue is eligible when its bank's taken count
+  has reached its stamp. A round-robin arbiter moves one eligible head a
+  cycle to the XON output register.
+* The verdict at the head of the reorder buffer may move on only when no
+  XON of the same flow with a stamp at most its bank's released count is
+  waiting in the bank's queue or in the XON output register.
+
+Each wait is on an item that is older in its own bank, so no cycle of
+waits can form, and XONs of one bank cannot block another's. Items of
+different flows wait for each other in no case except that an XON waits
+for older verdicts of its bank, which never slows the verdict port.
+
+9 E2I path
+==========
+
+E2I is a fixed-latency pipeline of three stages from the west input
+register to an eight-entry output queue at the east edge, placed along the
+south band. Stage 1 decodes the descriptor and, for a CNP of a rate-limited
+flow, sends a CUT op to the flow's bank at the edge after acceptance.
+Every other descriptor is edited (interface specification, section 3.4)
+and written to the output queue at stage 3. The intake accepts only while
+the output queue has room for every descriptor in the pipeline and while
+every bank has room for a CUT.
+
+10 CNP generator
+================
+
+The CNP generator sits at the west end under the sender macros. It takes
+BECN requests from the I2E intake one edge after acceptance, with the
+acceptance time. A request is taken only when a credit is free. The
+credits count the CNP queue of four headers and the CNP output register,
+less every request queued or in flight. A request without a credit is
+dropped and counted.
+
+Requests, sender TABLE ops from the register port and scrub reads share a
+queue of four entries in that order of priority in one cycle, with room
+kept for the TABLE op and the scrub. The pipeline reads the sender word,
+checks the interval, builds the header and writes the word back. It
+compares and forwards on the word address, so a later request on either
+flow of a word sees every earlier update, and it merges the half it
+changes into the word. A sender TABLE write changes the destination QP,
+the address handle and the valid bit, and keeps the time and expired bit
+of the word as the pipeline has them, so a software read-modify-write can
+never restore an old CNP time.
+
+11 Register port
+================
+
+11.1 AXI4-Lite side
+-------------------
+
+``ccp_axil_slave`` serves one access at a time on clk_axi. It accepts a
+write when both address and data are valid, and a read when no write is
+waiting. It hands the access to the core over a four-phase request and
+acknowledge, and returns the core's response. The port accepts nothing
+while the core is in reset or init (the core's ready level is low) or
+while the core is busy with an earlier access.
+
+11.2 Crossing
+-------------
+
+The crossing signals are registers on both sides, and every crossing path
+is timed as a synchronous path between clk_axi and clk_core.
+
+===========  ===========  ====================================================
+Signal       From         Meaning
+===========  ===========  ====================================================
+req          clk_axi      level, high from the access until the acknowledge
+write, addr, clk_axi      stable while req is high
+wdata, wstrb
+ack          clk_core     level, high from the response until req falls
+rdata, resp  clk_core     stable while ack is high
+busy         clk_core     an access is in progress or ack is high
+up           clk_core     the core is out of reset and init has ended
+===========  ===========  ====================================================
+
+The core starts an access only on a rising req, so a request that an AXI
+reset drops is never replayed. The AXI side raises a new req only when ack
+and busy are low. When ``up`` falls while req is high, the AXI side
+answers SLVERR and drops req.
+
+11.3 Core side
+--------------
+
+``ccp_regs`` decodes the access, reads or writes the parameters and
+counters in one cycle, and for TABLE_CTRL sends a TABLE op to the bank of
+the flow or to the CNP generator and waits for its result. A TABLE op waits
+behind at most 15 ops in its bank queue, each of which issues within five
+cycles, and then takes the pipeline's depth, so every core-side access
+finishes within 128 clk_core cycles.
+
+12 Init
+=======
+
+When the core reset ends, ``ccp_regs`` runs a 256-cycle sequence that
+writes row 0 to 255 of all twelve macros at once. Flow rows get both rates
+at MAX_RATE, tokens at BUCKET_SIZE, alpha at ALPHA_INIT and every other
+field 0. Sender words get both entries invalid and expired. The parameters
+hold their defaults during init. The wheel and the time counter start at 0
+in the first cycle after init.
+
+13 Sizing
+=========
+
+BANKS is a parameter of ``ccp_slice`` with the values 2, 4 and 8. The first
+synthesis runs at 4 and counts the instances. BANKS is then set to the
+value whose placed count, taps and fill aside, comes nearest 50,000. At
+BANKS = 2 each bank serves four macros over two channels, its op rate
+doubles, and a single flow runs at 0.75 descriptor a cycle.
+
+14 Floorplan
+============
+
+The core is a 3:2 rectangle, long side horizontal, sized at 56%
+utilization (standard cells, taps and macros over the core). The twelve
+macros form one row flush with the north core edge, as six face-to-face
+pairs with their pinless sides abutting. Each pair's pins face a channel of
+width (core width - 200.6 um) / 6. From west to east the pairs are
+(S0, S1), (S2, S3), then the four flow-state pairs, grouped so that a
+bank's macros share a channel. The CNP generator sits at the west end
+under the sender table, E2I runs west to east along the south band, the I2E
+intake sits at the east end, and the register port and the timer wheel sit
+at the south centre.
+
+Pins lie on the edges of the port table: west on M4 for ``eth_``, east on
+M4 for ``ib_``, south on M5 for ``s_axil_``, clocks, resets and test ports,
+within the south band. No pin is on M6 or M7.
+
+The product's rules are applied by one script from the installed kit. It
+reserves every fifth M6 and M7 track with routing blockages, pads every
+flip-flop and every cell with five or more signal pins by one site on each
+side before every legalization, and keeps clock trunks on M6 and M7.
+
+15 Clocking
+===========
+
+Both roots enter at the south centre. Trunks from the root to the buffers
+above the leaves run on M6 and M7, off the reserved tracks, and leaf nets
+run below. The clk_axi tree is balanced to the clk_core tree. The macro
+clock pins hang on the register tree at least 30 ps ahead of the flip-flops
+that drive them at FF, because each macro input needs 50 ps of hold,
+derated by 10%, plus 8 ps of uncertainty, against a flip-flop
+clock-to-output of 26 to 43 ps. Setup into the macros is checked at SS with
+that offset.
+
+16 Power grid
+=============
+
+The grid uses rails on M1 and M2, vertical straps on M5 and a mesh on M8
+and M9. Its vias through M6 and M7 land only on the four free tracks of
+every five. Macro power pins on M4 are joined by M5 straps over the
+macros. Static IR drop is held to 3% per rail with each macro at 2.5 mW.
+
+17 Timing budgets
+=================
+
+The budgets below hold in ``func`` and count from the mean clock arrival at
+the registers, with BUFx4_ASAP7_75t_L drivers and 10 fF loads.
+
+==========  ===========  ============  ==========
+Ports       Input delay  Output delay  Clock
+==========  ===========  ============  ==========
+eth_*       375 ps       375 ps        clk_core
+ib_*        470 ps       470 ps        clk_core
+s_axil_*    850 ps       850 ps        clk_axi
+other       375 ps       375 ps        its clock
+shift       2000 ps      2000 ps       5 ns
+==========  ===========  ============  ==========
+
+Uncertainty is 28 ps for setup and 8 ps for hold. OCV is 5% on cells and
+nets and 10% on the macros, which have only a typical view. An input at
+470 ps leaves 443 ps of a 941 ps cycle for the boundary register's setup
+and the wire to it, which is why every port is registered at the edge.
+
+18 Verification plan
+====================
+
+The reference model (model/) predicts every verdict, XON, CNP header,
+edited descriptor and counter from the port stimulus. The self-checking
+testbench (tb/) is written from the interface specification. Its runs and
+the review findings that they cover are listed in the design review table.
