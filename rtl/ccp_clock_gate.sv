@@ -1,0 +1,19 @@
+// ============================================================================
+// ccp_clock_gate.sv : integrated clock gate wrapper
+// ============================================================================
+
+module ccp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
