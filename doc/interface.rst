@@ -422,10 +422,11 @@ produce a CNP.
 Each reset pin is sampled by two flip-flops on its own clock, for
 assertion and for release. The slice's reset of a domain therefore begins
 at the second rising edge of that domain's clock at which the pin is seen
-low, and ends at the second rising edge at which it is seen high. No port
-of the domain accepts or offers a transfer from the edge at which its
-reset begins. A transfer at an edge before that one belongs to the time
-before the reset.
+low, and ends at the second rising edge at which it is seen high. A
+transfer can still take place at the edge at which the reset begins, and
+belongs to the time before the reset. From the next edge on, no port of
+the domain accepts or offers a transfer until the reset has ended (for the
+core, until init has ended).
 
 The minimum reset lengths are given below. A shorter pulse may be missed or
 may leave the domain half reset.
@@ -493,10 +494,14 @@ Traffic                                     Rate
 E2I, any flows                              one descriptor per cycle
 I2E, uniformly random flows                 one descriptor per cycle
 I2E, one flow                               1 - 1/(2 x BANKS) descriptor per cycle
-I2E, distinct flows of one flow-state       one descriptor per two cycles
-macro (flows 0, 9, 18 ...)
+I2E, distinct flows of one flow-state       (4250 - 512) / 8500, about 0.44
+macro (flows 0, 9, 18 ...)                  descriptor per cycle
 Verdict latency without contention          6 clock edges, accept to taken
 ==========================================  =============================================
+
+Distinct rows of one macro need a read and a write each. The sweeps of the
+macro's own 256 rows take 512 of every 4,250 cycles in the same way, so
+the rest of the macro's cycles carry one descriptor per two cycles.
 
 The latency counts edges from the one that accepts a descriptor to the one
 at which the receiver takes its verdict. A descriptor meets no contention

@@ -311,10 +311,13 @@ the k-th row of bank ``b`` arrives at the edge after wheel cycle
 bank's macro ``k mod (8 / BANKS)``. A TABLE op arrives when the register
 port issues it.
 
-Room is reserved so the queue never overflows. The I2E intake accepts only
-while every bank has room for the TOKEN ops in flight to it and for one
-CUT, one SWEEP and one TABLE op. The E2I intake accepts only while every
-bank has room for the CUT ops in flight and one SWEEP and one TABLE op.
+Room is reserved so the queue never overflows. A bank's free count is a
+register, so it does not yet show the ops accepted in the last edges. The
+I2E intake accepts only while every bank has room for the TOKEN ops in
+flight to it, one CUT for each edge that the free count does not yet
+show, one SWEEP and one TABLE op. The E2I intake accepts only while every
+bank has room for its own CUT ops in flight, one SWEEP and one TABLE op.
+I2E thus stops first, and the two together fill a queue of 16 at most.
 Each bank has at most one SWEEP per 2 x BANKS cycles and the register port
 has at most one TABLE op outstanding, so SWEEP and TABLE ops always find
 room, and a TABLE op waits behind at most 15 ops.
@@ -370,7 +373,8 @@ none for a row in flight. The rates that follow are given in the interface
 specification, section 7. Uniformly random flows run at one descriptor a
 cycle. One flow runs at 1 - 1/(2 x BANKS), because the bank's sweep slots
 take the rest. Distinct rows of one macro cap at one descriptor every two
-cycles, a read and a write each. That is the contention that the latency
+cycles, a read and a write each, less the macro's own sweeps, which gives
+about 0.44. That is the contention that the latency
 target excludes and that the xor mapping makes rare.
 
 7.4 Outputs
