@@ -311,6 +311,16 @@ the k-th row of bank ``b`` arrives at the edge after wheel cycle
 bank's macro ``k mod (8 / BANKS)``. A TABLE op arrives when the register
 port issues it.
 
+Cycles are numbered from the first cycle after init, which is wheel cycle 0.
+A descriptor accepted in cycle ``c`` (valid and ready high in cycle ``c``,
+so the transfer takes place at the edge ending it) has its op written at
+the edge ending cycle ``c + 1``. The SWEEP of wheel cycle ``w`` is written
+at the edge ending cycle ``w``. A descriptor accepted in wheel cycle ``w``
+therefore comes after that cycle's SWEEP and before the SWEEP of cycle
+``w + 1``, and one accepted in cycle ``w - 1`` comes before the SWEEP of
+cycle ``w``. The I2E time counter reads ``c`` for a descriptor accepted in
+cycle ``c``.
+
 Room is reserved so the queue never overflows. A bank's free count is a
 register, so it does not yet show the ops accepted in the last edges. The
 I2E intake accepts only while every bank has room for the TOKEN ops in

@@ -1,0 +1,213 @@
+.. ==========================================================================
+.. verification.rst : testbench runs of ccp_slice and what they cover
+.. ==========================================================================
+
+=====================================
+Kereru-CCP slice: verification plan
+=====================================
+
+1 Testbench
+===========
+
+``ccp_slice_tb`` drives every port of one ``ccp_slice`` and predicts its
+outputs from the port stimulus alone, following the interface
+specification and the arithmetic of the specification (sections 5 to 8).
+``ccp_tb_pkg`` holds the DCQCN ops, the row and sender layouts, the sweep
+schedule and the port layouts. Both clocks come from one loop, so every
+clk_axi rising edge falls on a clk_core rising edge.
+
+The scoreboard counts clk_core edges. The first cycle in which
+``ib_rx_desc_ready`` is high after a core reset is wheel cycle 0. A TOKEN
+or CUT op arrives one edge after its descriptor is accepted, and the
+SWEEP of flow f arrives one edge after wheel cycle 2 x BANKS x k + 2 x b.
+Ops of one edge are applied in the order TOKEN, CUT, SWEEP, TABLE. BANKS
+is read from STATUS[7:4] right after init, and the model holds back its
+checks until then.
+
+Each run checks, against the model:
+
+* every verdict in descriptor order, with its flow, tag and defer bit,
+* every XON with its quantum, in order for each flow,
+* every edited descriptor and CNP header,
+* every register, counter and table read,
+* the order rules of verdicts and XONs (interface specification,
+  section 4.4), each taken strictly after the items it must follow,
+* the AXI-Stream and AXI4-Lite stability rules at every output.
+
+An egress model holds the packets of each deferred flow. A partial XON
+adds its quantum to the flow's release allowance, the oldest held packets
+that fit are sent, and a quantum of 31 sends them all. It fails a pass
+verdict while the flow still waits for its full XON, an XON for a flow
+with no deferred verdict, and any packet sent out of order within its
+flow.
+
+A run passes when its last line is ``BENCH PASS``. The first five
+failures are printed as ``BENCH FAIL cycle N:`` and the run then stops. A
+watchdog ends every run at its own cycle limit, and every register access
+fails after 1,000 cycles without a response.
+
+2 Runs
+======
+
+The runs below are selected by ``+test=NAME`` and take about 4 s
+together on the RTL. The review findings are those of the design review
+table, and R2-1 to R2-6 are the second-round cases.
+
+=============  ============================================================  =================
+Run            Checks                                                        Covers
+=============  ============================================================  =================
+workload       One descriptor a cycle each way for five wheel periods,       DR-02, DR-03
+               uniformly random flows, BECNs and consumed CNPs mixed in,
+               rates and bucket lowered so that flows defer and resume.
+               Prints both throughput figures. Activity for power.
+latency        400 descriptors, each offered half a bank round from its      DR-06
+               bank's SWEEP slots with an idle verdict port. Prints the
+               largest accept-to-taken edge count.
+registers      ID, STATUS, defaults, widths and strobes of every parameter,  DR-05, DR-13,
+               RO writes, SLVERR on unlisted addresses, defaults after a     DR-16
+               core reset, counter write against increments and counter
+               wrap, a read and a write presented together, each TABLE
+               mask bit, zero written over all-ones, a masked write of
+               flow 7's target rate racing three TOKEN ops, sender
+               entries of one word, a BECN on an unwritten entry.
+rates          TOKEN one edge before, at and after its flow's SWEEP, first   DR-02, DR-03,
+               descriptors on 300 flows after init, same-flow pairs on       DR-14
+               consecutive cycles, small packets behind a deferred one,
+               one flow at full rate, 64 rows of one macro, flows 0, 9,
+               18 ... 63.
+dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-14, R2-1
+               fast recovery, additive and hyper increase to MAX_RATE, and
+               a flow offered 1.5 times its rate over eight periods.
+cnp            BECNs on flows 4 and 5 one cycle apart, sender writes with    DR-04, DR-13,
+               a stale time racing BECNs on the word, suppression up to      R2-6
+               53,124 cycles and a CNP at 53,125, a shorter interval and a
+               new header.
+order          XON port held while a refilled flow gets new packets,         DR-15, R2-2,
+               verdict port held across a refill, bank 0 saturated by one    R2-3
+               macro while deferred flows of other banks resume.
+backpressure   Every output and both AXI responses held not-ready for        DR-01
+               stretches of up to 400 cycles at full input rate with hot
+               flows, CNPs and BECNs, then drained and released.
+reset_traffic  Eight core resets and eight AXI resets in mid-traffic, the    DR-12, DR-18,
+               inputs offered and the outputs ready in each of the four      R2-5
+               combinations at the reset edge, a descriptor and a register
+               access in the first cycle after each reset ends.
+reset_min      Both resets at their minimum length together from power-up,   DR-07, DR-13,
+               a BECN on an unwritten entry, core, AXI and both resets at    DR-17
+               their minimum length started in each cycle of a register
+               access, an AXI reset during a TABLE read queued behind
+               saturated same-macro traffic.
+=============  ============================================================  =================
+
+For a random start state, reset_min is run with
+``+verilator+rand+reset+2 +verilator+seed+N``. The bench itself has no
+uninitialised state.
+
+3 Checked figures and tolerances
+================================
+
+The following figures are checked or printed.
+
+==================================  =============================================
+Figure                              Rule
+==================================  =============================================
+i2e_desc_per_kcycle                 accepted per 1000 cycles over five periods,
+                                    rounded down
+e2i_desc_per_kcycle                 as above, RoCE descriptors
+verdict_latency_cycles              largest edge count from accept to taken
+one flow                            at least 1000 x (1 - 1/(2 x BANKS)) per
+                                    kcycle over one period
+64 rows of one macro                at least 437 per kcycle over one period
+flows 0, 9, 18 ... 63               at least 437 per kcycle over one period
+flow offered 1.5 times its rate     released bytes over six periods within
+                                    6 x rate - 3 quanta - bucket and
+                                    6 x rate + 1 quantum + bucket
+==================================  =============================================
+
+The bench prints the figures but does not fail a run on the figure goals.
+
+A counter read must match the model at some cycle between its request and
+its response. Counters of events made inside the slice (I2E_PASSED,
+I2E_DEFERRED and the CNP outcomes) may lag their op by up to 64 and 128
+cycles, and SWEEP_PERIODS by 8 either way. A counter write takes effect
+at some cycle between its request and its response.
+
+A parameter write that can change a CUT, SWEEP or BECN outcome is made in
+wheel cycles 4,098 to 4,190, where no SWEEP falls, and the model fails
+any op whose outcome the write could change. A TABLE write is issued
+clear of its flow's SWEEP and checked to commute with every op on the
+flow while it is in flight. A TABLE read is matched against the row after
+each op on the flow while the access is in flight.
+
+4 Runs without exact XON prediction
+===================================
+
+An XON is sent only when its bank's XON queue has a slot. The model
+counts the XONs of each bank made and not yet taken. While that count is
+below four the slot is known to be free. Otherwise the flow's deferred
+flag and credit are marked unknown, and its verdicts and XONs are
+checked by invariants instead. The egress model still checks order and
+that every held packet is finally released, and the partial quanta of
+the flow may never exceed the bytes that its sweeps refilled. Tokens and
+rates stay exact. Runs other than backpressure and reset_traffic fail if
+any slot becomes unknown.
+
+In backpressure and reset_traffic the CNP port is held not-ready, so a
+BECN may be dropped. There every CNP header must match a valid sender
+entry, a flow may not get more headers than its BECNs allow within the
+CNP interval, and after drain CNP_SENT must equal the headers taken and
+the four BECN outcome counters must add up to BECN_RECEIVED. In the other
+runs BECNs are at least 12 cycles apart, except in the one-cycle pairs,
+and no drop is expected.
+
+5 Trace
+=======
+
+With ``+trace`` every transfer is printed as ``TXN cycle port hex`` and
+every reset pin change as ``RESET cycle core|axi 0|1``, where cycle is the
+clk_core edge at which the transfer or the new pin level is seen. The
+ports and their data are given below.
+
+=========  ==============================================
+Port       Data
+=========  ==============================================
+ib_rx      ib_rx_desc_data, 128 bits
+eth_rx     eth_rx_desc_data, 128 bits
+verdict    eth_verdict_data, 32 bits
+xon        eth_xon_data, 16 bits
+cnp        eth_cnp_data, 256 bits
+ib_tx      ib_tx_desc_data, 128 bits
+axi_aw     awaddr, 12 bits
+axi_w      {wstrb, wdata}, 36 bits
+axi_b      bresp
+axi_ar     araddr, 12 bits
+axi_r      {rresp, rdata}, 34 bits
+=========  ==============================================
+
+6 Points settled for the testbench
+==================================
+
+* The k-th macro of bank b is macro b + BANKS x j in ascending order, so
+  the k-th row of the bank is row k div (8 / BANKS) of macro
+  b + BANKS x (k mod (8 / BANKS)).
+* No transfer may take place at the edge at which a reset begins, the
+  second rising edge at which its pin is seen low, nor until the first
+  cycle after init. The AXI port must accept nothing from the edge at
+  which the core reset begins.
+* The interface figure of one descriptor per two cycles for distinct rows
+  of one macro leaves out the SWEEP's two accesses per 16 cycles on that
+  macro. The bench holds the rate to 7/16 (437 per kcycle).
+* The egress model sends held packets that fit the allowance after a
+  partial XON and after each new defer verdict.
+* A sender entry that was never sent a CNP is checked on its valid and
+  expired bits only, because init leaves its other fields unstated.
+
+7 Not checked
+=============
+
+The exact cycle at which a BECN is dropped, the expired bit while the
+scrub may or may not have visited an entry, and the interleaving of XONs
+of different banks are not checked, because the interface specification
+leaves them free. The TABLE_CTRL busy bit is only checked to read 0,
+since no access can be made while one is in progress. Scan and test mode
+are not exercised.
