@@ -39,7 +39,7 @@ The following table lists every finding.
      - Every ready is credit-based with room reserved for all in flight.
        Bank queues keep room for SWEEP, CUT and TABLE. A SWEEP sends an
        XON only into a free slot and otherwise retries next period.
-     - test=stalls
+     - test=backpressure
    * - DR-02
      - One hot flow, or distinct flows of one macro, read and write one
        single-port macro per op and cap below line rate.
@@ -47,13 +47,13 @@ The following table lists every finding.
      - Ops on a row in flight or in the write buffer issue no read. The xor
        mapping spreads strided flows. Distinct rows of one macro still cap
        at one descriptor per two cycles, a stated limitation.
-     - test=rates
+     - test=rates, test=workload
    * - DR-03
      - A small packet passes behind a deferred large one of the same flow.
      - serious
      - TOKEN defers while the deferred flag is set. Only a full-release
        XON clears it.
-     - test=order
+     - test=rates, test=workload
    * - DR-04
      - Two BECNs on the flows of one sender word, one cycle apart, restore
        the first flow's old time.
@@ -79,7 +79,7 @@ The following table lists every finding.
      - serious
      - Four-phase request and acknowledge acting on a rising request. A
        core reset answers SLVERR.
-     - test=resets
+     - test=reset_min
    * - DR-08
      - Six pairs with 9 um channels take almost the whole core width.
      - serious
@@ -108,34 +108,34 @@ The following table lists every finding.
        reset and keeps garbage.
      - serious
      - Every gate's enable is ORed with its domain's reset.
-     - test=resets, gate-level runs from random starts
+     - test=reset_traffic, gate-level runs from random starts (open)
    * - DR-13
      - From a random start, sender entries read valid and a first BECN
        sends a CNP with a random QP.
      - serious
      - Init clears all twelve macros.
-     - test=cnp
+     - test=cnp, test=reset_min
    * - DR-14
      - Init leaves rows at zero, so the first packet of every flow defers
        and rates crawl.
      - serious
      - Init writes every row from the defaults. Rates saturate at MIN_RATE
        and MAX_RATE.
-     - test=init
+     - test=rates, test=dcqcn
    * - DR-15
      - An XON queued while its port is not-ready is overtaken by a pass
        verdict of the same flow.
      - serious
      - A verdict waits for every older XON of its flow. An XON waits for
        every older verdict of its bank.
-     - test=xon
+     - test=order
    * - DR-16
      - A software read-modify-write of a row restores old tokens and clears
        the deferred flag.
      - serious
      - TABLE writes are masked and merged in the bank pipeline. The
        deferred flag is read-only.
-     - test=table
+     - test=registers
    * - DR-17
      - Saturating same-macro traffic starves a TABLE read, and an AXI
        reset then pairs a new request with the old acknowledge.
@@ -143,13 +143,13 @@ The following table lists every finding.
      - Queue room is reserved for TABLE, which bounds every core-side
        access. The AXI reset's minimum length covers the bound, and the
        core exports a busy level.
-     - test=resets
+     - test=reset_min
    * - DR-18
      - A ready stays high for some edges after its reset pin falls.
      - minor
      - Superseded by R2-4. The reset begins at a stated edge, and from that
        edge no port accepts a transfer.
-     - test=resets
+     - test=reset_traffic
    * - R2-1
      - A flow offered more than its rate is never released, because held
        packets keep its tokens below the XON threshold.
@@ -157,20 +157,20 @@ The following table lists every finding.
      - Each sweep of a deferred flow releases its refilled bytes as an XON
        quantum in units of 8 KB, with a per-flow release credit. The
        deferred flag clears only with the full release.
-     - test=order
+     - test=dcqcn
    * - R2-2
      - A global stamp order of verdicts and XONs forms a cycle with
        descriptor order and hangs both ports.
      - serious
      - No global stamp. Each bank has its own XON queue and each XON is
        ordered only against its own bank's verdicts.
-     - test=xon
+     - test=order
    * - R2-3
      - Every XON takes a cycle from the verdict port.
      - serious
      - A verdict waits only for XONs of its own flow, so both ports move in
        one cycle. The workload run carries steady deferrals and XONs.
-     - test=workload
+     - test=order, test=workload
    * - R2-4
      - An asynchronously asserted reset changes crossing signals and
        boundary handshakes within a cycle, where the other domain or a
@@ -178,14 +178,14 @@ The following table lists every finding.
      - serious
      - Assertion is synchronized as well as release. The minimum reset
        lengths include the two-cycle delay.
-     - test=resets
+     - test=reset_traffic, test=reset_min
    * - R2-5
      - A core reset alone strands held packets and unanswered descriptors
        at the neighbours.
      - serious
      - The interface specification requires the neighbours to discard them
        by the end of init. The testbench's egress model does so.
-     - test=resets
+     - test=reset_traffic
    * - R2-6
      - A software read-modify-write of a sender entry restores an old CNP
        time.
@@ -199,7 +199,7 @@ The following table lists every finding.
      - serious
      - A scrub marks entries expired once their interval has passed, well
        before the wrap.
-     - test=cnp (scrub of a long silence is not reached in a short run)
+     - test=cnp (a silence past the 4.19 ms wrap is not reached in a short run)
    * - DW-2
      - The E2I ready cannot see whether the next descriptor is a CNP, so
        its bank room check applies to every descriptor.
@@ -212,4 +212,4 @@ The following table lists every finding.
      - minor
      - Only TOKEN behind TOKEN forwards in one cycle. Every other same-flow
        pair at distance one takes one bubble.
-     - test=samecycle
+     - test=rates

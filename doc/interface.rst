@@ -302,13 +302,16 @@ Two flows of one sender word         Each BECN sees every earlier update of the 
 Register write of a sender entry     Changes destination QP, address handle and valid
 against a BECN                       only. The last-CNP time and its expired bit are
                                      kept, in the order the two reach the generator.
-Register write against a counter     The counter takes the written value plus that
-increment                            cycle's increment. No event is lost.
+Register write against a counter     The counter takes the written value plus the
+increment                            events of the cycle before. No event is lost.
 Register read against a counter      The value counts every event up to a cycle
 increment                            within the access. Which one is free.
 Read and write requests together     The write is served first.
 Any access during a core reset or    Not accepted: awready, wready and arready stay
-the init sequence                    low.
+the init sequence                    low from the second clk_axi edge after the core
+                                     reset begins until init has ended. An access
+                                     accepted at the first such edge is answered
+                                     SLVERR.
 An access cut by a core reset        Completed with SLVERR.
 An access during an AXI reset        Not accepted. A request already handed to the
                                      core completes there. Its response is dropped.
@@ -463,6 +466,10 @@ deferred state. The neighbours must therefore discard, by the end of init,
 every packet that awaits a verdict or an XON from this slice, and every
 descriptor that they offered and that was not answered.
 
+The register port sees the core reset through core-domain registers that
+it samples on clk_axi. It can therefore still accept an access at the
+first clk_axi edge after the core reset begins, and answers that access
+SLVERR. It accepts nothing from the next clk_axi edge until init has ended.
 An AXI access whose request reached the core before a core reset and that
 had not completed is answered SLVERR.
 

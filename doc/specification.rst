@@ -373,10 +373,12 @@ subtraction finish on the way out of S4.
 
 Each flow-state macro has a write buffer of four rows. A result enters the
 buffer of its macro at the edge after S4, and merges with an entry of the
-same row. The buffer drains its oldest entry in a cycle in which the macro
-is not read. An op in S1 that misses and would read stalls when the buffer
-has fewer free entries than one plus the ops of that macro in S2 to S4;
-the macro then drains. Init writes bypass the buffers.
+same row. In a cycle in which the macro is not read, the buffer drains an
+entry whose row no op in S1 to S4 is working on. An op in S1 that misses
+and would read stalls when the buffer has fewer free entries than one plus
+the ops of that macro in S2 to S4 that read a new row; the macro then
+drains. Ops on a row already in flight merge into that row's entry and
+need no room of their own. Init writes bypass the buffers.
 
 Every op thus needs one macro access for a row that is not in flight and
 none for a row in flight. The rates that follow are given in the interface

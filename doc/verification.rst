@@ -16,13 +16,19 @@ specification and the arithmetic of the specification (sections 5 to 8).
 schedule and the port layouts. Both clocks come from one loop, so every
 clk_axi rising edge falls on a clk_core rising edge.
 
-The scoreboard counts clk_core edges. The first cycle in which
-``ib_rx_desc_ready`` is high after a core reset is wheel cycle 0. A TOKEN
-or CUT op arrives one edge after its descriptor is accepted, and the
-SWEEP of flow f arrives one edge after wheel cycle 2 x BANKS x k + 2 x b.
-Ops of one edge are applied in the order TOKEN, CUT, SWEEP, TABLE. BANKS
-is read from STATUS[7:4] right after init, and the model holds back its
-checks until then.
+The scoreboard counts clk_core edges. Cycles are numbered from the first
+cycle after init, in which ``ib_rx_desc_ready`` is high, and that cycle is
+wheel cycle 0. The TOKEN or CUT op of a descriptor accepted in cycle c is
+applied at the edge that ends cycle c + 1, and the SWEEP of wheel cycle w
+at the edge that ends cycle w. Ops of one edge are applied in the order
+TOKEN, CUT, SWEEP, TABLE, so a descriptor accepted in its flow's SWEEP
+cycle sees that SWEEP. BANKS is read from STATUS[7:4] right after init,
+and the model holds back its checks until then.
+
+The AXI4-Lite handshakes are sampled after the clk_core edge that falls
+inside each clk_axi cycle, because the port's readies also follow core
+state and can change at that edge. No output is judged until both resets
+have begun, so a random start state is never checked.
 
 Each run checks, against the model:
 
@@ -70,11 +76,11 @@ registers      ID, STATUS, defaults, widths and strobes of every parameter,  DR-
                mask bit, zero written over all-ones, a masked write of
                flow 7's target rate racing three TOKEN ops, sender
                entries of one word, a BECN on an unwritten entry.
-rates          TOKEN one edge before, at and after its flow's SWEEP, first   DR-02, DR-03,
-               descriptors on 300 flows after init, same-flow pairs on       DR-14
-               consecutive cycles, small packets behind a deferred one,
-               one flow at full rate, 64 rows of one macro, flows 0, 9,
-               18 ... 63.
+rates          TOKEN accepted in the cycle before, in and after its flow's   DR-02, DR-03,
+               SWEEP cycle, first descriptors on 300 flows after init,       DR-14
+               same-flow pairs on consecutive cycles, small packets behind
+               a deferred one, one flow at full rate, 64 rows of one
+               macro, flows 0, 9, 18 ... 63.
 dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-14, R2-1
                fast recovery, additive and hyper increase to MAX_RATE, and
                a flow offered 1.5 times its rate over eight periods.
@@ -100,7 +106,8 @@ reset_min      Both resets at their minimum length together from power-up,   DR-
 =============  ============================================================  =================
 
 For a random start state, reset_min is run with
-``+verilator+rand+reset+2 +verilator+seed+N``. The bench itself has no
+``+verilator+rand+reset+2 +verilator+seed+N``, and with
+``+verilator+rand+reset+1`` for all ones. The bench itself has no
 uninitialised state.
 
 3 Checked figures and tolerances
@@ -190,10 +197,18 @@ axi_r      {rresp, rdata}, 34 bits
 * The k-th macro of bank b is macro b + BANKS x j in ascending order, so
   the k-th row of the bank is row k div (8 / BANKS) of macro
   b + BANKS x (k mod (8 / BANKS)).
-* No transfer may take place at the edge at which a reset begins, the
-  second rising edge at which its pin is seen low, nor until the first
-  cycle after init. The AXI port must accept nothing from the edge at
-  which the core reset begins.
+* A transfer at the edge at which a reset begins is judged with the time
+  before the reset. After a core reset the model then drops it with
+  everything else in flight, and after an AXI reset a request taken there
+  is treated as cut by the reset. From the next edge on, no port of the
+  domain may transfer until the reset has ended (for the core, until the
+  first cycle after init), and every core port must hold its ready or
+  valid low from the cycle that follows the edge.
+* The bench counts the clk_axi edges after the edge at which a core
+  reset begins. A request taken at that edge or at the first clk_axi edge
+  after it must be answered SLVERR. A request taken at a later clk_axi
+  edge before init has ended fails, and so does one that is never
+  answered.
 * The interface figure of one descriptor per two cycles for distinct rows
   of one macro leaves out the SWEEP's two accesses per 16 cycles on that
   macro. The bench holds the rate to 7/16 (437 per kcycle).
@@ -209,5 +224,7 @@ The exact cycle at which a BECN is dropped, the expired bit while the
 scrub may or may not have visited an entry, and the interleaving of XONs
 of different banks are not checked, because the interface specification
 leaves them free. The TABLE_CTRL busy bit is only checked to read 0,
-since no access can be made while one is in progress. Scan and test mode
-are not exercised.
+since no access can be made while one is in progress. An AXI output that
+changes at the clk_core edge inside a clk_axi cycle is not flagged, since
+only its value at the clk_axi edge is sampled. Scan and test mode are not
+exercised.

@@ -9,7 +9,10 @@ module ccp_axil_slave (
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
   input  logic [11:0] s_axil_awaddr,
+  // Protection is ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]  s_axil_awprot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        s_axil_wvalid,
   output logic        s_axil_wready,
   input  logic [31:0] s_axil_wdata,
@@ -20,7 +23,9 @@ module ccp_axil_slave (
   input  logic        s_axil_arvalid,
   output logic        s_axil_arready,
   input  logic [11:0] s_axil_araddr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]  s_axil_arprot,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        s_axil_rvalid,
   input  logic        s_axil_rready,
   output logic [31:0] s_axil_rdata,
@@ -40,36 +45,50 @@ module ccp_axil_slave (
 
   localparam logic [1:0] SLVERR = 2'b10;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    ACCEPT_WRITE,
-    ACCEPT_READ,
-    WAIT,
-    WRITE_RESPONSE,
-    READ_RESPONSE
-  } slave_state_t;
+  // --------------------------------------------------------------------------
+  // Core levels on clk_axi
+  // --------------------------------------------------------------------------
 
-  slave_state_t state;
-  slave_state_t state_next;
+  // No reset, so that the first cycle after an AXI reset already sees the
+  // core finishing an access that was handed over before the reset.
+  logic core_up;
+  logic core_busy;
+  logic core_ack;
+  logic core_free;
+
+  always_ff @(posedge clk) begin
+    core_up   <= up;
+    core_busy <= busy;
+    core_ack  <= ack;
+  end
+
+  assign core_free = core_up & ~core_busy & ~core_ack;
 
   // --------------------------------------------------------------------------
   // Address and data handshakes
   // --------------------------------------------------------------------------
 
-  // Readies are registered and held for one cycle, in which the AXI rules
-  // keep the valids high. They are also gated by up and the reset, so that
-  // nothing is accepted once either domain is down.
-  logic free;
-  logic write_waiting;
+  // A ready is offered for one cycle after the valids were seen, and the
+  // AXI rules keep those valids high until it is taken. The offer is gated
+  // by the captured up once more, so nothing is taken in a cycle in which
+  // the core is seen down, and by the reset like every boundary ready.
+  logic write_ready;
+  logic read_ready;
+  logic write_response;
+  logic read_response;
+  logic idle;
+  logic offer_write;
+  logic offer_read;
   logic accept_write;
   logic accept_read;
 
-  assign free          = up & ~ack & ~busy & ~rst;
-  assign write_waiting = s_axil_awvalid | s_axil_wvalid;
+  assign idle        = ~write_ready & ~read_ready & ~req & ~write_response & ~read_response;
+  assign offer_write = idle & core_free & s_axil_awvalid & s_axil_wvalid;
+  assign offer_read  = idle & core_free & s_axil_arvalid & ~s_axil_awvalid & ~s_axil_wvalid;
 
-  assign s_axil_awready = (state == ACCEPT_WRITE) & free;
-  assign s_axil_wready  = (state == ACCEPT_WRITE) & free;
-  assign s_axil_arready = (state == ACCEPT_READ) & free;
+  assign s_axil_awready = write_ready & core_up & ~rst;
+  assign s_axil_wready  = write_ready & core_up & ~rst;
+  assign s_axil_arready = read_ready & core_up & ~rst;
 
   assign accept_write = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
   assign accept_read  = s_axil_arready & s_axil_arvalid;
@@ -77,8 +96,6 @@ module ccp_axil_slave (
   // --------------------------------------------------------------------------
   // Request to the core
   // --------------------------------------------------------------------------
-
-  logic answer;
 
   always_ff @(posedge clk) begin
     if (accept_write || accept_read) begin
@@ -89,54 +106,24 @@ module ccp_axil_slave (
     end
   end
 
-  // A fall of up while req is high means a core reset cut the access off
-  assign answer = (state == WAIT) & (ack | ~up);
+  // The core seen down while req is high means a core reset cut the access
+  logic answer;
 
-  // --------------------------------------------------------------------------
-  // State
-  // --------------------------------------------------------------------------
-
-  always_comb begin
-    state_next = state;
-    case (state)
-      IDLE: begin
-        if (free && s_axil_awvalid && s_axil_wvalid) begin
-          state_next = ACCEPT_WRITE;
-        end else if (free && !write_waiting && s_axil_arvalid) begin
-          state_next = ACCEPT_READ;
-        end
-      end
-      ACCEPT_WRITE: begin
-        state_next = accept_write ? WAIT : IDLE;
-      end
-      ACCEPT_READ: begin
-        state_next = accept_read ? WAIT : IDLE;
-      end
-      WAIT: begin
-        if (answer) begin
-          state_next = req_write ? WRITE_RESPONSE : READ_RESPONSE;
-        end
-      end
-      WRITE_RESPONSE: begin
-        if (s_axil_bready) begin
-          state_next = IDLE;
-        end
-      end
-      default: begin
-        if (s_axil_rready) begin
-          state_next = IDLE;
-        end
-      end
-    endcase
-  end
+  assign answer = req & (core_ack | ~core_up);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
-      req   <= 1'b0;
+      write_ready    <= 1'b0;
+      read_ready     <= 1'b0;
+      req            <= 1'b0;
+      write_response <= 1'b0;
+      read_response  <= 1'b0;
     end else begin
-      state <= state_next;
-      req   <= (state_next == WAIT);
+      write_ready    <= offer_write;
+      read_ready     <= offer_read;
+      req            <= accept_write | accept_read | (req & ~answer);
+      write_response <= (answer & req_write) | (write_response & ~s_axil_bready);
+      read_response  <= (answer & ~req_write) | (read_response & ~s_axil_rready);
     end
   end
 
@@ -144,6 +131,8 @@ module ccp_axil_slave (
   // Response
   // --------------------------------------------------------------------------
 
+  // The response is sampled at the same edge as ack, and kept once ack has
+  // been seen, because a core reset can clear it before the answer.
   logic [31:0] response_data;
   logic [1:0]  response_code;
 
@@ -151,18 +140,18 @@ module ccp_axil_slave (
     if (rst) begin
       response_data <= '0;
       response_code <= '0;
-    end else if (answer && ack) begin
-      response_data <= ack_rdata;
-      response_code <= ack_resp;
-    end else if (answer) begin
+    end else if (req && !core_ack && !core_up) begin
       response_data <= '0;
       response_code <= SLVERR;
+    end else if (req && !core_ack) begin
+      response_data <= ack_rdata;
+      response_code <= ack_resp;
     end
   end
 
-  assign s_axil_bvalid = (state == WRITE_RESPONSE) & ~rst;
+  assign s_axil_bvalid = write_response & ~rst;
   assign s_axil_bresp  = response_code;
-  assign s_axil_rvalid = (state == READ_RESPONSE) & ~rst;
+  assign s_axil_rvalid = read_response & ~rst;
   assign s_axil_rdata  = response_data;
   assign s_axil_rresp  = response_code;
 

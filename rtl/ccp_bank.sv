@@ -90,6 +90,9 @@ module ccp_bank
   logic                    s3_chain;
   logic                    s3_fresh;
   flow_row_t               s3_row;
+  logic [17:0]             s3_cut_rate;
+  logic [8:0]              s3_cut_high;
+  logic [8:0]              s3_cut_low;
   logic                    s4_valid;
   logic [1:0]              s4_kind;
   logic [FLOW_W-1:0]       s4_flow;
@@ -97,7 +100,9 @@ module ccp_bank
   logic [MACRO_W-1:0]      s4_macro;
   logic                    s4_fresh;
   flow_row_t               s4_row;
-  logic [16:0]             s4_cut_amount;
+  logic [26:0]             s4_cut_high;
+  logic [26:0]             s4_cut_low;
+  logic                    s4_average;
   logic                    s4_defer;
   logic                    s4_xon;
   logic [4:0]              s4_quantum;
@@ -122,6 +127,7 @@ module ccp_bank
   // ==========================================================================
 
   op_t                     arrive_op [4];
+  logic [FLOW_W-1:0]       arrive_flow [4];
   logic [3:0]              arrive_valid;
   logic [2:0]              arrive_offset [4];
   logic [2:0]              push_count;
@@ -134,11 +140,15 @@ module ccp_bank
   logic                    queue_pop;
   op_t                     issue_op;
 
-  assign arrive_valid = {table_valid, sweep_valid, cut_valid, token_valid};
-  assign arrive_op[0] = '{kind: OP_TOKEN, flow: token_flow, length: token_length, seq: token_seq};
-  assign arrive_op[1] = '{kind: OP_CUT,   flow: cut_flow,   length: '0,           seq: '0};
-  assign arrive_op[2] = '{kind: OP_SWEEP, flow: sweep_flow, length: '0,           seq: '0};
-  assign arrive_op[3] = '{kind: OP_TABLE, flow: table_flow, length: '0,           seq: '0};
+  assign arrive_valid   = {table_valid, sweep_valid, cut_valid, token_valid};
+  assign arrive_flow[0] = token_flow;
+  assign arrive_flow[1] = cut_flow;
+  assign arrive_flow[2] = sweep_flow;
+  assign arrive_flow[3] = table_flow;
+  assign arrive_op[0]   = {OP_TOKEN, token_flow, token_length, token_seq};
+  assign arrive_op[1]   = {OP_CUT, cut_flow, LEN_W'(0), SEQ_W'(0)};
+  assign arrive_op[2]   = {OP_SWEEP, sweep_flow, LEN_W'(0), SEQ_W'(0)};
+  assign arrive_op[3]   = {OP_TABLE, table_flow, LEN_W'(0), SEQ_W'(0)};
 
   // Arrival order TOKEN, CUT, SWEEP, TABLE
   always_comb begin
@@ -216,7 +226,7 @@ module ccp_bank
     if (!rst) begin
       assert (queue_count_next <= 6'(QUEUE_DEPTH));
       for (int k = 0; k < 4; k++) begin
-        assert (!arrive_valid[k] || 32'(flow_macro(arrive_op[k].flow)) % BANKS == BANK);
+        assert (!arrive_valid[k] || 32'(flow_macro(arrive_flow[k])) % BANKS == BANK);
       end
     end
   end
@@ -353,8 +363,13 @@ module ccp_bank
     .gclk        (s3_gclk)
   );
 
+  // The multiplier takes its own copy of rate and alpha, to keep the load
+  // of the row register off the product
   always_ff @(posedge s3_gclk) begin
-    s3_row <= row_next;
+    s3_row       <= row_next;
+    s3_cut_rate  <= row_next.rate_current;
+    s3_cut_high  <= {1'b1, ~row_next.alpha[15:8]};
+    s3_cut_low   <= {1'b0, ~row_next.alpha[7:0]} + 9'd1;
   end
 
   // ==========================================================================
@@ -399,10 +414,13 @@ module ccp_bank
   // ---------------------------------------------------------------------------
 
   flow_row_t               cut_row;
-  logic [33:0]             cut_product;
+  logic [26:0]             cut_high;
+  logic [26:0]             cut_low;
 
-  // The subtraction of the cut amount is left to the output of S4
-  assign cut_product = 34'(s3_row.rate_current) * 34'(s3_row.alpha);
+  // Only the two halves of rate x (2^17 - alpha) are formed here. Their sum
+  // and the clamp finish on the way out of S4.
+  assign cut_high = 27'(s3_cut_rate) * 27'(s3_cut_high);
+  assign cut_low  = 27'(s3_cut_rate) * 27'(s3_cut_low) + 27'(17'h1FFFF);
 
   always_comb begin
     cut_row             = s3_row;
@@ -419,52 +437,68 @@ module ccp_bank
   // ---------------------------------------------------------------------------
 
   flow_row_t               sweep_row;
-  logic [24:0]             tokens_wide;
-  logic [24:0]             bucket_wide;
-  logic [24:0]             threshold_wide;
-  logic [24:0]             refill_sum;
-  logic [24:0]             headroom;
+  logic [25:0]             tokens_wide;
+  logic [25:0]             bucket_wide;
+  logic [25:0]             threshold_wide;
+  logic [25:0]             refill_sum;
+  logic [25:0]             above_bucket;
+  logic [25:0]             above_threshold;
+  logic [25:0]             headroom;
   logic                    refill_capped;
-  logic [17:0]             headroom_refill;
   logic [20:0]             credit_full_rate;
   logic [20:0]             credit_headroom;
   logic [20:0]             credit_sum;
   logic [19:0]             credit;
+  logic [6:0]              credit_units;
+  logic [6:0]              units_left;
   logic                    full_release;
-  logic [4:0]              partial_quantum;
   logic [4:0]              sweep_quantum;
   logic                    xon_room;
   logic                    sweep_xon;
 
-  assign tokens_wide    = {s3_row.tokens[23], s3_row.tokens};
-  assign bucket_wide    = {2'b00, params.bucket_size};
-  assign threshold_wide = {2'b00, params.xon_threshold};
-  assign refill_sum     = tokens_wide + 25'(s3_row.rate_current);
+  assign tokens_wide    = 26'($signed(s3_row.tokens));
+  assign bucket_wide    = 26'(params.bucket_size);
+  assign threshold_wide = 26'(params.xon_threshold);
+  assign refill_sum     = tokens_wide + 26'(s3_row.rate_current);
   assign headroom       = bucket_wide - tokens_wide;
-  assign refill_capped  = $signed(refill_sum) > $signed(bucket_wide);
 
-  // Both refill cases are added into the credit side by side. A capped
-  // refill is below the rate, so 18 bits of the headroom suffice.
-  assign headroom_refill  = headroom[24] ? 18'd0 : headroom[17:0];
-  assign credit_full_rate = 21'(s3_row.release_credit) + 21'(s3_row.rate_current);
-  assign credit_headroom  = 21'(s3_row.release_credit) + 21'(headroom_refill);
-  assign credit_sum       = refill_capped ? credit_headroom : credit_full_rate;
-  assign credit           = credit_sum[20] ? '1 : credit_sum[19:0];
+  // The refill is compared with the bucket and the threshold as three-input
+  // sums, so no compare waits for the refill sum
+  assign above_bucket    = tokens_wide + 26'(s3_row.rate_current) + ~bucket_wide;
+  assign above_threshold = tokens_wide + 26'(s3_row.rate_current) - threshold_wide;
+  assign refill_capped   = !above_bucket[25];
 
   always_comb begin
     if (refill_capped) begin
-      full_release = $signed(bucket_wide) >= $signed(threshold_wide);
+      full_release = params.bucket_size >= params.xon_threshold;
     end else begin
-      full_release = $signed(refill_sum) >= $signed(threshold_wide);
+      full_release = !above_threshold[25];
     end
   end
 
-  assign partial_quantum = credit[19:13] > 7'd30 ? 5'd30 : credit[17:13];
-  assign sweep_quantum   = full_release ? 5'd31 : partial_quantum;
+  // Both refill cases are added into the credit side by side. A capped
+  // refill is below the rate, so the credit sum is exact in 21 bits.
+  assign credit_full_rate = 21'(s3_row.release_credit) + 21'(s3_row.rate_current);
+  assign credit_headroom  = headroom[25] ? 21'(s3_row.release_credit)
+                          : 21'(s3_row.release_credit) + 21'(params.bucket_size) - 21'(s3_row.tokens);
+  assign credit_sum       = refill_capped ? credit_headroom : credit_full_rate;
+  assign credit           = credit_sum[20] ? '1 : credit_sum[19:0];
+  assign credit_units     = credit[19:13];
+  assign units_left       = credit_units > 7'd30 ? credit_units - 7'd30 : 7'd0;
+
+  always_comb begin
+    if (full_release) begin
+      sweep_quantum = 5'd31;
+    end else if (credit_units > 7'd30) begin
+      sweep_quantum = 5'd30;
+    end else begin
+      sweep_quantum = credit_units[4:0];
+    end
+  end
 
   // The XON in S4 is not yet counted in xon_free
   assign xon_room  = xon_free > {2'b00, s4_valid && s4_xon};
-  assign sweep_xon = s3_row.deferred && sweep_quantum != 5'd0 && xon_room;
+  assign sweep_xon = s3_row.deferred && (full_release || credit_units != 7'd0) && xon_room;
 
   // ---------------------------------------------------------------------------
   // SWEEP rate increase
@@ -477,12 +511,6 @@ module ccp_bank
   logic [3:0]              stage_low;
   logic [17:0]             target_additive;
   logic [17:0]             target_hyper;
-  logic [18:0]             sum_hold;
-  logic [18:0]             sum_additive;
-  logic [18:0]             sum_hyper;
-  logic [17:0]             current_hold;
-  logic [17:0]             current_additive;
-  logic [17:0]             current_hyper;
 
   assign timer_next    = &s3_row.timer_stage ? s3_row.timer_stage : s3_row.timer_stage + 4'd1;
   assign bytes_reached = s3_row.byte_count >= params.byte_threshold;
@@ -497,17 +525,12 @@ module ccp_bank
   assign stage_high = timer_next > byte_next ? timer_next : byte_next;
   assign stage_low  = timer_next > byte_next ? byte_next : timer_next;
 
-  // The three candidate rates are computed in parallel with the stages
-  assign target_additive  = clamp_rate(19'(s3_row.rate_target) + 19'(params.rate_ai),
-                                       params.min_rate, params.max_rate);
-  assign target_hyper     = clamp_rate(19'(s3_row.rate_target) + 19'(params.rate_hai),
-                                       params.min_rate, params.max_rate);
-  assign sum_hold         = 19'(s3_row.rate_target) + 19'(s3_row.rate_current);
-  assign sum_additive     = 19'(target_additive) + 19'(s3_row.rate_current);
-  assign sum_hyper        = 19'(target_hyper) + 19'(s3_row.rate_current);
-  assign current_hold     = clamp_rate({1'b0, sum_hold[18:1]}, params.min_rate, params.max_rate);
-  assign current_additive = clamp_rate({1'b0, sum_additive[18:1]}, params.min_rate, params.max_rate);
-  assign current_hyper    = clamp_rate({1'b0, sum_hyper[18:1]}, params.min_rate, params.max_rate);
+  // Both raised targets are computed in parallel with the stages. The new
+  // current rate, the mean of target and current, is left to the output of S4.
+  assign target_additive = clamp_rate(19'(s3_row.rate_target) + 19'(params.rate_ai),
+                                      params.min_rate, params.max_rate);
+  assign target_hyper    = clamp_rate(19'(s3_row.rate_target) + 19'(params.rate_hai),
+                                      params.min_rate, params.max_rate);
 
   always_comb begin
     sweep_row          = s3_row;
@@ -515,7 +538,7 @@ module ccp_bank
 
     // Refill
     if (refill_capped) begin
-      sweep_row.tokens = bucket_wide[23:0];
+      sweep_row.tokens = {1'b0, params.bucket_size};
     end else begin
       sweep_row.tokens = refill_sum[23:0];
     end
@@ -527,7 +550,7 @@ module ccp_bank
       sweep_row.deferred       = 1'b0;
       sweep_row.release_credit = '0;
     end else if (sweep_xon) begin
-      sweep_row.release_credit = {credit[19:13] - 7'(sweep_quantum), credit[12:0]};
+      sweep_row.release_credit = {units_left, credit[12:0]};
     end else begin
       sweep_row.release_credit = credit;
     end
@@ -540,14 +563,10 @@ module ccp_bank
       if (bytes_reached) begin
         sweep_row.byte_count = '0;
       end
-      if (stage_high < params.recovery_steps) begin
-        sweep_row.rate_current = current_hold;
-      end else if (stage_low < params.recovery_steps) begin
-        sweep_row.rate_target  = target_additive;
-        sweep_row.rate_current = current_additive;
-      end else begin
-        sweep_row.rate_target  = target_hyper;
-        sweep_row.rate_current = current_hyper;
+      if (stage_high >= params.recovery_steps && stage_low < params.recovery_steps) begin
+        sweep_row.rate_target = target_additive;
+      end else if (stage_low >= params.recovery_steps) begin
+        sweep_row.rate_target = target_hyper;
       end
     end
   end
@@ -599,7 +618,15 @@ module ccp_bank
 
   flow_row_t               result_next;
   logic                    s4_gclk;
-  logic [17:0]             cut_rate;
+  logic [35:0]             cut_product;
+  logic [35:0]             cut_above;
+  logic [35:0]             cut_below;
+  logic [20:0]             mean_sum;
+  logic [20:0]             mean_above;
+  logic [20:0]             mean_below;
+  logic                    rate_above;
+  logic                    rate_below;
+  logic [17:0]             finished_rate;
 
   always_comb begin
     case (s3_op.kind)
@@ -619,12 +646,13 @@ module ccp_bank
   end
 
   always_ff @(posedge clk) begin
-    s4_kind  <= s3_op.kind;
-    s4_flow  <= s3_op.flow;
-    s4_seq   <= s3_op.seq;
-    s4_macro <= s3_macro;
-    s4_fresh <= s3_fresh;
-    s4_xon   <= s3_op.kind == OP_SWEEP && sweep_xon;
+    s4_kind    <= s3_op.kind;
+    s4_flow    <= s3_op.flow;
+    s4_seq     <= s3_op.seq;
+    s4_macro   <= s3_macro;
+    s4_fresh   <= s3_fresh;
+    s4_xon     <= s3_op.kind == OP_SWEEP && sweep_xon;
+    s4_average <= s3_op.kind == OP_SWEEP && !s3_row.cnp_seen;
   end
 
   ccp_clock_gate u_s4_gate (
@@ -635,21 +663,51 @@ module ccp_bank
   );
 
   always_ff @(posedge s4_gclk) begin
-    s4_row        <= result_next;
-    s4_cut_amount <= cut_product[33:17];
-    s4_defer      <= token_defer;
-    s4_quantum    <= sweep_quantum;
+    s4_row      <= result_next;
+    s4_cut_high <= cut_high;
+    s4_cut_low  <= cut_low;
+    s4_defer    <= token_defer;
+    s4_quantum  <= sweep_quantum;
   end
 
-  // A CUT finishes on the way out of S4. Nothing reads s4_row of a CUT
-  // without this, because an op directly behind a CUT always waits a cycle.
-  assign cut_rate = clamp_rate({1'b0, s4_row.rate_current - 18'(s4_cut_amount)},
-                               params.min_rate, params.max_rate);
+  // CUT and SWEEP finish their current rate on the way out of S4. Nothing
+  // reads s4_row of either without this, because an op directly behind them
+  // on their flow always waits a cycle.
+  //
+  // rate - (rate x alpha >> 17) is computed as the ceiling of
+  // rate x (2^17 - alpha) / 2^17, so that no subtraction follows the product.
+  // The multiplier halves are 256 + (255 - alpha[15:8]) and 256 - alpha[7:0],
+  // whose sum at weights 256 and 1 is 2^17 - alpha, and the lower half also
+  // carries the 2^17 - 1 of the ceiling. The clamp limits are compared on the
+  // unshifted sums, in parallel with the sums themselves.
+  assign cut_product = (36'(s4_cut_high) << 8) + 36'(s4_cut_low);
+  assign cut_above   = cut_product - 36'({params.max_rate, 17'h1FFFF}) - 36'd1;
+  assign cut_below   = cut_product - 36'({params.min_rate, 17'h00000});
+  assign mean_sum    = 21'(s4_row.rate_target) + 21'(s4_row.rate_current);
+  assign mean_above  = mean_sum - 21'({params.max_rate, 1'b0}) - 21'd2;
+  assign mean_below  = mean_sum - 21'({params.min_rate, 1'b0});
+
+  always_comb begin
+    if (s4_kind == OP_CUT) begin
+      rate_above    = !cut_above[35];
+      rate_below    = cut_below[35];
+      finished_rate = cut_product[34:17];
+    end else begin
+      rate_above    = !mean_above[20];
+      rate_below    = mean_below[20];
+      finished_rate = mean_sum[18:1];
+    end
+    if (rate_above) begin
+      finished_rate = params.max_rate;
+    end else if (rate_below) begin
+      finished_rate = params.min_rate;
+    end
+  end
 
   always_comb begin
     s4_result = s4_row;
-    if (s4_kind == OP_CUT) begin
-      s4_result.rate_current = cut_rate;
+    if (s4_kind == OP_CUT || s4_kind == OP_SWEEP && s4_average) begin
+      s4_result.rate_current = finished_rate;
     end
   end
 
@@ -689,6 +747,14 @@ module ccp_bank
   assign result_merge = |result_match;
   assign landing_slot = result_merge ? result_match : free_slot;
   assign slot_write   = s4_valid ? landing_slot : '0;
+
+  // An op that found its row in flight must find it in the buffer too,
+  // otherwise the room kept for new rows is not enough.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(s4_valid && !s4_fresh && !result_merge));
+    end
+  end
 
   for (genvar j = 0; j < MACROS; j++) begin : g_buffer
     localparam int FIRST = j * BUFFER_DEPTH;

@@ -111,8 +111,8 @@ module ccp_cnp_gen
     request_t table_request;
     request_t scrub_request;
 
-    becn_request  = '{kind: REQ_BECN,  flow: becn_flow,         stamp: becn_time};
-    table_request = '{kind: REQ_TABLE, flow: table_flow,        stamp: '0};
+    becn_request  = '{kind: REQ_BECN,  flow: becn_flow,          stamp: becn_time};
+    table_request = '{kind: REQ_TABLE, flow: table_flow,         stamp: '0};
     scrub_request = '{kind: REQ_SCRUB, flow: {scrub_word, 1'b0}, stamp: now};
 
     arrival       = '{default: '0};
@@ -394,6 +394,7 @@ module ccp_cnp_gen
 
     merged        = s3_entries;
     entry         = s3_entry;
+    elapsed       = '0;
     s3_write      = 1'b0;
     s3_send       = 1'b0;
     s3_suppressed = 1'b0;

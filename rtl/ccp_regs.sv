@@ -237,8 +237,9 @@ module ccp_regs
   // Event counters
   // --------------------------------------------------------------------------
 
-  logic [31:0] counter   [COUNTERS];
-  logic [3:0]  increment [COUNTERS];
+  logic [31:0] counter     [COUNTERS];
+  logic [3:0]  increment   [COUNTERS];
+  logic [3:0]  increment_q [COUNTERS];
 
   always_comb begin
     increment[0]  = 4'(ev_i2e_accepted);
@@ -261,15 +262,27 @@ module ccp_regs
     increment[13] = 4'(ev_sweep_period);
   end
 
-  // A written counter takes the written value plus this cycle's events
+  // Events are registered before the adders, because several of them come
+  // straight from a port handshake. Each is counted one cycle late.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst) begin
+        increment_q[i] <= '0;
+      end else begin
+        increment_q[i] <= increment[i];
+      end
+    end
+  end
+
+  // A written counter takes the written value plus the registered events
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
       if (rst) begin
         counter[i] <= '0;
       end else if (do_write && hit_counter && counter_index == 4'(i)) begin
-        counter[i] <= ((counter[i] & ~strobe_mask) | (access_wdata & strobe_mask)) + 32'(increment[i]);
+        counter[i] <= ((counter[i] & ~strobe_mask) | (access_wdata & strobe_mask)) + 32'(increment_q[i]);
       end else begin
-        counter[i] <= counter[i] + 32'(increment[i]);
+        counter[i] <= counter[i] + 32'(increment_q[i]);
       end
     end
   end
