@@ -195,24 +195,26 @@ module ccp_slice_tb;
   // Reset state of the two domains
   // ==========================================================================
 
-  bit core_armed       = 1'b0;
-  bit core_pin_seen    = 1'b0;
-  int core_low_run     = 0;
-  int core_high_run    = 0;
-  bit core_in_reset    = 1'b0;
-  bit core_down        = 1'b1;
-  bit core_up          = 1'b0;
-  int core_reset_begin = -1;
-  int core_reset_end   = -1;
-  int core_epoch       = 0;
-  int w0               = 0;
+  bit core_armed              = 1'b0;
+  bit core_pin_seen           = 1'b0;
+  int core_low_run            = 0;
+  int core_high_run           = 0;
+  bit core_in_reset           = 1'b0;
+  bit core_down               = 1'b1;
+  bit core_up                 = 1'b0;
+  int core_reset_begin        = -1;
+  int core_reset_end          = -1;
+  bit core_reset_from_up      = 1'b0;
+  int axi_edges_in_core_reset = 0;
+  int core_epoch              = 0;
+  int w0                      = 0;
 
-  bit axi_armed        = 1'b0;
-  bit axi_pin_seen     = 1'b0;
-  int axi_low_run      = 0;
-  int axi_high_run     = 0;
-  bit axi_in_reset     = 1'b0;
-  int axi_epoch        = 0;
+  bit axi_armed               = 1'b0;
+  bit axi_pin_seen            = 1'b0;
+  int axi_low_run             = 0;
+  int axi_high_run            = 0;
+  bit axi_in_reset            = 1'b0;
+  int axi_epoch               = 0;
 
   // ==========================================================================
   // Scoreboard state
@@ -783,10 +785,10 @@ module ccp_slice_tb;
       a = cut_accepts.pop_front();
       apply_cut(a, t);
     end
-    w = t - 1 - w0;
+    w = t - w0;
     if (w >= 0) begin
       slot = w % PERIOD;
-      if (slot == 0 && w > 0) count_event(C_SWEEP_PERIODS, t - 1);
+      if (slot == 0 && w > 0) count_event(C_SWEEP_PERIODS, t);
       flow = slot_flow(slot, banks);
       if (flow >= 0) apply_sweep(flow, t);
     end
@@ -798,6 +800,11 @@ module ccp_slice_tb;
 
   function automatic bit model_ready();
     return banks != 0 && core_up;
+  endfunction
+
+  // A random start state is judged only once both resets have begun
+  function automatic bit judging();
+    return core_armed && axi_armed;
   endfunction
 
   function automatic void model_advance(int t);
@@ -1205,11 +1212,8 @@ module ccp_slice_tb;
 
   function automatic void core_edge_update();
     int    t;
-    bit    power_up_edge;
     string ports;
     t = core_edge;
-    reset_began_now = 1'b0;
-    power_up_edge   = 1'b0;
 
     // Reset pin as seen at this edge
     if (!core_pin_seen) begin
@@ -1219,27 +1223,18 @@ module ccp_slice_tb;
       core_high_run++;
       core_low_run = 0;
     end
-    if (!core_in_reset && core_low_run == 2) begin
-      // Nothing is judged before the first reset has acted
-      power_up_edge    = !core_armed;
-      core_in_reset    = 1'b1;
-      core_down        = 1'b1;
-      core_up          = 1'b0;
-      core_armed       = 1'b1;
-      core_reset_begin = t;
-      core_epoch++;
-      reset_began_now  = 1'b1;
-      epoch_reset();
-    end
+    reset_began_now = !core_in_reset && core_low_run == 2;
     if (core_in_reset && core_high_run == 2) begin
       core_in_reset  = 1'b0;
       core_reset_end = t;
     end
 
-    // Transfers at this edge
+    // Transfers at this edge. At the edge at which a core reset begins they
+    // still belong to the running core, so they are judged before the model
+    // drops its state.
     ib_taken  = pend_ib;
     eth_taken = pend_eth;
-    if (core_armed && !power_up_edge) begin
+    if (judging()) begin
       if (core_down && (pend_ib || pend_eth || pend_verdict || pend_xon || pend_cnp || pend_tx)) begin
         ports = "";
         if (pend_ib)      ports = {ports, " ib_rx"};
@@ -1248,10 +1243,8 @@ module ccp_slice_tb;
         if (pend_xon)     ports = {ports, " xon"};
         if (pend_cnp)     ports = {ports, " cnp"};
         if (pend_tx)      ports = {ports, " ib_tx"};
-        if (t == core_reset_begin)
-          fail($sformatf("transfer on%0s at edge %0d, the edge at which the core reset begins", ports, t));
-        else
-          fail($sformatf("transfer on%0s at edge %0d, inside the core reset or init", ports, t));
+        fail($sformatf("transfer on%0s at edge %0d, inside the core reset that began at edge %0d or its init",
+                       ports, t, core_reset_begin));
       end else begin
         if (pend_ib) begin
           trace_line(t, "ib_rx", $sformatf("%032h", pend_ib_data));
@@ -1291,6 +1284,19 @@ module ccp_slice_tb;
     pend_xon     = 1'b0;
     pend_cnp     = 1'b0;
     pend_tx      = 1'b0;
+
+    // Core reset begins, and everything in flight is dropped
+    if (reset_began_now) begin
+      core_reset_from_up      = core_up;
+      axi_edges_in_core_reset = 0;
+      core_in_reset           = 1'b1;
+      core_down               = 1'b1;
+      core_up                 = 1'b0;
+      core_armed              = 1'b1;
+      core_reset_begin        = t;
+      core_epoch++;
+      epoch_reset();
+    end
   endfunction
 
   function automatic void core_drive();
@@ -1326,7 +1332,7 @@ module ccp_slice_tb;
   endfunction
 
   function automatic void check_stable(int index, bit valid, bit ready, logic [255:0] data, string name);
-    if (was_stalled[index] && !reset_began_now && core_armed && !core_down) begin
+    if (was_stalled[index] && !reset_began_now && judging() && !core_down) begin
       if (!valid) fail($sformatf("%s valid fell before its transfer", name));
       else if (data !== was_data[index]) fail($sformatf("%s data changed while stalled", name));
     end
@@ -1338,7 +1344,7 @@ module ccp_slice_tb;
     core_pin_seen = rst_core_n;
 
     // First cycle after init
-    if (core_armed && core_down && !core_in_reset && core_reset_end >= 0 && ib_rx_desc_ready) begin
+    if (judging() && core_down && !core_in_reset && core_reset_end >= 0 && ib_rx_desc_ready) begin
       if (core_edge + 1 - core_reset_end < 256 || core_edge + 1 - core_reset_end > 272)
         fail($sformatf("IB descriptor ready rises %0d edges after the core reset ends",
                        core_edge + 1 - core_reset_end));
@@ -1346,18 +1352,18 @@ module ccp_slice_tb;
       core_up    = 1'b1;
       w0         = core_edge + 1;
       $display("INIT ended, IB ready %0d edges after the core reset", w0 - core_reset_end);
-      model_edge = w0;
+      model_edge = w0 - 1;
     end
 
-    // Nothing offered or accepted while the core is down
-    if (core_armed && core_down && core_edge > core_reset_begin) begin
+    // Nothing offered or accepted from the edge at which the core reset begins
+    if (judging() && core_down && core_edge >= core_reset_begin) begin
       if (ib_rx_desc_ready || eth_rx_desc_ready)
         fail("descriptor ready high inside the core reset or init");
       if (eth_verdict_valid || eth_xon_valid || eth_cnp_valid || ib_tx_desc_valid)
         fail("output valid high inside the core reset or init");
     end
 
-    if (core_armed) begin
+    if (judging()) begin
       check_stable(0, eth_verdict_valid, eth_verdict_ready, 256'(eth_verdict_data), "verdict");
       check_stable(1, eth_xon_valid, eth_xon_ready, 256'(eth_xon_data), "XON");
       check_stable(2, eth_cnp_valid, eth_cnp_ready, eth_cnp_data, "CNP");
@@ -1467,10 +1473,12 @@ module ccp_slice_tb;
   logic [3:0]   wr_strb;
   int           wr_start;
   int           wr_core_epoch;
+  bit           wr_cut_early;
   bit           rd_open    = 1'b0;
   logic [11:0]  rd_addr;
   int           rd_start;
   int           rd_core_epoch;
+  bit           rd_cut_early;
 
   // Stability of the responses
   bit           b_stalled = 1'b0;
@@ -1655,8 +1663,11 @@ module ccp_slice_tb;
 
   function automatic void axi_edge_update();
     int t;
+    bit axi_begins;
+    bit early;
     t = core_edge;
 
+    // Reset pin as seen at this edge
     if (!axi_pin_seen) begin
       axi_low_run++;
       axi_high_run = 0;
@@ -1664,23 +1675,9 @@ module ccp_slice_tb;
       axi_high_run++;
       axi_low_run = 0;
     end
-    if (!axi_in_reset && axi_low_run == 2) begin
-      if (!axi_armed) begin
-        pa_aw = 0; pa_w = 0; pa_b = 0; pa_ar = 0; pa_r = 0;
-      end
-      axi_in_reset = 1'b1;
-      axi_armed    = 1'b1;
-      axi_epoch++;
-      if (wr_open) reg_write_finished(wr_addr, t, 1'b1);
-      wr_open    = 1'b0;
-      wr_aw_done = 1'b0;
-      wr_w_done  = 1'b0;
-      rd_open    = 1'b0;
-      b_stalled  = 1'b0;
-      r_stalled  = 1'b0;
-    end
+    axi_begins = !axi_in_reset && axi_low_run == 2;
     if (axi_in_reset && axi_high_run == 2) begin
-      axi_in_reset  = 1'b0;
+      axi_in_reset = 1'b0;
     end
 
     f_aw = 1'b0;
@@ -1688,16 +1685,20 @@ module ccp_slice_tb;
     f_b  = 1'b0;
     f_ar = 1'b0;
     f_r  = 1'b0;
-    if (!axi_armed) begin
+    if (!judging()) begin
       pa_aw = 0; pa_w = 0; pa_b = 0; pa_ar = 0; pa_r = 0;
-      return;
     end
     if (axi_in_reset && (pa_aw || pa_w || pa_b || pa_ar || pa_r)) begin
-      if (axi_low_run == 2) fail($sformatf("AXI transfer at edge %0d, the edge at which the AXI reset begins", t));
-      else                  fail($sformatf("AXI transfer at edge %0d, inside the AXI reset", t));
+      fail($sformatf("AXI transfer at edge %0d, inside the AXI reset", t));
       pa_aw = 0; pa_w = 0; pa_b = 0; pa_ar = 0; pa_r = 0;
     end
-    if (core_armed && core_down && (pa_aw || pa_w || pa_ar))
+
+    // Core reset as the register port sees it. A request taken up to the
+    // first clk_axi edge after the edge at which the reset begins must be
+    // answered SLVERR. A later one fails, and is then treated the same way.
+    if (core_down && t > core_reset_begin) axi_edges_in_core_reset++;
+    early = core_down && core_reset_from_up && axi_edges_in_core_reset <= 1;
+    if (core_down && !early && (pa_aw || pa_w || pa_ar))
       fail($sformatf("AXI request accepted at edge %0d, inside the core reset that began at edge %0d or its init",
                      t, core_reset_begin));
 
@@ -1719,9 +1720,10 @@ module ccp_slice_tb;
       wr_w_done     = 1'b0;
       wr_open       = 1'b1;
       wr_start      = t;
-      wr_core_epoch = core_epoch;
+      wr_core_epoch = core_down ? core_epoch - 1 : core_epoch;
+      wr_cut_early  = core_down;
       close_dropped_table(t);
-      reg_write_accepted(wr_addr, wr_data, wr_strb, t);
+      if (!core_down) reg_write_accepted(wr_addr, wr_data, wr_strb, t);
     end
     if (pa_ar) begin
       trace_line(t, "axi_ar", $sformatf("%03h", pa_araddr));
@@ -1730,7 +1732,8 @@ module ccp_slice_tb;
       rd_open       = 1'b1;
       rd_addr       = pa_araddr;
       rd_start      = t;
-      rd_core_epoch = core_epoch;
+      rd_core_epoch = core_down ? core_epoch - 1 : core_epoch;
+      rd_cut_early  = core_down;
     end
     if (pa_b) begin
       trace_line(t, "axi_b", $sformatf("%01h", pa_bresp));
@@ -1739,7 +1742,10 @@ module ccp_slice_tb;
       if (!wr_open) begin
         fail("write response with no write outstanding");
       end else begin
-        if (wr_core_epoch == core_epoch || pa_bresp != 2'b10) begin
+        if (wr_cut_early) begin
+          if (pa_bresp != 2'b10)
+            fail($sformatf("write of %03h accepted in the core reset answered %0d", wr_addr, pa_bresp));
+        end else if (wr_core_epoch == core_epoch || pa_bresp != 2'b10) begin
           if (pa_bresp != (reg_listed(wr_addr) ? 2'b00 : 2'b10))
             fail($sformatf("write of %03h answered %0d", wr_addr, pa_bresp));
         end
@@ -1756,16 +1762,34 @@ module ccp_slice_tb;
         fail("read response with no read outstanding");
       end else begin
         model_advance(t);
+        if (rd_cut_early && pa_rresp != 2'b10)
+          fail($sformatf("read of %03h accepted in the core reset answered %0d", rd_addr, pa_rresp));
         reg_read_finished(rd_addr, pa_rdata, pa_rresp, rd_start, t, rd_core_epoch != core_epoch);
         rd_open = 1'b0;
       end
     end
     pa_aw = 0; pa_w = 0; pa_b = 0; pa_ar = 0; pa_r = 0;
+
+    // AXI reset begins after the transfers of its first edge
+    if (axi_begins) begin
+      axi_in_reset = 1'b1;
+      axi_armed    = 1'b1;
+      axi_epoch++;
+      if (wr_open) reg_write_finished(wr_addr, t, 1'b1);
+      wr_open    = 1'b0;
+      wr_aw_done = 1'b0;
+      wr_w_done  = 1'b0;
+      rd_open    = 1'b0;
+      b_stalled  = 1'b0;
+      r_stalled  = 1'b0;
+    end
   endfunction
 
+  // Sampled after the clk_core edge inside the clk_axi cycle, because the
+  // port's readies also follow core state and may change at that edge
   function automatic void axi_sample();
     axi_pin_seen = rst_axi_n;
-    if (axi_armed && !axi_in_reset) begin
+    if (judging() && !axi_in_reset) begin
       if (b_stalled && (!s_axil_bvalid || s_axil_bresp !== b_was))
         fail("write response changed before its transfer");
       if (r_stalled && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_was))
@@ -1794,8 +1818,8 @@ module ccp_slice_tb;
     pa_awaddr = '0; pa_wdata = '0; pa_wstrb = '0; pa_bresp = '0;
     pa_araddr = '0; pa_rdata = '0; pa_rresp = '0;
     f_bresp = '0; f_rresp = '0; f_rdata = '0;
-    wr_addr = '0; wr_data = '0; wr_strb = '0; wr_start = 0; wr_core_epoch = 0;
-    rd_addr = '0; rd_start = 0; rd_core_epoch = 0;
+    wr_addr = '0; wr_data = '0; wr_strb = '0; wr_start = 0; wr_core_epoch = 0; wr_cut_early = 0;
+    rd_addr = '0; rd_start = 0; rd_core_epoch = 0; rd_cut_early = 0;
     b_was = '0; r_was = '0;
     forever begin
       @(posedge clk_axi);
@@ -1804,7 +1828,8 @@ module ccp_slice_tb;
       #0.08;
       s_axil_bready = next_ready(R_B);
       s_axil_rready = next_ready(R_R);
-      #0.1;
+      @(posedge clk_core);
+      #0.2;
       axi_sample();
     end
   end
@@ -1855,16 +1880,17 @@ module ccp_slice_tb;
         s_axil_wvalid = 1'b0;
       end
     end
+    // A response at the edge at which an AXI reset begins still counts
     start = core_edge;
     forever begin
       @(posedge clk_axi);
       #0.1;
-      if (axi_epoch != epoch) begin
-        status = 1;
-        return;
-      end
       if (f_b) begin
         resp = f_bresp;
+        return;
+      end
+      if (axi_epoch != epoch) begin
+        status = 1;
         return;
       end
       if (core_edge - start > AXI_TIMEOUT) begin
@@ -1912,13 +1938,13 @@ module ccp_slice_tb;
     forever begin
       @(posedge clk_axi);
       #0.1;
-      if (axi_epoch != epoch) begin
-        status = 1;
-        return;
-      end
       if (f_r) begin
         data = f_rdata;
         resp = f_rresp;
+        return;
+      end
+      if (axi_epoch != epoch) begin
+        status = 1;
         return;
       end
       if (core_edge - start > AXI_TIMEOUT) begin
@@ -2047,6 +2073,17 @@ module ccp_slice_tb;
     ib_queue.push_back(make_ib(flow, becn, length));
   endtask
 
+  // Offers an IB descriptor so that it is accepted at the given edge
+  task automatic ib_at(input int flow, input int length, input bit becn, input int cycle);
+    int count_before;
+    wait_edge(cycle - 1);
+    count_before = seq_next;
+    send_ib(flow, length, becn);
+    tick();
+    if (seq_next != count_before + 1 || last_ib_accept != cycle)
+      fail($sformatf("descriptor of flow %0d not accepted at edge %0d", flow, cycle));
+  endtask
+
   task automatic send_eth(input int flow, input bit limited, input bit ce, input bit cnp);
     eth_queue.push_back(make_eth(flow, limited, ce, cnp));
   endtask
@@ -2127,10 +2164,25 @@ module ccp_slice_tb;
 
   task automatic finish_run(input bit need_release);
     int left;
-    left = 0;
-    for (int f = 0; f < FLOWS; f++) left += xon_exp[f].size();
+    int first_flow;
+    int start;
+
+    // The wheel keeps sweeping, so an XON may have been made in the last cycles
+    start = core_edge;
+    while ((verdict_exp.size() > 0 || xon_pending > 0 || cnp_exp.size() > 0 || tx_exp.size() > 0) &&
+           core_edge - start < 200)
+      tick();
+
+    left       = 0;
+    first_flow = -1;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (first_flow < 0 && xon_exp[f].size() > 0) first_flow = f;
+      left += xon_exp[f].size();
+    end
     if (verdict_exp.size() > 0) fail($sformatf("%0d verdicts never arrived", verdict_exp.size()));
-    if (left > 0)               fail($sformatf("%0d XONs never arrived", left));
+    if (left > 0)
+      fail($sformatf("%0d XONs never arrived, the first of flow %0d with quantum %0d made at edge %0d",
+                     left, first_flow, xon_exp[first_flow][0].quantum, xon_exp[first_flow][0].made_edge));
     if (cnp_exp.size() > 0)     fail($sformatf("%0d CNP headers never arrived", cnp_exp.size()));
     if (tx_exp.size() > 0)      fail($sformatf("%0d edited descriptors never arrived", tx_exp.size()));
     if (backlog.size() > 0)     fail("outputs seen before BANKS was known were never checked");
@@ -2441,7 +2493,7 @@ module ccp_slice_tb;
       wait_clear_of_sweep(flow, 400);
       row_write(flow, value, 8'h08);
       while (cycles_to_sweep(flow) != (PERIOD - offset) % PERIOD) tick();
-      send_ib(flow, 4096);
+      ib_at(flow, 4096, 1'b0, core_edge + 1);
       wait_quiet(100);
     end
 
@@ -2596,15 +2648,8 @@ module ccp_slice_tb;
   // Run: CNP generation and its interval
   // ==========================================================================
 
-  // Offers a BECN so that it is accepted at the given edge
   task automatic becn_at(input int flow, input int cycle);
-    int count_before;
-    wait_edge(cycle - 1);
-    count_before = seq_next;
-    send_ib(flow, 64, 1'b1);
-    tick();
-    if (seq_next != count_before + 1 || last_ib_accept != cycle)
-      fail($sformatf("BECN of flow %0d not accepted at edge %0d", flow, cycle));
+    ib_at(flow, 64, 1'b1, cycle);
   endtask
 
   task automatic run_cnp();
