@@ -75,12 +75,16 @@ registers      ID, STATUS, defaults, widths and strobes of every parameter,  DR-
                wrap, a read and a write presented together, each TABLE
                mask bit, zero written over all-ones, a masked write of
                flow 7's target rate racing three TOKEN ops, sender
-               entries of one word, a BECN on an unwritten entry.
+               entries of one word, a BECN on an unwritten entry, RoCE
+               descriptors in every combination of limited, ce and cnp.
 rates          TOKEN accepted in the cycle before, in and after its flow's   DR-02, DR-03,
                SWEEP cycle, first descriptors on 300 flows after init,       DR-14
                same-flow pairs on consecutive cycles, small packets behind
                a deferred one, one flow at full rate, 64 rows of one
-               macro, flows 0, 9, 18 ... 63.
+               macro, flows 0, 9, 18 ... 63. In each macro, three rows
+               kept in flight and interleaved with rows that differ from
+               one of them only in flow bits 8 to 10, then every row read
+               through the table.
 dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-14, R2-1
                fast recovery, additive and hyper increase to MAX_RATE, and
                a flow offered 1.5 times its rate over eight periods.
@@ -101,7 +105,9 @@ reset_traffic  Eight core resets and eight AXI resets in mid-traffic, the    DR-
 reset_min      Both resets at their minimum length together from power-up,   DR-07, DR-13,
                a BECN on an unwritten entry, core, AXI and both resets at    DR-17
                their minimum length started in each cycle of a register
-               access, an AXI reset during a TABLE read queued behind
+               access, an AXI reset started in each of 24 cycles around
+               a write whose master holds AWVALID and WVALID through the
+               reset, an AXI reset during a TABLE read queued behind
                saturated same-macro traffic.
 =============  ============================================================  =================
 
@@ -204,6 +210,8 @@ axi_r      {rresp, rdata}, 34 bits
   domain may transfer until the reset has ended (for the core, until the
   first cycle after init), and every core port must hold its ready or
   valid low from the cycle that follows the edge.
+* A transfer at the edge at which an AXI reset ends fails, because its
+  ready or valid was offered while the reset was still asserted.
 * The bench counts the clk_axi edges after the edge at which a core
   reset begins. A request taken at that edge or at the first clk_axi edge
   after it must be answered SLVERR. A request taken at a later clk_axi
@@ -223,7 +231,10 @@ axi_r      {rresp, rdata}, 34 bits
 The exact cycle at which a BECN is dropped, the expired bit while the
 scrub may or may not have visited an entry, and the interleaving of XONs
 of different banks are not checked, because the interface specification
-leaves them free. The TABLE_CTRL busy bit is only checked to read 0,
+leaves them free. For the same reason the cycles in which
+``eth_rx_desc_ready`` is low while a bank queue is nearly full are not
+checked, since only the condition under which the intake must stop is
+specified. The TABLE_CTRL busy bit is only checked to read 0,
 since no access can be made while one is in progress. An AXI output that
 changes at the clk_core edge inside a clk_axi cycle is not flagged, since
 only its value at the clk_axi edge is sampled. Scan and test mode are not

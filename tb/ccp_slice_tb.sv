@@ -1664,6 +1664,7 @@ module ccp_slice_tb;
   function automatic void axi_edge_update();
     int t;
     bit axi_begins;
+    bit held_in_reset;
     bit early;
     t = core_edge;
 
@@ -1676,6 +1677,7 @@ module ccp_slice_tb;
       axi_low_run = 0;
     end
     axi_begins = !axi_in_reset && axi_low_run == 2;
+    held_in_reset = axi_in_reset;
     if (axi_in_reset && axi_high_run == 2) begin
       axi_in_reset = 1'b0;
     end
@@ -1688,7 +1690,7 @@ module ccp_slice_tb;
     if (!judging()) begin
       pa_aw = 0; pa_w = 0; pa_b = 0; pa_ar = 0; pa_r = 0;
     end
-    if (axi_in_reset && (pa_aw || pa_w || pa_b || pa_ar || pa_r)) begin
+    if (held_in_reset && (pa_aw || pa_w || pa_b || pa_ar || pa_r)) begin
       fail($sformatf("AXI transfer at edge %0d, inside the AXI reset", t));
       pa_aw = 0; pa_w = 0; pa_b = 0; pa_ar = 0; pa_r = 0;
     end
@@ -1949,6 +1951,77 @@ module ccp_slice_tb;
       end
       if (core_edge - start > AXI_TIMEOUT) begin
         fail($sformatf("no response to the read of %03h accepted at edge %0d", addr, start));
+        status = 2;
+        return;
+      end
+    end
+  endtask
+
+  // A master that keeps AWVALID and WVALID high through an AXI reset until
+  // both are taken. The slave forgets half a handshake in its reset, so a
+  // write with only one half taken is offered again whole.
+  task automatic axi_write_held(input logic [11:0] addr, input logic [31:0] data, output int status);
+    int  epoch;
+    int  start;
+    bit  aw_ok;
+    bit  w_ok;
+    @(posedge clk_axi);
+    #0.1;
+    epoch          = axi_epoch;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = addr;
+    s_axil_awprot  = 3'(rand32());
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = data;
+    s_axil_wstrb   = 4'hF;
+    aw_ok  = 1'b0;
+    w_ok   = 1'b0;
+    status = 0;
+    start  = core_edge;
+    while (!(aw_ok && w_ok)) begin
+      @(posedge clk_axi);
+      #0.1;
+      if (f_aw) begin
+        aw_ok = 1'b1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (f_w) begin
+        w_ok = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (axi_epoch != epoch) begin
+        epoch = axi_epoch;
+        if (aw_ok && w_ok) begin
+          status = 1;
+          return;
+        end
+        if (aw_ok != w_ok) begin
+          aw_ok = 1'b0;
+          w_ok  = 1'b0;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid  = 1'b1;
+        end
+      end
+      if (core_edge - start > AXI_TIMEOUT) begin
+        fail($sformatf("write of %03h held through an AXI reset never taken", addr));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+        status = 2;
+        return;
+      end
+    end
+
+    start = core_edge;
+    forever begin
+      @(posedge clk_axi);
+      #0.1;
+      if (f_b) return;
+      if (axi_epoch != epoch) begin
+        status = 1;
+        return;
+      end
+      if (core_edge - start > AXI_TIMEOUT) begin
+        fail($sformatf("no response to the write of %03h accepted at edge %0d", addr, start));
         status = 2;
         return;
       end
@@ -2445,6 +2518,10 @@ module ccp_slice_tb;
     send_eth(300, 1'b1, 1'b1, 1'b1);
     send_eth(301, 1'b0, 1'b0, 1'b1);
     send_eth(302, 1'b1, 1'b1, 1'b0);
+    send_eth(303, 1'b1, 1'b0, 1'b0);
+    send_eth(304, 1'b0, 1'b1, 1'b1);
+    send_eth(305, 1'b1, 1'b0, 1'b0);
+    send_eth(305, 1'b1, 1'b1, 1'b1);
     wait_quiet(300);
     wait_clear_of_sweep(300, 300);
     row_read(300);
@@ -2476,13 +2553,49 @@ module ccp_slice_tb;
     wait_quiet(2000);
   endtask
 
+  // Rows of one macro that differ only in flow bits 8 to 10
+  task automatic twin_rows(input int macro_index);
+    int base;
+    int visitor;
+    int resident [3];
+    int visitors [4];
+    int flows [$];
+    base = 24;
+    while (flow_macro(base) != macro_index) base++;
+    resident = '{base, base ^ 'h48, base ^ 'h90};
+    visitors = '{base ^ 512, base ^ 1024, base ^ 'h104, base ^ 'h14C};
+
+    // Three resident rows kept in flight take the first buffer entries, so
+    // a visitor row takes the last one and the resident twin follows it
+    // through S4
+    wait_quiet(200);
+    repeat (2) foreach (resident[i]) send_ib(resident[i], rand_range(64, 1500));
+    for (int episode = 0; episode < 40; episode++) begin
+      visitor = visitors[rand32() % 4];
+      repeat (rand_range(1, 5)) begin
+        send_ib(visitor, rand_range(64, 1500));
+        send_ib(resident[0], rand_range(64, 1500));
+        if (chance(300)) send_ib(visitors[rand32() % 4] ^ 'h48, rand_range(64, 1500));
+        send_ib(resident[1], rand_range(64, 1500));
+        send_ib(resident[2], rand_range(64, 1500));
+      end
+    end
+    wait_quiet(1000);
+    foreach (resident[i]) flows.push_back(resident[i]);
+    foreach (visitors[i]) begin
+      flows.push_back(visitors[i]);
+      flows.push_back(visitors[i] ^ 'h48);
+    end
+    foreach (flows[i]) row_read(flows[i]);
+  endtask
+
   task automatic run_rates();
     int flows [$];
     int flow;
     int rate;
     int expected;
     logic [127:0] value;
-    max_cycles = 40000;
+    max_cycles = 90000;
     power_up();
 
     // TOKEN one edge before, at and one edge after the SWEEP of its flow
@@ -2543,6 +2656,9 @@ module ccp_slice_tb;
     measure_rate(flows, 64, rate);
     $display("RATE strided_0_9_18 %0d per kcycle", rate);
     if (rate < expected) fail($sformatf("flows 0, 9, 18 ... run at %0d per kcycle, below %0d", rate, expected));
+
+    // Write buffer rows of one macro, flows apart in bits 8 to 10 only
+    for (int m = 0; m < 8; m++) twin_rows(m);
 
     // Deferred flows resume after their sweep
     wait_cycles(PERIOD);
@@ -2997,6 +3113,7 @@ module ccp_slice_tb;
   task automatic run_reset_min();
     int flows [$];
     int quiet_flow;
+    int status;
     max_cycles = 60000;
     power_up();
 
@@ -3042,6 +3159,22 @@ module ccp_slice_tb;
         reg_check(counter_addr(C_I2E_ACCEPTED));
         reg_check(A_TABLE_DATA1);
       end
+    end
+
+    // AXI reset in every phase of a write whose valids are held through it
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        begin
+          wait_cycles(offset);
+          axi_write_held(A_TABLE_DATA0 + 12'h8, rand32(), status);
+        end
+        begin
+          wait_cycles(8);
+          axi_reset_pulse(80);
+        end
+      join
+      wait_axi_reset_end();
+      reg_check(A_TABLE_DATA0 + 12'h8);
     end
 
     // AXI reset during a TABLE read queued behind one saturated macro
