@@ -1,0 +1,69 @@
+# ============================================================================
+# synth.tcl : flat Yosys synthesis of ccp_slice for ORFS
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Coarse synthesis by module
+# ----------------------------------------------------------------------------
+# ABC runs once, after flip-flop mapping, so the coarse passes skip it.
+synth -top $::env(DESIGN_NAME) -run :fine -booth -noabc \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Count the cells of each unit below the top with a quick mapping of a copy.
+design -save coarse
+setattr -mod -set keep_hierarchy 1 $::env(DESIGN_NAME)/c:* %M
+flatten
+memory_map
+opt -fast
+techmap
+opt -fast
+dfflibmap -liberty [lindex $::env(WC_NLDM_DFF_LIB_FILE) 0] {*}$lib_dont_use_args
+abc -script +strash\;dch\;map {*}$lib_args {*}$lib_dont_use_args
+opt_clean -purge
+tee -o $::env(REPORTS_DIR)/synth_stat_by_module.txt stat {*}$lib_args
+design -load coarse
+
+# ----------------------------------------------------------------------------
+# Flat gate-level synthesis
+# ----------------------------------------------------------------------------
+flatten
+synth -top $::env(DESIGN_NAME) -run fine: -booth -noabc \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+chformal -remove
+delete {t:$print}
+
+# Flip-flops take the names of the registers they hold, so sign-off can
+# match them with the RTL and find the reset synchronizers.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Technology mapping
+# ----------------------------------------------------------------------------
+# Flip-flops in the main flavour only
+dfflibmap -liberty [lindex $::env(WC_NLDM_DFF_LIB_FILE) 0] {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -1,0 +1,18 @@
+# ============================================================================
+# layout_picture.tcl : PNG of a placed or routed database
+# ============================================================================
+
+# The image is drawn by the GUI's own event loop, so the script runs once
+# to load the database and once more inside the GUI to save the picture.
+if {![info exists ::picture_in_gui]} {
+  read_db $::env(PICTURE_DB)
+  set ::picture_in_gui 1
+  gui::show "source [info script]" false
+  return
+}
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::fit
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
