@@ -100,3 +100,13 @@ ci-flow:
 	$(MAKE) check-floorplan-cases CHECK_DB=$(CI_DB)
 
 ci: bench ci-flow
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+PICTURE_DB ?= $(PLACED_DB)
+
+.PHONY: picture
+picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=runs/placed.png PICTURE_RESOLUTION=0.25 \
+	  xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl

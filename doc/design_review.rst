@@ -213,3 +213,39 @@ The following table lists every finding.
      - Only TOKEN behind TOKEN forwards in one cycle. Every other same-flow
        pair at distance one takes one bubble.
      - test=rates
+   * - DW-4
+     - Distinct rows of one macro cannot reach one descriptor per two
+       cycles, because the sweeps of the macro's own 256 rows also need a
+       read and a write each.
+     - minor
+     - The interface specification states about 0.44 a cycle.
+     - test=rates (461 per kcycle)
+   * - DW-5
+     - A write buffer rule that counts every op in S2 to S4, rather than
+       the ops that read a new row, stalls a hot flow at every sweep of its
+       macro and holds one flow near 0.73 descriptor a cycle.
+     - minor
+     - Only ops that read a new row reserve buffer room.
+     - test=rates (758 per kcycle at BANKS = 2)
+   * - DW-6
+     - With registered readies and a registered free count, an I2E and an
+       E2I acceptance in one window can put 17 ops into a queue of 16.
+     - serious
+     - I2E reserves one CUT for each edge that the free count does not
+       yet show. The two intakes then fill 16 at most.
+     - test=workload, test=backpressure, the bank's overflow assertion
+   * - DW-7
+     - AXI readies driven through logic from a clk_core register change in
+       the middle of a clk_axi cycle, miss the 850 ps output budget by
+       230 ps and can lose a write that a core reset cuts.
+     - serious
+     - Every AXI output is a clk_axi register. The core's up, busy and ack
+       are captured on clk_axi first.
+     - run 1 (runs/run1_first_placement.rst), test=reset_min
+   * - DW-8
+     - A core reset that begins on an edge shared by both clocks is seen by
+       the register port only one clk_axi edge later.
+     - minor
+     - The interface specification allows an access at that edge and
+       answers it SLVERR.
+     - test=reset_traffic, test=reset_min

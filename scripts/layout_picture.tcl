@@ -8,11 +8,10 @@ if {![info exists ::picture_in_gui]} {
   read_db $::env(PICTURE_DB)
   set ::picture_in_gui 1
   gui::show "source [info script]" false
-  return
+} else {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::fit
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
-
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::fit
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

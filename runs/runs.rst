@@ -1,0 +1,22 @@
+.. ==========================================================================
+.. runs.rst : table of flow runs of ccp_slice
+.. ==========================================================================
+
+================
+Table of runs
+================
+
+Every flow run that decided something is listed below, with the commit of
+its RTL and scripts. WNS and TNS are setup at SS with the 5% derates of the
+func SDC, ideal clocks and placement parasitics. Hold, overflow and DRC
+need a clock tree and routing, which no run has reached yet. Area is the
+instance area (cells, taps and the twelve macros) that repair reports.
+
+=====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
+Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area um2   Record
+=====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
+run1   16cf862   global placement   -274      -111,862   --    --        --   25,445     run1_first_placement.rst
+run2   7b00d86   detailed placement +0.97     0          --    --        --   26,712     run2_placed.rst
+=====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
+
+Run 1 stopped in timing repair, which made no progress in 30 minutes.
