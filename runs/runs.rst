@@ -20,3 +20,10 @@ run2   7b00d86   detailed placement +0.97     0          --    --        --   26
 =====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes.
+
+The CI command (``make ci``, through global placement, the early sign-off
+run and the floorplan check) ran on a fresh clone of 7b00d86 in 22 minutes
+on 15 threads and passed: lock, design, bench and mutants, early sign-off
+with 5 of 5 checks, every floorplan and scan target, and both bad inputs
+rejected. The keep-outs were not judged there, since global placement is
+not legalized.
