@@ -77,7 +77,7 @@ include flow/physical.mk
 # ----------------------------------------------------------------------------
 .PHONY: bench early
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff-bench
 
 EARLY_DB ?= $(PLACED_DB)
 
@@ -100,6 +100,46 @@ ci-flow:
 	$(MAKE) check-floorplan-cases CHECK_DB=$(CI_DB)
 
 ci: bench ci-flow
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state simulations
+# ----------------------------------------------------------------------------
+# Both simulate a netlist written from a layout database. A bad input in
+# tests/cases/ counts as rejected only when the run prints a verdict line,
+# never on a tool error.
+SIM_DB           ?= $(BUILD)/final.odb
+SCAN_SHIFT_CASES := $(sort $(wildcard tests/cases/scan_shift_*.tcl))
+FOUR_STATE_CASES := $(sort $(wildcard tests/cases/four_state_*.tcl))
+
+# Usage in a recipe: $(call reject_cases,SCRIPT,PATCHES)
+reject_cases = mkdir -p $(STAGE_LOGS); \
+  failed=0; \
+  for patch in $(2); do \
+    name=$$(basename $$patch .tcl); \
+    if python3 scripts/$(1).py --patch $$patch $(SIM_DB) > $(STAGE_LOGS)/$$name.log 2>&1; then \
+      echo "$$name: accepted, but must be rejected"; failed=1; \
+    elif grep -Eq '^$(1): (chain .*FAIL|FAIL (eth|ib|s_axil|init))' $(STAGE_LOGS)/$$name.log; then \
+      echo "$$name: rejected"; grep -E '^$(1): (chain .*FAIL|FAIL (eth|ib|s_axil|init))' $(STAGE_LOGS)/$$name.log; \
+    else \
+      echo "$$name: no verdict"; tail -n 5 $(STAGE_LOGS)/$$name.log; failed=1; \
+    fi; \
+  done; \
+  exit $$failed
+
+.PHONY: scan-shift scan-shift-cases four-state four-state-cases
+scan-shift: $(SIM_DB) $(SCAN_CHAINS)
+	@mkdir -p $(STAGE_LOGS)
+	python3 scripts/scan_shift.py $(SIM_DB) | tee $(STAGE_LOGS)/scan_shift.log
+
+scan-shift-cases: $(SIM_DB) $(SCAN_CHAINS)
+	@$(call reject_cases,scan_shift,$(SCAN_SHIFT_CASES))
+
+four-state: $(SIM_DB)
+	@mkdir -p $(STAGE_LOGS)
+	python3 scripts/four_state.py $(SIM_DB) | tee $(STAGE_LOGS)/four_state.log
+
+four-state-cases: $(SIM_DB)
+	@$(call reject_cases,four_state,$(FOUR_STATE_CASES))
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -76,7 +76,9 @@ registers      ID, STATUS, defaults, widths and strobes of every parameter,  DR-
                mask bit, zero written over all-ones, a masked write of
                flow 7's target rate racing three TOKEN ops, sender
                entries of one word, a BECN on an unwritten entry, RoCE
-               descriptors in every combination of limited, ce and cnp.
+               descriptors in every combination of limited, ce and cnp,
+               tokens written near their floor and the byte counter near
+               its ceiling, then two 16,383-byte descriptors.
 rates          TOKEN accepted in the cycle before, in and after its flow's   DR-02, DR-03,
                SWEEP cycle, first descriptors on 300 flows after init,       DR-14
                same-flow pairs on consecutive cycles, small packets behind
@@ -91,7 +93,8 @@ dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-
 cnp            BECNs on flows 4 and 5 one cycle apart, sender writes with    DR-04, DR-13,
                a stale time racing BECNs on the word, suppression up to      R2-6
                53,124 cycles and a CNP at 53,125, a shorter interval and a
-               new header.
+               new header, BECNs on the two flows of one word and twice on
+               one flow at spacings of 1 to 6 cycles.
 order          XON port held while a refilled flow gets new packets,         DR-15, R2-2,
                verdict port held across a refill, bank 0 saturated by one    R2-3
                macro while deferred flows of other banks resume.
@@ -108,7 +111,7 @@ reset_min      Both resets at their minimum length together from power-up,   DR-
                access, an AXI reset started in each of 24 cycles around
                a write whose master holds AWVALID and WVALID through the
                reset, an AXI reset during a TABLE read queued behind
-               saturated same-macro traffic.
+               saturated same-macro traffic, a core reset in test mode.
 =============  ============================================================  =================
 
 For a random start state, reset_min is run with
@@ -225,7 +228,51 @@ axi_r      {rresp, rdata}, 34 bits
 * A sender entry that was never sent a CNP is checked on its valid and
   expired bits only, because init leaves its other fields unstated.
 
-7 Not checked
+7 Gate-level runs
+=================
+
+Two short Icarus runs judge the netlist written from a layout database
+(``build/ccp_slice/final.odb`` unless another is named). Both use the
+kit's cell models, which are given for RVT only, so run-time copies are
+made for the LVT and SLVT names. Flip-flop and latch outputs get a 10 ps
+delay in those copies, because the runs have no timing and a flop whose
+clock passes more buffers or a clock gate would otherwise take data
+launched at the same edge. The macros use the project's overwrite model.
+The following table gives each run and what fails it.
+
+==================  ===========================================  ================================================
+Run                 Stimulus                                     Fails on
+==================  ===========================================  ================================================
+scan shift          ``scan_en`` and ``test_mode`` high, both     a chain count other than eight, a length that
+                    clocks at 200 MHz with their rising edges    differs from scan_chains.txt, an output that is
+                    together. The chains are flushed with        unknown after the flush or whose level does not
+                    zeros, then take a marker, a gap and a       match the chain's parity, any pattern bit wrong
+                    48-bit pattern at once: 0011 repeated with
+                    its phase moved by the chain index, then a
+                    one and a zero that walk across the chains.
+four-state          Every register and latch starts unknown.     any of the 15 control bits below unknown after
+                    Both reset pins fall together between two    its domain's minimum reset length, a data bus
+                    edges and are each held for their minimum    unknown while its valid is high, the descriptor
+                    length, with ``test_mode`` and ``scan_en``   readies not high at the end
+                    low, every valid low, every ready high and
+                    all data zero. The run goes on through init
+                    and 200 idle cycles.
+==================  ===========================================  ================================================
+
+The first change at a chain's output after the flush is the marker, and
+its shift count is the chain's length. Each flop inverts, so a chain of
+length L shows the bit given L - 1 shifts earlier, inverted when L is
+odd. The control bits are ``eth_rx_desc_ready``, ``eth_verdict_valid``,
+``eth_xon_valid``, ``eth_cnp_valid``, ``ib_rx_desc_ready`` and
+``ib_tx_desc_valid``, checked from 4 clk_core cycles after assertion, and
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_bresp``,
+``s_axil_arready``, ``s_axil_rvalid`` and ``s_axil_rresp``, checked from 80
+clk_axi cycles after it. Outputs are sampled at every falling edge of
+clk_core. ``scan_out`` is not a control output and is not judged. Each run
+must reject its bad input in tests/cases/, which is a Tcl patch applied to
+the database before the netlist is written.
+
+8 Not checked
 =============
 
 The exact cycle at which a BECN is dropped, the expired bit while the
@@ -237,5 +284,8 @@ checked, since only the condition under which the intake must stop is
 specified. The TABLE_CTRL busy bit is only checked to read 0,
 since no access can be made while one is in progress. An AXI output that
 changes at the clk_core edge inside a clk_axi cycle is not flagged, since
-only its value at the clk_axi edge is sampled. Scan and test mode are not
-exercised.
+only its value at the clk_axi edge is sampled. Test mode is exercised in
+scan shift (section 7) and for one core reset of the reset_min run, and
+scan capture is not simulated. The
+four-state run has no traffic, so it cannot show a register that only
+reaches an output under a valid, such as a parameter left unknown.

@@ -204,6 +204,7 @@ module ccp_slice_tb;
   bit core_up                 = 1'b0;
   int core_reset_begin        = -1;
   int core_reset_end          = -1;
+  int init_edges              = 0;
   bit core_reset_from_up      = 1'b0;
   int axi_edges_in_core_reset = 0;
   int core_epoch              = 0;
@@ -1285,18 +1286,20 @@ module ccp_slice_tb;
     pend_cnp     = 1'b0;
     pend_tx      = 1'b0;
 
-    // Core reset begins, and everything in flight is dropped
-    if (reset_began_now) begin
-      core_reset_from_up      = core_up;
-      axi_edges_in_core_reset = 0;
-      core_in_reset           = 1'b1;
-      core_down               = 1'b1;
-      core_up                 = 1'b0;
-      core_armed              = 1'b1;
-      core_reset_begin        = t;
-      core_epoch++;
-      epoch_reset();
-    end
+    if (reset_began_now) core_reset_begins(t);
+  endfunction
+
+  // Core reset begins, and everything in flight is dropped
+  function automatic void core_reset_begins(int t);
+    core_reset_from_up      = core_up;
+    axi_edges_in_core_reset = 0;
+    core_in_reset           = 1'b1;
+    core_down               = 1'b1;
+    core_up                 = 1'b0;
+    core_armed              = 1'b1;
+    core_reset_begin        = t;
+    core_epoch++;
+    epoch_reset();
   endfunction
 
   function automatic void core_drive();
@@ -1343,6 +1346,17 @@ module ccp_slice_tb;
   function automatic void core_sample();
     core_pin_seen = rst_core_n;
 
+    // Test mode bypasses the synchronizer, so the pin acts from the edge just past
+    if (test_mode && !rst_core_n && !core_in_reset) begin
+      core_reset_begins(core_edge);
+      ib_rx_desc_valid  = 1'b0;
+      eth_rx_desc_valid = 1'b0;
+    end
+    if (test_mode && rst_core_n && core_in_reset) begin
+      core_in_reset  = 1'b0;
+      core_reset_end = core_edge;
+    end
+
     // First cycle after init
     if (judging() && core_down && !core_in_reset && core_reset_end >= 0 && ib_rx_desc_ready) begin
       if (core_edge + 1 - core_reset_end < 256 || core_edge + 1 - core_reset_end > 272)
@@ -1351,6 +1365,7 @@ module ccp_slice_tb;
       core_down  = 1'b0;
       core_up    = 1'b1;
       w0         = core_edge + 1;
+      init_edges = w0 - core_reset_end;
       $display("INIT ended, IB ready %0d edges after the core reset", w0 - core_reset_end);
       model_edge = w0 - 1;
     end
@@ -2450,6 +2465,20 @@ module ccp_slice_tb;
       row_read(flow);
     end
 
+    // Token floor and byte counter ceiling, then the bucket refilled for the release
+    flow = 555;
+    wait_clear_of_sweep(flow, 1500);
+    value = '0;
+    value[75:52] = 24'h800100;
+    value[95:76] = 20'hFFFF0;
+    row_write(flow, value, 8'h18);
+    send_ib(flow, 16383);
+    send_ib(flow, 16383);
+    wait_quiet(300);
+    row_read(flow);
+    value[75:52] = 24'(PARAM_DEFAULT[8]);
+    row_write(flow, value, 8'h08);
+
     // Masked write of the target rate racing TOKEN ops on the flow
     flow = 7;
     wait_clear_of_sweep(flow, 1200);
@@ -2835,6 +2864,22 @@ module ccp_slice_tb;
       wait_cycles(500);
     end
     wait_quiet(300);
+
+    // BECN pairs on one word at each spacing, on both flows and on one flow
+    for (int gap = 1; gap <= 6; gap++) begin
+      sender_write(32 + 4 * gap, 24'h100000 + gap, 16'h1000 + 16'(gap), 1'b1);
+      sender_write(33 + 4 * gap, 24'h200000 + gap, 16'h2000 + 16'(gap), 1'b1);
+      sender_write(34 + 4 * gap, 24'h300000 + gap, 16'h3000 + 16'(gap), 1'b1);
+      first = core_edge + 10;
+      becn_at(32 + 4 * gap, first);
+      becn_at(33 + 4 * gap, first + gap);
+      becn_at(34 + 4 * gap, first + 20);
+      becn_at(34 + 4 * gap, first + 20 + gap);
+      wait_quiet(300);
+      sender_read(32 + 4 * gap);
+      sender_read(33 + 4 * gap);
+      sender_read(34 + 4 * gap);
+    end
     counters_check();
     finish_run(1'b0);
   endtask
@@ -3110,6 +3155,22 @@ module ccp_slice_tb;
     join
   endtask
 
+  // Core reset with the synchronizers bypassed. Init then takes as many edges
+  // from the end of the reset as it does in functional mode.
+  task automatic test_mode_reset();
+    int functional_edges;
+    functional_edges = init_edges;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    core_reset_pulse(4);
+    wait_core_up();
+    if (init_edges != functional_edges)
+      fail($sformatf("init in test mode ends %0d edges after the reset, %0d in functional mode",
+                     init_edges, functional_edges));
+    wait_cycles(4);
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_reset_min();
     int flows [$];
     int quiet_flow;
@@ -3200,6 +3261,13 @@ module ccp_slice_tb;
     end
     ib_gen_on = 1'b0;
     wait_quiet(2000);
+
+    // Test mode reset, then traffic on the new epoch
+    test_mode_reset();
+    reg_check_now(A_STATUS);
+    for (int i = 0; i < 20; i++) send_ib(rand_range(0, FLOWS - 1), 1000, i % 5 == 0);
+    wait_quiet(500);
+    row_read(flows[0]);
     counters_check();
     finish_run(1'b0);
   endtask

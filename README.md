@@ -34,6 +34,7 @@ run that measured it.
 | Distinct flows of one macro | about 440 per kcycle | 461 | bench `test=rates` |
 | Bench runs pass | all 10 | 10 of 10 | `signoff --only lock,design,bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | `signoff --only mutants` |
+| RTL coverage, all runs | 90% of lines and branches | 100% of 837 lines, 100% of 333 branches | `signoff --only bench,mutants,coverage` on the testbench of the commit that added the coverage runs |
 | Placed instances | about 50,000 | 69,239 (taps included) | run 2 |
 | Utilization at floorplan | 56% | 56.0% planned, 55% after repair | run 2 |
 | Outline | 3:2, long side horizontal | core 270.4 x 179.3 um, die 274.8 x 183.6 um | run 2 |
@@ -63,7 +64,7 @@ Verilator, Python 3 and the ASAP7 kit as installed. `.ci/run` installs
 make ci
 ```
 
-This runs `signoff run signoff/ccp_slice.toml --only lock,design,bench,mutants`,
+This runs `signoff run signoff/ccp_slice.toml --only lock,design,bench,mutants,coverage`,
 then synthesis and the flow through global placement and scan stitching
 (which stops on an illegal macro count, an unconnected supply pin or a
 power shape on a reserved track), then `signoff run --early` on that
@@ -109,5 +110,4 @@ Open, each listed in signoff/pending:
 - RTL assertions fire before reset from a random start state, so the RTL
   bench runs start from the simulator's default state. Gate-level runs
   (which have no assertions) have not run.
-- Coverage has not been measured.
 - There is one level, so no flat timing across a hierarchy is needed.
