@@ -27,7 +27,7 @@ run_stage = mkdir -p $(STAGE_LOGS); \
     tail -n 20 $(STAGE_LOGS)/$(1).log; exit 1; \
   fi; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(STAGE_LOGS)/stage_times.txt; \
-  grep -E '^(floorplan|macros|pins|rules|taps|pdn|scan|placed):' $(STAGE_LOGS)/$(1).log || true
+  grep -E '^(floorplan|macros|pins|rules|taps|pdn|scan|placed|cts|grt|route|final):' $(STAGE_LOGS)/$(1).log || true
 
 COMMON_TCL := $(PHYSICAL_TCL)/setup.tcl $(PHYSICAL_TCL)/rules.tcl
 
@@ -51,16 +51,62 @@ $(eval $(call stage,3_1_gplace,$(BUILD)/2_5_scan_swap.odb,$(SDC)))
 $(eval $(call stage,3_2_scan_stitch,$(BUILD)/3_1_gplace.odb,))
 $(eval $(call stage,3_3_repair,$(BUILD)/3_2_scan_stitch.odb,$(SDC)))
 $(eval $(call stage,3_4_dplace,$(BUILD)/3_3_repair.odb,$(SDC)))
+$(eval $(call stage,4_1_cts,$(BUILD)/3_4_dplace.odb,$(SDC)))
+$(eval $(call stage,4_2_clocks,$(BUILD)/4_1_cts.odb,$(SDC) $(PHYSICAL_TCL)/clock.tcl))
+$(eval $(call stage,4_3_repair,$(BUILD)/4_2_clocks.odb,$(SDC)))
+$(eval $(call stage,5_1_grt,$(BUILD)/4_3_repair.odb,$(SDC)))
+$(eval $(call stage,5_2_route,$(BUILD)/5_1_grt.odb,))
+$(eval $(call stage,5_3_fill,$(BUILD)/5_2_route.odb,))
 
 $(SCAN_CHAINS): $(BUILD)/3_2_scan_stitch.odb
 
 $(PLACED_DB): $(BUILD)/3_4_dplace.odb
 	ln -sf 3_4_dplace.odb $@
 
-.PHONY: floorplan gplace place
+.PHONY: floorplan gplace place cts grt route
 floorplan: $(BUILD)/2_5_scan_swap.odb
 gplace: $(BUILD)/3_2_scan_stitch.odb
 place: $(PLACED_DB)
+cts: $(BUILD)/4_3_repair.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(FINAL_DB)
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+# The fill stage also writes the DEF and the netlist. The GDS is merged by
+# the flow's KLayout script from the DEF, with a technology file whose LEF
+# paths are made for the build folder. The macro has no layout of its own.
+FINAL_DB  := $(BUILD)/final.odb
+FINAL_GDS := $(BUILD)/final.gds
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+KLAYOUT   := $(BUILD)/klayout
+
+$(FINAL_DB): $(BUILD)/5_3_fill.odb
+	ln -sf 5_3_fill.odb $@
+
+$(FINAL_GDS): $(FINAL_DB)
+	mkdir -p $(KLAYOUT)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(KLAYOUT)/asap7.lyt \
+	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(PLATFORM)/lef/fakeram_256x128.lef \
+	  --reference-dir $(abspath $(BUILD))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=ccp_slice \
+	  -rd in_def=$(abspath $(BUILD))/final.def \
+	  -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" \
+	  -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(KLAYOUT))/asap7.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(STAGE_LOGS)/6_gds.log 2>&1 || { tail -n 20 $(STAGE_LOGS)/6_gds.log; exit 1; }
+
+.PHONY: gds
+gds: $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

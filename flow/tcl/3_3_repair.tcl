@@ -24,7 +24,12 @@ foreach port {scan_en test_mode} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# scan_en and test_mode are constants under case analysis in both modes, so
+# repair would leave their nets, which reach every scan flop and clock gate,
+# on one buffer. They are repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair runs for about 10 minutes at this size and stops at 300 passes,
 # since what it leaves is in the RTL's critical paths and later stages

@@ -118,20 +118,25 @@ proc rules_count_unpadded {} {
       continue
     }
     set box [$inst getBBox]
-    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [expr {[$master getName] in $padded}]]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [expr {[$master getName] in $padded}] [$inst getName]]
   }
-  set count 0
+  set unpadded {}
   dict for {y cells} $by_row {
     set cells [lsort -integer -index 0 $cells]
     for {set index 1} {$index < [llength $cells]} {incr index} {
-      lassign [lindex $cells [expr {$index - 1}]] left_min left_max left_padded
-      lassign [lindex $cells $index] right_min right_max right_padded
-      if {($left_padded || $right_padded) && $right_min - $left_max < $gap} {
-        incr count [expr {$left_padded + $right_padded}]
+      lassign [lindex $cells [expr {$index - 1}]] left_min left_max left_padded left_name
+      lassign [lindex $cells $index] right_min right_max right_padded right_name
+      if {$right_min - $left_max < $gap} {
+        if {$left_padded} {
+          dict set unpadded $left_name 1
+        }
+        if {$right_padded} {
+          dict set unpadded $right_name 1
+        }
       }
     }
   }
-  return $count
+  dict size $unpadded
 }
 
 # Boxes of a via placed at x y, one on each layer.
@@ -288,8 +293,25 @@ proc rules_count_reserved_overlaps {} {
   return $count
 }
 
+# Signal nets with two or more pins and no wire. The trunk and track counts
+# skip such nets, so they are reported, or a database that is not fully
+# routed would pass.
+proc rules_count_unrouted {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # The rule report: one line for each rule, zero everywhere when clean.
 proc rules_report {path} {
+  set unrouted [rules_count_unrouted]
   set unpadded [rules_count_unpadded]
   set trunk    [rules_count_low_trunk_segments]
   set reserved [rules_count_reserved_overlaps]
@@ -298,7 +320,8 @@ proc rules_report {path} {
   puts $report [format "%-40s %8d" "unpadded flip-flops and pin-dense cells" $unpadded]
   puts $report [format "%-40s %8d" "clock trunk segments below M6" $trunk]
   puts $report [format "%-40s %8d" "shapes on reserved M6 and M7 tracks" $reserved]
+  puts $report [format "%-40s %8d" "signal nets without routing" $unrouted]
   close $report
-  puts "rules: $unpadded unpadded, $trunk low trunk segments, $reserved shapes on reserved tracks"
-  expr {$unpadded + $trunk + $reserved}
+  puts "rules: $unpadded unpadded, $trunk low trunk segments, $reserved shapes on reserved tracks, $unrouted unrouted nets"
+  expr {$unpadded + $trunk + $reserved + $unrouted}
 }

@@ -1,0 +1,52 @@
+# ============================================================================
+# 4_3_repair.tcl : setup and hold repair with the clock trees built
+# ============================================================================
+
+set input_db 4_2_clocks.odb
+source [file dirname [info script]]/setup.tcl
+source $flow_tcl/rules.tcl
+
+set ::clock_tree_built 1
+source $::env(SDC)
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup repair is bounded, since what misses after the tree is mostly the
+# clock lead of the macros against their late input registers, which no
+# resizing recovers. Hold is repaired at SS and FF together, with 10 ps
+# kept over the 8 ps of uncertainty for the change from placement to
+# routed parasitics.
+repair_design
+repair_timing -setup -max_passes 20 -repair_tns 0 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+rules_pad
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set report $build/reports/4_cts_timing.rpt
+file mkdir [file dirname $report]
+report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_clock_skew >> $report
+
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts [format "cts: %d instances, %d hold buffers, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [llength [$block getInsts]] $hold_buffers \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+  [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+write_db $build/4_3_repair.odb

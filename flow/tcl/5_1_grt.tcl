@@ -1,0 +1,72 @@
+# ============================================================================
+# 5_1_grt.tcl : global route with clock nets on M6 and M7
+# ============================================================================
+
+set input_db 4_3_repair.odb
+source [file dirname [info script]]/setup.tcl
+
+set ::clock_tree_built 1
+source $::env(SDC)
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# The router keeps every net of the clock network, leaves included, in the
+# clock layer range, so the trunks stay on M6 and M7 and the leaves drop to
+# their registers by via stacks. The reserved tracks are blockages already,
+# so M6 and M7 take a smaller adjustment than the layers below.
+source $flow_tcl/rules.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# The tree's double-spacing rule crowds M6 and M7 over the write buffers,
+# where the router had to drop it net by net, so it is taken off the clock
+# nets ahead of routing.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "grt: non-default rule taken off $ndr_nets clock nets"
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+file mkdir $build/reports
+global_route \
+  -congestion_iterations   30 \
+  -congestion_report_file  $build/reports/5_1_congestion.rpt \
+  -allow_congestion \
+  -verbose
+
+# ----------------------------------------------------------------------------
+# Hold repair on global routes
+# ----------------------------------------------------------------------------
+# Hold moves by tens of ps from placement to routed parasitics, so it is
+# repaired again here, with the new buffers routed incrementally.
+estimate_parasitics -global_routing
+puts [format "grt: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+rules_pad
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
+
+# ----------------------------------------------------------------------------
+# Timing on global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set report $build/reports/5_1_grt_timing.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+puts [format "grt: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+  [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+write_db $build/5_1_grt.odb
