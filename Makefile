@@ -85,6 +85,26 @@ early: $(EARLY_DB)
 	signoff run $(SIGNOFF) --early $(EARLY_DB) -j $(THREADS) --out $(BUILD)/signoff-early
 
 # ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every stage is rebuilt to GDS as its inputs require, then the sign-off
+# command runs every check in both modes, and the project's own reports and
+# simulations run on the routed database, each with its bad inputs. Each
+# runs even when one before it failed, and the target fails if any did.
+OWN_CHECKS := rule-report rule-report-cases design-figures design-figures-cases \
+              scan-shift scan-shift-cases four-state four-state-cases
+
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(NETLIST)
+	@failed=""; \
+	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 # CI judges the constraints, the floorplan and the chains on the database
@@ -100,6 +120,65 @@ ci-flow:
 	$(MAKE) check-floorplan-cases CHECK_DB=$(CI_DB)
 
 ci: bench ci-flow
+
+# ----------------------------------------------------------------------------
+# Rule report and design figures
+# ----------------------------------------------------------------------------
+# Both read a routed database. The figures are read one corner to a
+# session. Each bad input in tests/cases/ is a patch applied in memory, and
+# counts as rejected only when the run prints its FAIL line.
+REPORT_DB     ?= $(BUILD)/final.odb
+RULE_CASES    := $(sort $(wildcard tests/cases/rules_*.tcl))
+FIGURE_CASES  := $(sort $(wildcard tests/cases/figures_*.tcl))
+
+.PHONY: rule-report rule-report-cases design-figures design-figures-cases
+rule-report: $(REPORT_DB)
+	@mkdir -p $(STAGE_LOGS)
+	RULES_DB=$(REPORT_DB) openroad -no_init -exit scripts/rule_report.tcl | tee $(STAGE_LOGS)/rule_report.log
+
+rule-report-cases: $(REPORT_DB)
+	@mkdir -p $(STAGE_LOGS); \
+	failed=0; \
+	for patch in $(RULE_CASES); do \
+	  name=$$(basename $$patch .tcl); \
+	  if RULES_DB=$(REPORT_DB) RULES_PATCH=$$patch RULES_REPORT=$(BUILD)/reports/$$name.txt \
+	       openroad -no_init -exit scripts/rule_report.tcl > $(STAGE_LOGS)/$$name.log 2>&1; then \
+	    echo "$$name: accepted, but must be rejected"; failed=1; \
+	  elif grep -q '^rules: FAIL' $(STAGE_LOGS)/$$name.log; then \
+	    echo "$$name: rejected"; grep '^rules: ' $(STAGE_LOGS)/$$name.log | tail -n 2; \
+	  else \
+	    echo "$$name: no verdict"; tail -n 5 $(STAGE_LOGS)/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+design-figures: $(REPORT_DB)
+	@mkdir -p $(STAGE_LOGS); \
+	failed=0; \
+	for corner in ss ff; do \
+	  FIGURES_DB=$(REPORT_DB) FIGURES_CORNER=$$corner openroad -no_init -exit scripts/design_figures.tcl \
+	    | tee $(STAGE_LOGS)/design_figures_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# The placed database, whose clocks are still ideal, is the last bad input.
+design-figures-cases: $(REPORT_DB) $(PLACED_DB)
+	@mkdir -p $(STAGE_LOGS); \
+	failed=0; \
+	for spec in $(foreach patch,$(FIGURE_CASES),$(REPORT_DB):$(patch)) $(PLACED_DB):; do \
+	  database=$${spec%%:*}; \
+	  patch=$${spec#*:}; \
+	  name=$$(basename $${patch:-figures_ideal_clocks} .tcl); \
+	  if env FIGURES_DB=$$database FIGURES_CORNER=ff $${patch:+FIGURES_PATCH=$$patch} FIGURES_REPORT=$(BUILD)/reports/$$name.txt \
+	       openroad -no_init -exit scripts/design_figures.tcl > $(STAGE_LOGS)/$$name.log 2>&1; then \
+	    echo "$$name: accepted, but must be rejected"; failed=1; \
+	  elif grep -q '^figures: .*FAIL' $(STAGE_LOGS)/$$name.log; then \
+	    echo "$$name: rejected"; grep '^figures: .*FAIL' $(STAGE_LOGS)/$$name.log | head -n 3; \
+	  else \
+	    echo "$$name: no verdict"; tail -n 5 $(STAGE_LOGS)/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state simulations
@@ -144,9 +223,10 @@ four-state-cases: $(SIM_DB)
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-PICTURE_DB ?= $(PLACED_DB)
+PICTURE_DB  ?= $(FINAL_DB)
+PICTURE_PNG ?= runs/routed.png
 
 .PHONY: picture
 picture: $(PICTURE_DB)
-	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=runs/placed.png PICTURE_RESOLUTION=0.25 \
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_RESOLUTION=0.25 PICTURE_ROUTING=1 \
 	  xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl

@@ -36,6 +36,10 @@ specification. This document gives the implementation plan: units, state
 layouts, arithmetic, pipelines, floorplan, clocking, power grid and
 budgets.
 
+The RTL is frozen at commit 6b8cf61. From then on, every RTL change needs
+a reason from a run's report, a review or a failing test, and its commit
+names that reason.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -551,17 +555,40 @@ reserves every fifth M6 and M7 track with routing blockages, pads every
 flip-flop and every cell with five or more signal pins by one site on each
 side before every legalization, and keeps clock trunks on M6 and M7.
 
+The outline is fixed with the frozen RTL. The following table gives it, as
+the floorplan stage of run 3 measured it.
+
+==========================  ==========================
+Item                        Value
+==========================  ==========================
+Die                         274.752 x 183.600 um
+Core                        270.432 x 179.280 um
+Core aspect ratio           1.508 (long side horizontal)
+Planned utilization         56.0%
+Macro channel width         11.632 um
+==========================  ==========================
+
 15 Clocking
 ===========
 
 Both roots enter at the south centre. Trunks from the root to the buffers
-above the leaves run on M6 and M7, off the reserved tracks, and leaf nets
-run below. The clk_axi tree is balanced to the clk_core tree. The macro
-clock pins hang on the register tree at least 30 ps ahead of the flip-flops
-that drive them at FF, because each macro input needs 50 ps of hold,
-derated by 10%, plus 8 ps of uncertainty, against a flip-flop
-clock-to-output of 26 to 43 ps. Setup into the macros is checked at SS with
-that offset.
+above the leaves run on M6 and M7, off the reserved tracks. The global
+router keeps every net of a clock network in one layer range, so the leaf
+nets run on M6 and M7 as well and reach their registers by via stacks.
+
+The tree builder balances the clock gates' branches against the ungated
+registers with delay buffers at the root of the register tree. The macro
+clock pins are taken off the tree while it is built. Each is then driven by
+a buffer of its own from the ungated clk_core net that puts it 30 to 50 ps
+ahead of the earliest flip-flop that drives the macro at FF, because each
+macro input needs 50 ps of hold, derated by 10%, plus 8 ps of uncertainty,
+against a flip-flop clock-to-output of 26 to 43 ps. Setup into the macros
+is checked at SS with that offset, which is about twice as large there.
+
+The clk_axi tree is much smaller than the clk_core tree. Buffers at its
+root bring the mean arrival of its registers that cross to clk_core to
+within half a buffer delay of the clk_core registers on the other side, at
+SS.
 
 16 Power grid
 =============

@@ -92,13 +92,14 @@ $(FINAL_GDS): $(FINAL_DB)
 	  --output $(KLAYOUT)/asap7.lyt \
 	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    $(PLATFORM)/lef/fakeram_256x128.lef \
 	  --reference-dir $(abspath $(BUILD))
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 	  -rd design_name=ccp_slice \
 	  -rd in_def=$(abspath $(BUILD))/final.def \
-	  -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" \
 	  -rd out_file=$(abspath $@) \
 	  -rd tech_file=$(abspath $(KLAYOUT))/asap7.lyt \

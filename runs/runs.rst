@@ -8,18 +8,23 @@ Table of runs
 
 Every flow run that decided something is listed below, with the commit of
 its RTL and scripts. WNS and TNS are setup at SS with the 5% derates of the
-func SDC, ideal clocks and placement parasitics. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet. Area is the
-instance area (cells, taps and the twelve macros) that repair reports.
+func SDC: for runs 1 and 2 with ideal clocks and placement parasitics, for
+run 3 from the sign-off run on extracted parasitics. Hold is the worst of
+both modes at SS, TT and FF. Overflow is the global router's, DRC the
+detailed router's count and the sign-off DRC deck's verdict. Area is the
+instance area (cells, taps and the twelve macros).
 
 =====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
 Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area um2   Record
 =====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
 run1   16cf862   global placement   -274      -111,862   --    --        --   25,445     run1_first_placement.rst
 run2   7b00d86   detailed placement +0.97     0          --    --        --   26,712     run2_placed.rst
+run3   RUN3HASH   GDS, sign-off      -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
 =====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
 
-Run 1 stopped in timing repair, which made no progress in 30 minutes.
+Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
+3 is the first to reach GDS and the whole sign-off run. Its area is
+signoff's cell area (10,980 um2) and the macros (16,854 um2).
 
 The CI command (``make ci``, through global placement, the early sign-off
 run and the floorplan check) ran on a fresh clone of 7b00d86 in 22 minutes

@@ -12,6 +12,15 @@ if {![info exists ::picture_in_gui]} {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/*" visible true
+  # A routed picture shows the signal layers and leaves the fill out.
+  if {[info exists ::env(PICTURE_ROUTING)]} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
   gui::fit
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }

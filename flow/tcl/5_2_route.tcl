@@ -5,11 +5,10 @@
 set input_db 5_1_grt.odb
 source [file dirname [info script]]/setup.tcl
 
-# The reserved M6 and M7 tracks are routing obstructions since the floorplan.
+# The layers are set up with the views (M2 to M7). The reserved M6 and M7
+# tracks are routing obstructions since the floorplan.
 file mkdir $build/reports
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $build/reports/5_2_route_drc.rpt \
   -droute_end_iter      64 \
   -verbose              1

@@ -5,7 +5,9 @@
 set input_db 5_2_route.odb
 source [file dirname [info script]]/setup.tcl
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer fills next to each cell with the fillers of its own
+# threshold-voltage implant, so every flavour of the kit is offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 

@@ -170,7 +170,9 @@ proc rules_wire_shapes {wire} {
     while {[$paths getNextShape $piece]} {
       set shape [odb::dbWirePathShape_shape_get $piece]
       if {[$shape isVia]} {
-        lassign [odb::dbWirePathShape_point_get $piece] x y
+        set point [odb::dbWirePathShape_point_get $piece]
+        set x [$point getX]
+        set y [$point getY]
         lappend shapes {*}[rules_via_boxes [rules_shape_via $shape getVia] $x $y via]
       } else {
         lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
