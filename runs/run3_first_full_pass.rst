@@ -10,8 +10,7 @@ Run 3: first full pass, clock trees to GDS
 ==========
 
 The RTL of 6b8cf61 (frozen) went through every stage from synthesis to
-GDS with the scripts of commit 2354772 and the route stage's layer fix
-that followed it, on 6 to 12 threads. The stages after placement are
+GDS with the scripts of commit 4ba2e50, on 6 to 12 threads. The stages after placement are
 new in this run. The following table gives each of them with its wall
 time and its own report lines.
 

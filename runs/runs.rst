@@ -19,7 +19,7 @@ Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Ar
 =====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
 run1   16cf862   global placement   -274      -111,862   --    --        --   25,445     run1_first_placement.rst
 run2   7b00d86   detailed placement +0.97     0          --    --        --   26,712     run2_placed.rst
-run3   RUN3HASH   GDS, sign-off      -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
+run3   4ba2e50   GDS, sign-off      -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
 =====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run

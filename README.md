@@ -19,7 +19,7 @@ west end, the banks' logic below their macros and E2I along the south band.
 to GDS and through the whole sign-off run (run 3), which ends `SIGNOFF
 OPEN`: 24 checks pass and rtl, slack, clocks and electrical are open, each
 listed in signoff/pending with its figure. The RTL is frozen at 6b8cf61.
-The figures below come from run 3 (commit RUN3HASH, RTL of 6b8cf61)
+The figures below come from run 3 (commit 4ba2e50, RTL of 6b8cf61)
 unless a row says otherwise.
 
 ## Targets and results
