@@ -98,6 +98,25 @@ scan shift           PASS    eight chains of 1,646, 1,646, 1,646, 90, 1,646,
 four-state           PASS    15 control outputs, 458 samples, 0 unknown
 ===================  ======  ===================================================
 
+Each bad input in tests/cases/ was applied to the same routed database and
+rejected. Since the good database already fails the rule report and the
+design figures, each case is shown by its own count moving, as the
+following table gives.
+
+============================  ===============================================
+Case                          What moved
+============================  ===============================================
+rules_unpadded_flop           unpadded cells 0 to 2
+rules_low_trunk_segment       trunk segments below M6 8,955 to 8,956
+rules_reserved_track_wire     shapes on reserved tracks 0 to 1
+rules_reserved_power_via      shapes on reserved tracks 0 to 2
+figures_slvt_share            SLVT share 9.15% to 40.00%
+figures_macro_late_clock      one macro's lead -25.4 to -127.8 ps
+figures_ideal_clocks          placed database: both trees ideal, FAIL
+scan_shift_short_chain        chain 5 of 1,645 flops against 1,646 listed
+four_state_core_reset_cut     six control outputs unknown, init not ended
+============================  ===============================================
+
 3 Diagnosis
 ===========
 
