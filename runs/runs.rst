@@ -26,9 +26,8 @@ Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
 3 is the first to reach GDS and the whole sign-off run. Its area is
 signoff's cell area (10,980 um2) and the macros (16,854 um2).
 
-The CI command (``make ci``, through global placement, the early sign-off
-run and the floorplan check) ran on a fresh clone of 7b00d86 in 22 minutes
-on 15 threads and passed: lock, design, bench and mutants, early sign-off
-with 5 of 5 checks, every floorplan and scan target, and both bad inputs
-rejected. The keep-outs were not judged there, since global placement is
-not legalized.
+The CI command (``make ci``: lock, design, bench, mutants and coverage,
+then the flow through global placement, the early sign-off run and the
+floorplan check) ran on a fresh clone of af9fe84 with an empty HOME in 20
+minutes on 15 threads and passed, both floorplan bad inputs rejected. The
+keep-outs are not judged there, since global placement is not legalized.
