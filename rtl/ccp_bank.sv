@@ -240,6 +240,19 @@ module ccp_bank
   logic                    match_s4;
   logic [SLOTS-1:0]        match_slot;
   logic [SLOTS-1:0]        result_match;
+  logic [SLOTS-1:0]        slot_in_s2;
+  logic [SLOTS-1:0]        slot_in_s3;
+  logic [SLOTS-1:0]        slot_valid_next;
+  logic [SLOTS-1:0]        slot_write;
+  logic [SLOTS-1:0]        slot_drain;
+  logic [FLOW_W-1:0]       issue_flow;
+  logic                    issue_s1;
+  logic                    issue_s2;
+  logic                    issue_s3;
+  logic                    issue_s4;
+  logic [SLOTS-1:0]        issue_slot;
+  logic                    s4_on_s2;
+  logic                    s4_on_s3;
   logic [SLOTS-1:0]        landing_slot;
   logic                    token_chain;
   logic                    row_miss;
@@ -247,16 +260,78 @@ module ccp_bank
   logic                    buffer_short;
   logic                    s1_stall;
 
-  assign s1_macro = macro_of(s1_op.flow);
 
-  // Flow compares, registered as selects for the row register
-  assign match_s2 = s2_valid && s2_op.flow == s1_op.flow;
-  assign match_s3 = s3_valid && s3_op.flow == s1_op.flow;
-  assign match_s4 = s4_valid && s4_flow == s1_op.flow;
+  // Flow compares. Each is made one cycle ahead, against the flow that S1
+  // holds at the next edge and against what S2, S3, S4 and the write buffer
+  // hold then, and arrives from a register. The macro address and enable
+  // thus wait for no compare. A popped op is compared with S1's op (the next
+  // S2), S2's op, S3's op, S4's flow (the next content of a slot written at
+  // this edge) and the slots. An op that stays in S1 takes its own compares
+  // one stage on.
+  assign issue_flow = issue_op.flow;
+  assign issue_s1   = s1_op.flow == issue_flow;
+  assign issue_s2   = s2_valid && s2_op.flow == issue_flow;
+  assign issue_s3   = s3_valid && s3_op.flow == issue_flow;
+  assign issue_s4   = s4_flow == issue_flow;
+  assign s4_on_s2   = s4_flow == s2_op.flow;
+  assign s4_on_s3   = s4_flow == s3_op.flow;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      match_slot[s] = slot_valid[s] && slot_flow[s] == s1_op.flow;
+      issue_slot[s] = slot_flow[s] == issue_flow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match_s2     <= 1'b0;
+      match_s3     <= 1'b0;
+      match_s4     <= 1'b0;
+      match_slot   <= '0;
+      slot_in_s2   <= '0;
+      slot_in_s3   <= '0;
+      result_match <= '0;
+    end else begin
+      if (queue_pop) begin
+        match_s2 <= s1_advance && issue_s1;
+        match_s3 <= issue_s2;
+        match_s4 <= issue_s3;
+      end else begin
+        match_s2 <= s1_advance;
+        match_s3 <= match_s2;
+        match_s4 <= match_s3;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (queue_pop) begin
+          match_slot[s] <= slot_valid_next[s] && (slot_write[s] ? issue_s4 : issue_slot[s]);
+        end else begin
+          match_slot[s] <= slot_valid_next[s] && (slot_write[s] ? match_s4 : match_slot[s]);
+        end
+        // The slot compares of the ops in S2 to S4 move on with their ops
+        slot_in_s2[s]   <= s1_advance && slot_valid_next[s]
+                        && (slot_write[s] ? match_s4 : match_slot[s]);
+        slot_in_s3[s]   <= s2_valid && slot_valid_next[s]
+                        && (slot_write[s] ? s4_on_s2 : slot_in_s2[s]);
+        result_match[s] <= s3_valid && slot_valid_next[s]
+                        && (slot_write[s] ? s4_on_s3 : slot_in_s3[s]);
+      end
+    end
+  end
+
+  // Every registered compare equals the compare that it replaces
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (s1_valid) begin
+        assert (match_s2 == (s2_valid && s2_op.flow == s1_op.flow));
+        assert (match_s3 == (s3_valid && s3_op.flow == s1_op.flow));
+        assert (match_s4 == (s4_valid && s4_flow == s1_op.flow));
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        assert (!s1_valid || match_slot[s] == (slot_valid[s] && slot_flow[s] == s1_op.flow));
+        assert (slot_in_s2[s] == (slot_valid[s] && s2_valid && slot_flow[s] == s2_op.flow));
+        assert (slot_in_s3[s] == (slot_valid[s] && s3_valid && slot_flow[s] == s3_op.flow));
+        assert (result_match[s] == (slot_valid[s] && s4_valid && slot_flow[s] == s4_flow));
+      end
     end
   end
 
@@ -284,9 +359,19 @@ module ccp_bank
     end
   end
 
+  // The op's macro is registered with it, so that the macro select, the
+  // buffer count and the in-flight compares start from a register (run 5:
+  // the xor of the flow bits led the path to the macro address).
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      s1_op <= issue_op;
+      s1_op    <= issue_op;
+      s1_macro <= macro_of(issue_op.flow);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && s1_valid) begin
+      assert (s1_macro == macro_of(s1_op.flow));
     end
   end
 
@@ -728,18 +813,12 @@ module ccp_bank
   logic                    result_merge;
   logic [SLOTS-1:0]        free_slot;
   logic [SLOTS-1:0]        slot_busy;
-  logic [SLOTS-1:0]        slot_write;
-  logic [SLOTS-1:0]        slot_drain;
 
   // Slots held by an op in S1 to S4 never drain, so a row cannot leave the
   // buffer between the compare and the use of its row.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      result_match[s] = slot_valid[s] && s4_valid && slot_flow[s] == s4_flow;
-      slot_busy[s]    = match_slot[s] && s1_valid
-                     || result_match[s]
-                     || slot_valid[s] && s2_valid && slot_flow[s] == s2_op.flow
-                     || slot_valid[s] && s3_valid && slot_flow[s] == s3_op.flow;
+      slot_busy[s] = match_slot[s] && s1_valid || slot_in_s2[s] || slot_in_s3[s] || result_match[s];
     end
   end
 
@@ -802,13 +881,13 @@ module ccp_bank
     logic [FLOW_W-1:0] flow;
     flow_row_t         row;
 
+    assign slot_valid_next[s] = slot_write[s] || slot_valid[s] && !slot_drain[s];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         slot_valid[s] <= 1'b0;
-      end else if (slot_write[s]) begin
-        slot_valid[s] <= 1'b1;
-      end else if (slot_drain[s]) begin
-        slot_valid[s] <= 1'b0;
+      end else begin
+        slot_valid[s] <= slot_valid_next[s];
       end
     end
 
