@@ -78,7 +78,10 @@ registers      ID, STATUS, defaults, widths and strobes of every parameter,  DR-
                entries of one word, a BECN on an unwritten entry, RoCE
                descriptors in every combination of limited, ce and cnp,
                tokens written near their floor and the byte counter near
-               its ceiling, then two 16,383-byte descriptors.
+               its ceiling, then two 16,383-byte descriptors. A RoCE
+               stream of consumed CNPs to one macro and other
+               descriptors, replayed after a core reset with the limited
+               bit set in the others, must be taken at the same cycles.
 rates          TOKEN accepted in the cycle before, in and after its flow's   DR-02, DR-03,
                SWEEP cycle, first descriptors on 300 flows after init,       DR-14
                same-flow pairs on consecutive cycles, small packets behind
@@ -86,7 +89,9 @@ rates          TOKEN accepted in the cycle before, in and after its flow's   DR-
                macro, flows 0, 9, 18 ... 63. In each macro, three rows
                kept in flight and interleaved with rows that differ from
                one of them only in flow bits 8 to 10, then every row read
-               through the table.
+               through the table. In each macro, a new row that lands in
+               the last buffer entry and waits there while a lower entry
+               drains, then read back.
 dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-14, R2-1
                fast recovery, additive and hyper increase to MAX_RATE, and
                a flow offered 1.5 times its rate over eight periods.
@@ -97,7 +102,9 @@ cnp            BECNs on flows 4 and 5 one cycle apart, sender writes with    DR-
                one flow at spacings of 1 to 6 cycles.
 order          XON port held while a refilled flow gets new packets,         DR-15, R2-2,
                verdict port held across a refill, bank 0 saturated by one    R2-3
-               macro while deferred flows of other banks resume.
+               macro while deferred flows of other banks resume. Three
+               XONs of each bank queued behind the held port, then taken
+               every other cycle in round-robin order of the banks.
 backpressure   Every output and both AXI responses held not-ready for        DR-01
                stretches of up to 400 cycles at full input rate with hot
                flows, CNPs and BECNs, then drained and released.
@@ -281,11 +288,36 @@ of different banks are not checked, because the interface specification
 leaves them free. For the same reason the cycles in which
 ``eth_rx_desc_ready`` is low while a bank queue is nearly full are not
 checked, since only the condition under which the intake must stop is
-specified. The TABLE_CTRL busy bit is only checked to read 0,
-since no access can be made while one is in progress. An AXI output that
+specified. Two narrower rules are checked instead. In the order run,
+XONs that wait in every bank at once must leave in the round-robin order
+of the specification, section 8.2. In the registers run, those cycles must
+not depend on the limited bit of descriptors that are not CNPs. The
+TABLE_CTRL busy bit is only checked to read 0, since no access can be made
+while one is in progress. An AXI output that
 changes at the clk_core edge inside a clk_axi cycle is not flagged, since
 only its value at the clk_axi edge is sampled. Test mode is exercised in
 scan shift (section 7) and for one core reset of the reset_min run, and
 scan capture is not simulated. The
 four-state run has no traffic, so it cannot show a register that only
 reaches an output under a valid, such as a parameter left unknown.
+
+Three mutants of the sign-off command's mutation check survive the bench,
+and no test through the ports can catch them, for the reasons below.
+
+=====================================  ==========================================================
+Mutant                                 Why no port shows it
+=====================================  ==========================================================
+bit 127 of a write buffer row stuck    Bits 127:126 of a flow row are reserved. Init writes them
+at 0                                   as 0, every op copies them from the row that it read, and
+                                       a TABLE write changes only the masked fields, which end
+                                       at bit 125, so a row never holds a 1 there.
+E2I S1 data register loaded in every   Its data is used only while its valid bit is set, and
+cycle, not only on accept              then holds the accepted descriptor. A stale value can
+                                       reach ``ib_tx_desc_data`` only after a core reset of 4
+                                       edges or fewer, while ``ib_tx_desc_valid`` is low, where
+                                       the interface specification defines no data.
+bank op-queue entry not clocked        The entry is data without a reset. After any reset the
+during reset                           head, tail and count are 0, so the entry is read only
+                                       after a write behind the reset, and an empty queue pops
+                                       nothing from it.
+=====================================  ==========================================================

@@ -325,6 +325,10 @@ module ccp_slice_tb;
   bit measure_latency = 1'b0;
   bit run_cnp_exact   = 1'b1;
   int both_ports_cycles = 0;
+  bit xon_log_on      = 1'b0;
+  int xon_log_bank    [$];
+  bit eth_log_on      = 1'b0;
+  int eth_log_cycle   [$];
   int cnp_headers     = 0;
   int xon_pending     = 0;
 
@@ -951,6 +955,7 @@ module ccp_slice_tb;
     end
     xon_taken_flow[flow]++;
     xon_taken_bank[bank]++;
+    if (xon_log_on) xon_log_bank.push_back(bank);
     count_event(C_XON_SENT, t);
     egress_xon(flow, quantum);
   endfunction
@@ -1060,6 +1065,7 @@ module ccp_slice_tb;
       tx_exp.push_back(edit_desc(d));
     end
     stat_accept_eth++;
+    if (eth_log_on) eth_log_cycle.push_back(t - w0);
   endfunction
 
   // ==========================================================================
@@ -2401,6 +2407,55 @@ module ccp_slice_tb;
     table_data_check(4);
   endtask
 
+  // The limited bit of a descriptor that is not a CNP must change nothing, so
+  // the same RoCE stream, replayed after a core reset with that bit set in
+  // every such descriptor, is taken at the same cycles. Its consumed CNPs to
+  // rows of one macro fill bank 0's queue up to the E2I limit.
+  task automatic limited_bit_replay();
+    logic [127:0] stream [$];
+    int cut_rows [$];
+    int taken [2][$];
+    logic [127:0] d;
+    for (int f = 0; f < FLOWS && cut_rows.size() < 8; f++)
+      if (flow_macro(f) == 0) cut_rows.push_back(f);
+    for (int i = 0; i < 300; i++) begin
+      if (chance(850)) d = make_eth(cut_rows[rand32() % 8], 1'b1, chance(200), 1'b1);
+      else             d = make_eth(int'(rand32()) & (FLOWS - 1), 1'b0, chance(200), 1'b0);
+      stream.push_back(d);
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_quiet(300);
+      @(posedge clk_axi);
+      core_reset_pulse(4);
+      wait_core_up();
+      wait_edge(w0 + 40);
+      eth_log_cycle.delete();
+      eth_log_on = 1'b1;
+      foreach (stream[i]) begin
+        d = stream[i];
+        if (!d[13]) d[11] = pass[0];
+        eth_queue.push_back(d);
+      end
+      wait_quiet(500);
+      eth_log_on = 1'b0;
+      taken[pass] = eth_log_cycle;
+    end
+
+    $display("REPLAY %0d RoCE descriptors taken over %0d and %0d cycles", stream.size(),
+             taken[0][$] - taken[0][0] + 1, taken[1][$] - taken[1][0] + 1);
+    if (taken[0].size() != stream.size() || taken[1].size() != stream.size())
+      fail($sformatf("replayed RoCE streams took %0d and %0d of %0d descriptors",
+                     taken[0].size(), taken[1].size(), stream.size()));
+    foreach (taken[0][i]) begin
+      if (i < taken[1].size() && taken[0][i] != taken[1][i]) begin
+        fail($sformatf("RoCE descriptor %0d taken at cycle %0d, and at %0d with the limited bit set",
+                       i, taken[0][i], taken[1][i]));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_registers();
     int flow;
     logic [127:0] value;
@@ -2555,6 +2610,9 @@ module ccp_slice_tb;
     wait_clear_of_sweep(300, 300);
     row_read(300);
 
+    // Limited bit on descriptors that are not CNPs, against E2I's room for CUTs
+    limited_bit_replay();
+
     check_all_registers();
     finish_run(1'b0);
   endtask
@@ -2616,6 +2674,27 @@ module ccp_slice_tb;
       flows.push_back(visitors[i] ^ 'h48);
     end
     foreach (flows[i]) row_read(flows[i]);
+  endtask
+
+  // Rows A, B and C of one macro, kept in flight by a round robin, hold the
+  // first three buffer entries, so a new row D lands in the last one. C goes
+  // idle and drains as D lands, and the new row E behind it then reads the
+  // macro, so D waits in the buffer for a later cycle. Every op runs in the
+  // wheel's idle slots, where no SWEEP moves the pipeline timing.
+  task automatic last_entry_wait(input int macro_index);
+    int rows [$];
+    for (int f = 0; f < FLOWS && rows.size() < 5; f++)
+      if (flow_macro(f) == macro_index) rows.push_back(f);
+    wait_quiet(200);
+    wait_slot(SWEEP_SPAN + 2, SWEEP_SPAN + 40);
+    repeat (3) for (int i = 0; i < 3; i++) send_ib(rows[i], 64);
+    send_ib(rows[3], 64);
+    send_ib(rows[0], 64);
+    send_ib(rows[1], 64);
+    send_ib(rows[0], 64);
+    send_ib(rows[4], 64);
+    wait_quiet(200);
+    foreach (rows[i]) row_read(rows[i]);
   endtask
 
   task automatic run_rates();
@@ -2688,6 +2767,9 @@ module ccp_slice_tb;
 
     // Write buffer rows of one macro, flows apart in bits 8 to 10 only
     for (int m = 0; m < 8; m++) twin_rows(m);
+
+    // The last write buffer entry of each macro held while its row is idle
+    for (int m = 0; m < 8; m++) last_entry_wait(m);
 
     // Deferred flows resume after their sweep
     wait_cycles(PERIOD);
@@ -2898,6 +2980,62 @@ module ccp_slice_tb;
     send_ib(flow, 256);
   endtask
 
+  // Three deferred flows in every bank resume in consecutive SWEEP slots
+  // while the XON port is held, so each bank's queue holds three eligible
+  // XONs when the port opens. The port then takes one XON every other cycle,
+  // so the arbiter also sees cycles without a grant. It must still take the
+  // banks in turn for as long as more than one bank has XONs left.
+  task automatic xon_round_robin();
+    int flows [$];
+    int first_slot;
+    int last_flow;
+    int left [8];
+    int banks_left;
+    int previous;
+    first_slot = ((wheel_slot() + 500 + 360 * banks) % (SWEEP_SPAN - 8 * banks)) & ~(2 * banks - 1);
+    for (int i = 0; i < 3; i++)
+      for (int b = 0; b < banks; b++)
+        flows.push_back(slot_flow(first_slot + 2 * banks * i + 2 * b, banks));
+    foreach (flows[i]) defer_flow(flows[i], 100);
+    wait_quiet(300);
+
+    last_flow = flows[flows.size() - 1];
+    while (cycles_to_sweep(flows[0]) != 40) tick();
+    set_ready_mode(R_XON, 3);
+    while (cycles_to_sweep(last_flow) != 0) tick();
+    wait_cycles(30);
+    foreach (flows[i])
+      if (xon_exp[flows[i]].size() != 1)
+        fail($sformatf("flow %0d holds %0d XONs at the held port, expected 1",
+                       flows[i], xon_exp[flows[i]].size()));
+
+    xon_log_bank.delete();
+    xon_log_on = 1'b1;
+    set_ready_mode(R_XON, 2);
+    rdy_low_min[R_XON]  = 1;
+    rdy_low_max[R_XON]  = 1;
+    rdy_high_min[R_XON] = 1;
+    rdy_high_max[R_XON] = 1;
+    wait_cycles(40);
+    xon_log_on = 1'b0;
+    set_ready_mode(R_XON, 0);
+
+    for (int b = 0; b < banks; b++) left[b] = 3;
+    banks_left = banks;
+    previous   = -1;
+    if (xon_log_bank.size() != flows.size())
+      fail($sformatf("%0d XONs left the opened port, expected %0d", xon_log_bank.size(), flows.size()));
+    foreach (xon_log_bank[i]) begin
+      if (xon_log_bank[i] == previous && banks_left > 1)
+        fail($sformatf("XON %0d after the port opened is bank %0d's again while another bank waits",
+                       i, previous));
+      previous = xon_log_bank[i];
+      left[previous]--;
+      if (left[previous] == 0) banks_left--;
+    end
+    wait_quiet(300);
+  endtask
+
   task automatic run_order();
     int flow_a;
     int flow_b;
@@ -2959,6 +3097,10 @@ module ccp_slice_tb;
     ib_gen_on = 1'b0;
     wait_quiet(2000);
     wait_cycles(PERIOD);
+
+    // Round robin over the banks' XON queues
+    xon_round_robin();
+
     if (both_ports_cycles == 0) fail("no cycle moved a verdict and an XON of different flows together");
     $display("ORDER cycles with a verdict and an XON together: %0d", both_ports_cycles);
     counters_check();
