@@ -75,6 +75,12 @@ register sees a clock edge while reset is asserted. The synchronizer
 flip-flops are never gated and are kept out of the scan chains. In test
 mode they are bypassed from the pins.
 
+Shift mode times each reset pin as a synchronous input against a clock
+latency of 350 to 400 ps, so the placement stage puts eight BUFx2 cells
+behind each pin, about 140 ps at SS and 70 ps at FF. Run 3 missed hold
+there by 76 ps at SS and 47 ps at FF. Func mode bounds the pin's path to
+941 ps, which the chain leaves far from reach.
+
 Assertion is synchronized as well as release, because the synchronized
 reset drives crossing signals and boundary handshakes that a running
 neighbour or the other domain samples. An asynchronously asserted reset
@@ -365,7 +371,21 @@ Edge   Stage         Work
 The same-flow rule closes a one-cycle loop: from the result register
 through the forwarding multiplexer, the token debit and the pass compare
 back to the result register. The flow compare is made in S1 and carried
-as a registered select, so the loop holds no compare. Only the token debit
+as a registered select, so the loop holds no compare.
+
+The compares of S1 are themselves made a cycle ahead: as an op enters S1,
+its flow is compared with the ops that S2, S3 and S4 and the write buffer
+will hold at the next edge, and an op that stays in S1 moves its compares
+on with the pipeline. So are the compares of each buffer entry with the
+ops in S2 to S4, which decide what may drain. The macro's address, enable
+and write data then follow registers through the issue and drain
+decisions only, with no compare in between. Run 3 called for this: its
+compares fed the macro address through about 860 ps at SS, where one cycle
+is 941 ps. The op's macro number, an xor of its flow bits, is registered
+with the op for the same reason: in run 5 that xor led the path through
+the buffer count and the stall to the macro address. Assertions in the
+bank check each registered compare and the macro number against what they
+replace in every simulation. Only the token debit
 closes in one cycle. Any other op directly behind an op of the same flow,
 and any op directly behind a CUT of the same flow, waits one cycle in S1,
 so its row comes through S3. This lets the CUT multiply, the SWEEP
@@ -556,7 +576,10 @@ flip-flop and every cell with five or more signal pins by one site on each
 side before every legalization, and keeps clock trunks on M6 and M7.
 
 The outline is fixed with the frozen RTL. The following table gives it, as
-the floorplan stage of run 3 measured it.
+the floorplan stage of run 3 measured it. The floorplan stage now holds
+this core as a constant. The registered compares of section 7.2 came after
+the freeze; their netlist would give a core of 268.920 x 179.280 um by the
+same rule, and in the fixed outline it plans 55.7% (run 5).
 
 ==========================  ==========================
 Item                        Value
@@ -577,10 +600,18 @@ router keeps every net of a clock network in one layer range, so the leaf
 nets run on M6 and M7 as well and reach their registers by via stacks.
 
 The tree builder balances the clock gates' branches against the ungated
-registers with delay buffers at the root of the register tree. The macro
+registers with delay buffers at the root of the register tree, but only
+coarsely: in run 3 the branches' registers arrived from 337 to 405 ps at
+SS and the gates' own clock pins from 185 to 336 ps. Clock nets longer than
+70 um then get buffers, since such leaf nets broke the clock slew limit.
+After the tree, a branch whose registers arrive earlier than the ungated
+registers' mean gets buffers in front of its gate's clock pin, one for
+about 16 ps at SS, which moves the branch later and gives the gate's enable
+that time back. The macro
 clock pins are taken off the tree while it is built. Each is then driven by
-a buffer of its own from the ungated clk_core net that puts it 30 to 50 ps
-ahead of the earliest flip-flop that drives the macro at FF, because each
+a buffer of its own from the ungated clk_core net that puts it 36 to 50 ps
+ahead of the earliest flip-flop that drives the macro at FF with placement
+parasitics, so that it stays 30 ps ahead with extracted ones, because each
 macro input needs 50 ps of hold, derated by 10%, plus 8 ps of uncertainty,
 against a flip-flop clock-to-output of 26 to 43 ps. Setup into the macros
 is checked at SS with that offset, which is about twice as large there.

@@ -65,6 +65,13 @@ set core_area     [expr {$placed_area / $utilization}]
 set height_step   [expr {8 * $row_height}]
 set core_height   [expr {round(sqrt($core_area / 1.5) / $height_step) * $height_step}]
 set core_width    [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: the netlist as read would give a core of %.3f x %.3f um" $core_width $core_height]
+
+# The outline is fixed with the frozen RTL: the core that the rule above
+# gave for it in run 3. A later RTL change keeps it, and the planned
+# utilization below follows the netlist.
+set core_width    270.432
+set core_height   179.280
 
 # The die keeps 8 rows (40 sites) around the core for the pins.
 set margin        [expr {8 * $row_height}]

@@ -6,7 +6,6 @@ set input_db 3_2_scan_stitch.odb
 source [file dirname [info script]]/setup.tcl
 
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -22,11 +21,69 @@ foreach port {scan_en test_mode} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset delay
+# ----------------------------------------------------------------------------
+# Shift mode times each reset pin as a synchronous input with no hold
+# exception. In run 3 its path to the synchronizer's first stage missed hold
+# by 76 ps at SS and 47 ps at FF against the clock latency. Eight buffers at
+# each pin add about 140 ps at SS and 70 ps at FF, well inside the 941 ps
+# bound that func mode puts on the pin.
+foreach port {rst_core_n rst_axi_n} {
+  for {set stage 0} {$stage < 8} {incr stage} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -buffer_name ${port}_delay_$stage -net_name ${port}_delayed_$stage
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell for each constant, and in run 3 one of them
+# drove the 187 port buffers of the constant CNP header and verdict bits at
+# 0.91 ns of slew. Each load gets a tie cell of its own at its own place,
+# which the detailed placement of the next stage legalizes.
+set ties 0
+foreach tie [$block getInsts] {
+  set master [$tie getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach load [lrange $loads 1 end] {
+    set name tie_split_$ties
+    set pin  [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    make_instance $name [$master getName]
+    odb::dbNet_create $block ${name}_net
+    disconnect_pin [$net getName] $pin
+    connect_pin ${name}_net $pin
+    connect_pin ${name}_net $name/[[$output getMTerm] getName]
+    set inst [$block findInst $name]
+    lassign [[$load getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ties
+  }
+}
+puts "placed: $ties tie cells added, one for each constant load"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # scan_en and test_mode are constants under case analysis in both modes, so
 # repair would leave their nets, which reach every scan flop and clock gate,
 # on one buffer. They are repaired with the case analysis lifted.
+estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
