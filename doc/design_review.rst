@@ -252,3 +252,22 @@ The following table lists every finding.
      - The interface specification allows an access at that edge and
        answers it SLVERR.
      - test=reset_traffic, test=reset_min
+   * - DW-9
+     - The bank's S1 flow compares feed the macro address, enable and
+       write data through the stall and drain decisions, about 860 ps at
+       SS in a 941 ps cycle, and the macro clock must lead those
+       registers.
+     - serious
+     - Every S1 compare, the write buffer's compares with S2 to S4 and the
+       op's macro number are registered a cycle ahead (specification,
+       section 7.2).
+     - run 3 (runs/run3_first_full_pass.rst), run 5; assertions in every
+       bench run
+   * - DW-10
+     - The tree builder leaves the clock gates' branches 85 ps apart and
+       their clock pins up to 200 ps ahead of the registers that drive
+       their enables.
+     - serious
+     - Buffers in front of each early gate bring its branch to the mean
+       of the ungated registers (specification, section 15).
+     - run 5

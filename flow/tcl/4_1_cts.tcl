@@ -38,5 +38,11 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
+# The tree builder leaves some leaf nets of the clock gates' branches 115
+# to 185 um long (run 3), whose registers follow the data path: one of them
+# broke the 60 ps clock slew limit at TT. Each clock net longer than 70 um
+# gets buffers.
+repair_clock_nets -max_wire_length 70
+
 write_db $build/4_1_cts.odb
 

@@ -21,14 +21,68 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate branches
+# ----------------------------------------------------------------------------
+# The tree builder balances the clock gates' branches against the ungated
+# registers only coarsely. In run 3 the registers of one branch arrived
+# from 337 to 405 ps at SS and the gates' clock pins from 185 to 336 ps, so
+# a gate's enable lost up to 200 ps of its cycle. Buffers in front of a
+# gate's clock pin move its whole branch later, up to the mean arrival of
+# the ungated registers, and give its enable that time back. A branch that
+# arrives later than that keeps its place.
+set gate_buffer BUFx4f_ASAP7_75t_L
+set gate_step   16.0
+set groups      [clock_gate_groups clk_core]
+set ungated     [dict get $groups ROOT]
+set gate_target [clock_mean_arrival $ungated ss]
+set gate_index  0
+puts [format "cts: %d clock gates, %d ungated registers at %.1f ps mean at SS" \
+  [expr {[dict size $groups] - 1}] [llength $ungated] $gate_target]
+for {set round 0} {$round < 3} {incr round} {
+  # Every branch is measured before any edit, so that the timer updates
+  # once a round.
+  set added 0
+  set means {}
+  dict for {gate pins} $groups {
+    if {$gate ne "ROOT" && [llength $pins] > 0} {
+      dict set means $gate [clock_mean_arrival $pins ss]
+    }
+  }
+  dict for {gate mean} $means {
+    set count [expr {int(floor(($gate_target - $mean) / $gate_step + 0.5))}]
+    if {$count <= 0} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [[$inst findITerm CLK] getNet]
+      clock_insert_buffer $net [list [get_pins $gate/CLK]] $gate_buffer gate_delay_$gate_index $x $y
+      incr gate_index
+    }
+    incr added $count
+  }
+  puts [format "cts: round %d, branch means %.1f to %.1f ps at SS, %d buffers added" \
+    $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $gate_index buffers in front of clock gates"
+
+# ----------------------------------------------------------------------------
 # Macro clocks
 # ----------------------------------------------------------------------------
 # Each macro input needs about 58 ps of hold at FF against 26 to 43 ps of
 # flop clock-to-output, so each macro clock must lead the registers that
 # drive it by at least 30 ps at FF. The lead roughly doubles at SS, where it
-# is lost from setup into the macro, so it aims at 45 ps.
-set macro_lead_min    32.0
-set macro_lead_target 45.0
+# is lost from setup into the macro. Placement parasitics read the lead up
+# to 3 ps longer than run 3's extracted ones, which gave 29.8 ps for two
+# macros that this stage had read at 33 ps, so it aims at 48 ps and moves a
+# buffer whose lead reads under 36 ps.
+set macro_lead_min    36.0
+set macro_lead_target 48.0
 set macro_buffer      BUFx4f_ASAP7_75t_L
 
 # The macros' own clock is ungated, so only nets of clk_core ahead of the
@@ -89,14 +143,18 @@ proc macro_clock_source {sources wanted x y} {
 }
 
 # The first choice allows 45 ps for the buffer, its wire and the macro's
-# 25 fF clock pin. Each later round measures the lead and moves the input of
-# a buffer whose lead is short to an earlier net, so the rounds converge.
+# 25 fF clock pin, and 10 ps more, so that most leads come out long. Each
+# later round reads every lead before any edit. A short lead moves the
+# buffer's input to an earlier net. A long one gets buffers in series on
+# the macro's own clock net, which change no other macro's clock: in run 5
+# moving inputs alone did not settle in four rounds, since each buffer
+# stands at its macro and its input wire loads the net that it leaves.
 set buffers {}
 set index 0
 dict for {macro_name earliest} $earliest_arrivals {
   set clock_pin [[$block findInst $macro_name] findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set wanted [expr {$earliest - $macro_lead_target - 45.0}]
+  set wanted [expr {$earliest - $macro_lead_target - 55.0}]
   set source [macro_clock_source $sources $wanted $pin_x $pin_y]
   if {$source eq ""} {
     error "no ungated clk_core net arrives near [format %.1f $wanted] ps at FF for $macro_name"
@@ -106,34 +164,57 @@ dict for {macro_name earliest} $earliest_arrivals {
   incr index
 }
 
-estimate_parasitics -placement
-for {set round 0} {$round < 4} {incr round} {
-  set moved 0
+set macro_lead_max [expr {$macro_lead_target + 12.0}]
+set series_step    10.0
+set series_index   0
+
+proc macro_leads {buffers earliest_arrivals} {
+  set leads {}
   dict for {macro_name entry} $buffers {
-    lassign $entry buffer source
-    set earliest [dict get $earliest_arrivals $macro_name]
-    set lead     [expr {$earliest - [clock_arrival [get_pins $macro_name/clk] ff]}]
-    puts [format "cts: %s lead %.1f ps at FF from %s" $macro_name $lead [$source getName]]
-    if {$lead >= $macro_lead_min} {
-      continue
-    }
-    set source_arrival [dict get $source_arrivals [$source getName]]
-    set wanted [expr {$source_arrival + $lead - $macro_lead_target}]
-    lassign [$buffer getLocation] x y
-    set next [macro_clock_source $sources $wanted $x $y]
-    if {$next eq "" || $next eq $source} {
-      continue
-    }
-    disconnect_pin [$source getName] [$buffer getName]/A
-    connect_pin [$next getName] [$buffer getName]/A
-    dict set buffers $macro_name [list $buffer $next]
-    incr moved
+    set arrival [clock_arrival [get_pins $macro_name/clk] ff]
+    dict set leads $macro_name [expr {[dict get $earliest_arrivals $macro_name] - $arrival}]
   }
-  if {$moved == 0} {
+  return $leads
+}
+
+estimate_parasitics -placement
+for {set round 0} {$round < 8} {incr round} {
+  set leads [macro_leads $buffers $earliest_arrivals]
+  set edits 0
+  dict for {macro_name lead} $leads {
+    lassign [dict get $buffers $macro_name] buffer source
+    puts [format "cts: round %d, %s lead %.1f ps at FF from %s" $round $macro_name $lead [$source getName]]
+    if {$lead < $macro_lead_min} {
+      set source_arrival [dict get $source_arrivals [$source getName]]
+      set wanted [expr {$source_arrival + $lead - $macro_lead_target}]
+      lassign [$buffer getLocation] x y
+      set next [macro_clock_source $sources $wanted $x $y]
+      if {$next eq "" || $next eq $source} {
+        continue
+      }
+      disconnect_pin [$source getName] [$buffer getName]/A
+      connect_pin [$next getName] [$buffer getName]/A
+      dict set buffers $macro_name [list $buffer $next]
+      incr edits
+    } elseif {$lead > $macro_lead_max} {
+      set count [expr {max(1, int(floor(($lead - $macro_lead_target) / $series_step)))}]
+      lassign [[[$block findInst $macro_name] findITerm clk] getAvgXY] found x y
+      for {set stage 0} {$stage < $count} {incr stage} {
+        set net [[[$block findInst $macro_name] findITerm clk] getNet]
+        clock_insert_buffer $net [list [get_pins $macro_name/clk]] $macro_buffer macro_clock_delay_$series_index $x $y
+        incr series_index
+      }
+      incr edits
+    }
+  }
+  if {$edits == 0} {
     break
   }
   estimate_parasitics -placement
 }
+set leads [macro_leads $buffers $earliest_arrivals]
+puts [format "cts: macro clock leads %.1f to %.1f ps at FF, %d buffers in series" \
+  [tcl::mathfunc::min {*}[dict values $leads]] [tcl::mathfunc::max {*}[dict values $leads]] $series_index]
 
 # ----------------------------------------------------------------------------
 # clk_axi balance

@@ -14,14 +14,13 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup repair is bounded, since what misses after the tree is mostly the
-# clock lead of the macros against their late input registers, which no
-# resizing recovers. Hold is repaired at SS and FF together, with 10 ps
-# kept over the 8 ps of uncertainty for the change from placement to
-# routed parasitics.
+# Setup is repaired with 20 ps kept for the change from placement to
+# global-route parasitics, which cost run 3 about 45 ps. Hold is repaired
+# at SS and FF together, with 15 ps kept over the 8 ps of uncertainty: run
+# 3 kept 10 ps and missed by 2.7 ps at sign-off.
 repair_design
-repair_timing -setup -max_passes 20 -repair_tns 0 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+repair_timing -setup -setup_margin 20 -max_passes 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 15
 
 # ----------------------------------------------------------------------------
 # Legalization

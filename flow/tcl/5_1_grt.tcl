@@ -45,14 +45,17 @@ global_route \
 # ----------------------------------------------------------------------------
 # Hold repair on global routes
 # ----------------------------------------------------------------------------
-# Hold moves by tens of ps from placement to routed parasitics, so it is
-# repaired again here, with the new buffers routed incrementally.
+# Setup and hold move by tens of ps from placement to routed parasitics,
+# so both are repaired again here, with the changed nets routed
+# incrementally. Hold keeps 20 ps: run 3 kept 10 ps here, read +5.6 ps on
+# global routes and -2.7 ps at sign-off.
 estimate_parasitics -global_routing
 puts [format "grt: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -setup -setup_margin 5 -max_passes 50
+repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 rules_pad
 detailed_placement
 check_placement

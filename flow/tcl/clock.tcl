@@ -132,3 +132,40 @@ proc clock_insert_buffer {from_net load_pins cell name x y} {
   [$block findNet ${name}_out] setSigType CLOCK
   return $inst
 }
+
+# Registers behind each clock gate of a clock, and those ahead of every
+# gate under the key ROOT: a dict from the gate's instance name to the
+# clock pins of its registers. A gate behind another gate has its own key.
+proc clock_gate_groups {port} {
+  set block  [ord::get_db_block]
+  set groups {}
+  set stack  [list [list [[$block findBTerm $port] getNet] ROOT]]
+  while {[llength $stack] > 0} {
+    set stack [lassign $stack entry]
+    lassign $entry net group
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set next $group
+      if {[string match ICG* [$master getName]]} {
+        set next [$inst getName]
+        dict lappend groups $next
+      } elseif {[$master isSequential]} {
+        dict lappend groups $group [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend stack [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  return $groups
+}
