@@ -27,7 +27,7 @@ run_stage = mkdir -p $(STAGE_LOGS); \
     tail -n 20 $(STAGE_LOGS)/$(1).log; exit 1; \
   fi; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(STAGE_LOGS)/stage_times.txt; \
-  grep -E '^(floorplan|macros|pins|rules|taps|pdn|scan|placed|cts|grt|route|final):' $(STAGE_LOGS)/$(1).log || true
+  grep -E '^(floorplan|macros|pins|rules|taps|pdn|scan|placed|cts|grt|route|eco|final):' $(STAGE_LOGS)/$(1).log || true
 
 COMMON_TCL := $(PHYSICAL_TCL)/setup.tcl $(PHYSICAL_TCL)/rules.tcl
 
@@ -56,20 +56,22 @@ $(eval $(call stage,4_2_clocks,$(BUILD)/4_1_cts.odb,$(SDC) $(PHYSICAL_TCL)/clock
 $(eval $(call stage,4_3_repair,$(BUILD)/4_2_clocks.odb,$(SDC)))
 $(eval $(call stage,5_1_grt,$(BUILD)/4_3_repair.odb,$(SDC)))
 $(eval $(call stage,5_2_route,$(BUILD)/5_1_grt.odb,))
-$(eval $(call stage,5_3_fill,$(BUILD)/5_2_route.odb,))
+$(eval $(call stage,5_3_eco,$(BUILD)/5_2_route.odb,$(SDC)))
+$(eval $(call stage,5_4_fill,$(BUILD)/5_3_eco.odb,))
 
 $(SCAN_CHAINS): $(BUILD)/3_2_scan_stitch.odb
 
 $(PLACED_DB): $(BUILD)/3_4_dplace.odb
 	ln -sf 3_4_dplace.odb $@
 
-.PHONY: floorplan gplace place cts grt route
+.PHONY: floorplan gplace place cts grt route eco
 floorplan: $(BUILD)/2_5_scan_swap.odb
 gplace: $(BUILD)/3_2_scan_stitch.odb
 place: $(PLACED_DB)
 cts: $(BUILD)/4_3_repair.odb
 grt: $(BUILD)/5_1_grt.odb
-route: $(FINAL_DB)
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
@@ -82,8 +84,8 @@ FINAL_GDS := $(BUILD)/final.gds
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 KLAYOUT   := $(BUILD)/klayout
 
-$(FINAL_DB): $(BUILD)/5_3_fill.odb
-	ln -sf 5_3_fill.odb $@
+$(FINAL_DB): $(BUILD)/5_4_fill.odb
+	ln -sf 5_4_fill.odb $@
 
 $(FINAL_GDS): $(FINAL_DB)
 	mkdir -p $(KLAYOUT)

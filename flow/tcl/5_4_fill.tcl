@@ -1,8 +1,8 @@
 # ============================================================================
-# 5_3_fill.tcl : filler cells, supplies and the final database
+# 5_4_fill.tcl : filler cells, supplies and the final database
 # ============================================================================
 
-set input_db 5_2_route.odb
+set input_db 5_3_eco.odb
 source [file dirname [info script]]/setup.tcl
 
 # The filler placer fills next to each cell with the fillers of its own
@@ -11,6 +11,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement
 
-write_db  $build/5_3_fill.odb
+write_db  $build/5_4_fill.odb
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
