@@ -94,10 +94,14 @@ early: $(EARLY_DB)
 OWN_CHECKS := rule-report rule-report-cases design-figures design-figures-cases \
               scan-shift scan-shift-cases four-state four-state-cases
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(NETLIST)
 	@failed=""; \
-	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -125,9 +129,11 @@ ci: bench ci-flow
 # Rule report and design figures
 # ----------------------------------------------------------------------------
 # Both read a routed database. The figures are read one corner to a
-# session. Each bad input in tests/cases/ is a patch applied in memory, and
+# session, with the parasitics that the sign-off run extracted from it, so
+# they follow that run. Each bad input in tests/cases/ is a patch applied in memory, and
 # counts as rejected only when the run prints its FAIL line.
 REPORT_DB     ?= $(BUILD)/final.odb
+REPORT_SPEF   ?= $(BUILD)/signoff/parasitics
 RULE_CASES    := $(sort $(wildcard tests/cases/rules_*.tcl))
 FIGURE_CASES  := $(sort $(wildcard tests/cases/figures_*.tcl))
 
@@ -156,7 +162,8 @@ design-figures: $(REPORT_DB)
 	@mkdir -p $(STAGE_LOGS); \
 	failed=0; \
 	for corner in ss ff; do \
-	  FIGURES_DB=$(REPORT_DB) FIGURES_CORNER=$$corner openroad -no_init -exit scripts/design_figures.tcl \
+	  FIGURES_DB=$(REPORT_DB) FIGURES_CORNER=$$corner FIGURES_SPEF=$(REPORT_SPEF)/$${corner^^}.spef \
+	    openroad -no_init -exit scripts/design_figures.tcl \
 	    | tee $(STAGE_LOGS)/design_figures_$$corner.log || failed=1; \
 	done; \
 	exit $$failed
@@ -169,7 +176,8 @@ design-figures-cases: $(REPORT_DB) $(PLACED_DB)
 	  database=$${spec%%:*}; \
 	  patch=$${spec#*:}; \
 	  name=$$(basename $${patch:-figures_ideal_clocks} .tcl); \
-	  if env FIGURES_DB=$$database FIGURES_CORNER=ff $${patch:+FIGURES_PATCH=$$patch} FIGURES_REPORT=$(BUILD)/reports/$$name.txt \
+	  if env FIGURES_DB=$$database FIGURES_CORNER=ff $${patch:+FIGURES_PATCH=$$patch FIGURES_SPEF=$(REPORT_SPEF)/FF.spef} \
+	       FIGURES_REPORT=$(BUILD)/reports/$$name.txt \
 	       openroad -no_init -exit scripts/design_figures.tcl > $(STAGE_LOGS)/$$name.log 2>&1; then \
 	    echo "$$name: accepted, but must be rejected"; failed=1; \
 	  elif grep -q '^figures: .*FAIL' $(STAGE_LOGS)/$$name.log; then \

@@ -280,10 +280,21 @@ if {!$built} {
 } else {
   set ::clock_tree_built 1
   read_sdc $sdc
+  # A routed database is read with its extracted parasitics. Without them
+  # the placement estimate stands in, with the clock wires on M6 as the tree
+  # stages assume; it read macro clocks about 95 ps late at FF on run 3's
+  # routed database, against the extracted parasitics.
   if {[info exists ::env(FIGURES_SPEF)]} {
+    if {![file exists $::env(FIGURES_SPEF)]} {
+      puts "figures: FAIL, no parasitics at $::env(FIGURES_SPEF)"
+      exit 1
+    }
     read_spef $::env(FIGURES_SPEF)
+    note "parasitics from $::env(FIGURES_SPEF)"
   } else {
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
+    note "parasitics estimated from placement, clock wires on M6"
   }
   set_propagated_clock [all_clocks]
 
