@@ -1,23 +1,22 @@
 # ============================================================================
-# 5_3_eco.tcl : last setup and hold repair on the routed database
+# 5_3_eco.tcl : threshold-voltage ECO on the routed database
 # ============================================================================
 
 set input_db 5_2_route.odb
 source [file dirname [info script]]/setup.tcl
-source $flow_tcl/rules.tcl
 
 set ::clock_tree_built 1
 source $::env(SDC)
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
 file mkdir $build/reports
 
 # ----------------------------------------------------------------------------
 # Timing on the routed wires
 # ----------------------------------------------------------------------------
 # The routed wires are extracted with the kit's rules, one model for both
-# corners. The stage changes nothing when both setup and hold are met.
+# corners. Extraction reorders the wires in the database, and in run 5 the
+# GDS merge then lost 9 of their shapes, so the swaps are applied to a
+# fresh copy of the routed database, which is what the stage writes. The
+# stage changes nothing when setup is met.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -26,137 +25,120 @@ proc eco_extract {} {
   file delete $::build/5_3_eco.spef
 }
 
-proc eco_slacks {} {
-  list [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}]
+proc eco_report {label path} {
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set tns   [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+  set hold  [expr {1e12 * [sta::worst_slack_cmd min]}]
+  puts [format "eco: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup $tns $hold]
+  report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $path
+  report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded >> $path
+  return $setup
 }
 
 eco_extract
-lassign [eco_slacks] setup_before tns_before hold_before
-puts [format "eco: extracted, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-  $setup_before $tns_before $hold_before]
-report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $build/reports/5_3_eco_before.rpt
-report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded \
-  >> $build/reports/5_3_eco_before.rpt
-
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-  puts "eco: timing met on the routed wires, nothing changed"
-  write_db $build/5_3_eco.odb
+if {[eco_report "extracted" $build/reports/5_3_eco_before.rpt] >= 0.0} {
+  puts "eco: setup met on the routed wires, nothing changed"
+  file copy -force $build/$input_db $build/5_3_eco.odb
   exit
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Threshold-voltage swaps
 # ----------------------------------------------------------------------------
-# Every net's pins, every cell's master and place are kept, so that the nets
-# that the repair touches can be found afterwards.
-proc net_pins {net} {
-  set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]
-}
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set cells_before {}
-set placed_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed_before $inst
+# Setup is repaired by moving the logic cells of each failing path one
+# threshold voltage faster (RVT to LVT, LVT to SLVT). The kit's flavours
+# share footprint and pins, so no wire moves. In run 5 a repair that also
+# resized cells and added a hold buffer made the detailed router run away
+# on the 128 changed nets (1.8 million violations at 70% of its first pass,
+# 37.7 GB), and the resizer's own swap-only repair crashed (signal 11).
+# A round whose swaps make hold worse than before is taken back.
+proc eco_faster_master {master} {
+  if {![regexp {^(.*)_(R|L)$} [$master getName] -> base flavour]} {
+    return NULL
   }
+  [ord::get_db] findMaster ${base}_[expr {$flavour eq "R" ? "L" : "SL"}]
 }
 
-# Setup is repaired by sizing and threshold-voltage swaps only: rebuffering
-# stops (RSZ-0074) on nets that the router has already routed.
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -max_passes 50 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-
-# Only new and resized cells move: the rest is locked while the placer
-# legalizes them.
-foreach inst $placed_before {
-  if {[cell_state $inst] eq [dict get $cells_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
+proc eco_drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
   }
-}
-rules_pad
-detailed_placement
-check_placement
-foreach inst $placed_before {
-  $inst setPlacementStatus PLACED
+  return 0
 }
 
-# A net whose pins changed, or one of whose cells changed master, place or
-# orientation, loses its wires, so that the router routes it again.
-set touched {}
-foreach net [$block getNets] {
-  set name    [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
-        set changed 1
-        break
+set hold_before [expr {1e12 * [sta::worst_slack_cmd min]}]
+set swapped 0
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max 0.0 -corner ss]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set swaps {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [$inst getName]
+      if {[dict exists $swaps $name] || [[$inst getMaster] isSequential] || [eco_drives_clock $inst]} {
+        continue
+      }
+      set faster [eco_faster_master [$inst getMaster]]
+      if {$faster ne "NULL"} {
+        dict set swaps $name [list $inst [$inst getMaster] $faster]
       }
     }
   }
-  if {$changed} {
-    lappend touched $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-puts "eco: [llength $touched] nets to route again"
-
-# On the routed database the incremental router reports congestion
-# (GRT-0116) that the detailed router then resolves, so it is allowed here
-# and the report is kept.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build/reports/5_3_eco_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-# The router can stop with DRT-1231 on a pin of a net that the repair did
-# not touch. That net then loses its wires too, and the router runs again.
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {[dict size $swaps] == 0} {
     break
   }
-  puts "eco: detailed route stopped: $message"
-  set nets {}
-  foreach pin [regexp -all -inline {\S+/\S+} $message] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+  dict for {name swap} $swaps {
+    lassign $swap inst slower faster
+    $inst swapMaster $faster
+  }
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  if {$hold < min(0.0, $hold_before)} {
+    dict for {name swap} $swaps {
+      lassign $swap inst slower faster
+      $inst swapMaster $slower
     }
+    puts [format "eco: round %d taken back, hold WNS %.1f ps" $round $hold]
+    break
   }
-  if {[llength $nets] == 0} {
-    error "eco: detailed route stopped and no net was named: $message"
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $nets] more nets to route again"
+  incr swapped [dict size $swaps]
+  puts [format "eco: round %d, %d failing endpoints, %d cells swapped, setup WNS %.1f ps" \
+    $round [llength $paths] [dict size $swaps] [expr {1e12 * [sta::worst_slack_cmd max]}]]
 }
-puts "eco: [detailed_route_num_drvs] violations after detailed route"
+puts "eco: $swapped cells swapped to a faster threshold voltage"
 
-eco_extract
-lassign [eco_slacks] setup_after tns_after hold_after
-puts [format "eco: after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-  $setup_after $tns_after $hold_after]
-report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $build/reports/5_3_eco_after.rpt
-report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded \
-  >> $build/reports/5_3_eco_after.rpt
+# The wires are unchanged, so the extracted parasitics still hold.
+eco_report "after the swaps" $build/reports/5_3_eco_after.rpt
 
-write_db $build/5_3_eco.odb
+# ----------------------------------------------------------------------------
+# Routed database with the swaps
+# ----------------------------------------------------------------------------
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/$input_db
+set routed_block [[$routed getChip] getBlock]
+set applied 0
+foreach inst [$block getInsts] {
+  set copy [$routed_block findInst [$inst getName]]
+  if {$copy eq "NULL"} {
+    error "eco: [$inst getName] is missing from the routed database"
+  }
+  set master [[$inst getMaster] getName]
+  if {[[$copy getMaster] getName] ne $master} {
+    $copy swapMaster [$routed findMaster $master]
+    incr applied
+  }
+}
+if {$applied != $swapped} {
+  error "eco: $applied swaps applied to the routed database, $swapped made"
+}
+odb::write_db $routed $build/5_3_eco.odb
+puts "eco: $applied swaps written to the routed database"
