@@ -85,14 +85,15 @@ The following table lists every finding.
      - serious
      - Channel width is (core width - 200.6 um) / 6. Most macro wires
        leave over the macros. The floorplan check holds the widths.
-     - floorplan check in CI; run 3 global route, 0 overflow on every
-       layer
+     - floorplan check in CI; runs 3 and 5 global route, 0 overflow on
+       every layer
    * - DR-09
      - Macro inputs need about 4,000 hold buffers.
      - serious
      - Macro clocks lead their input flops by at least 30 ps at FF.
-     - run 3: 6,993 hold buffers, sign-off hold met at every macro pin;
-       the lead itself is read two ways that disagree (open)
+     - run 5: leads of 34.5 to 58.2 ps at FF on extracted parasitics
+       (design figures), sign-off hold met at every macro pin, 10,911
+       hold buffers
    * - DR-10
      - At BANKS = 2 a bank spans two channels 42 um apart.
      - minor
@@ -104,14 +105,14 @@ The following table lists every finding.
      - minor
      - Landings sit on the four free tracks of every five. The rule report
        measures them.
-     - run 3 rule report, 0 shapes on reserved tracks
+     - runs 3 and 5 rule report, 0 shapes on reserved tracks
    * - DR-12
      - A clock-gated counter or pointer sees no edge during a synchronous
        reset and keeps garbage.
      - serious
      - Every gate's enable is ORed with its domain's reset.
-     - test=reset_traffic; run 3 gate-level runs from random and all-ones
-       starts; four-state run
+     - test=reset_traffic; runs 3 and 5 gate-level runs from random and
+       all-ones starts; four-state run
    * - DR-13
      - From a random start, sender entries read valid and a first BECN
        sends a CNP with a random QP.

@@ -9,7 +9,7 @@ Table of runs
 Every flow run that decided something is listed below, with the commit of
 its RTL and scripts. WNS and TNS are setup at SS with the 5% derates of the
 func SDC: for runs 1 and 2 with ideal clocks and placement parasitics, for
-run 3 from the sign-off run on extracted parasitics. Hold is the worst of
+runs 3 to 5 from the sign-off run on extracted parasitics. Hold is the worst of
 both modes at SS, TT and FF. Overflow is the global router's, DRC the
 detailed router's count and the sign-off DRC deck's verdict. Area is the
 instance area (cells, taps and the twelve macros).
@@ -20,11 +20,16 @@ Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Ar
 run1   16cf862   global placement   -274      -111,862   --    --        --   25,445     run1_first_placement.rst
 run2   7b00d86   detailed placement +0.97     0          --    --        --   26,712     run2_placed.rst
 run3   4ba2e50   GDS, sign-off      -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
+run4   23265d6   GDS, sign-off      -170      -140,800   -76   0         0    27,834     run4_clean_checkout.rst
+run5   4071d0d   GDS, sign-off      +0.6      0          +6.0  0         0    28,178     run5_timing_closure.rst
 =====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
 3 is the first to reach GDS and the whole sign-off run. Its area is
-signoff's cell area (10,980 um2) and the macros (16,854 um2).
+signoff's cell area (10,980 um2) and the macros (16,854 um2). Run 4 is
+``make signoff`` from a clean checkout of run 3's scripts, and repeats its
+figures exactly. Run 5 has the RTL of 71fa4ab (registered compares) and
+meets setup and hold; its area is 11,324 um2 of cells and the macros.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

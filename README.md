@@ -9,18 +9,20 @@ answers BECN-marked IB packets with RoCEv2 CNP headers. It holds 2,048
 flows in twelve `fakeram_256x128` macros and is built flat on ASAP7 at
 1.0625 GHz. The chip top places eight of them.
 
-<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, run 3">
+<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, run 5">
 
-The picture shows run 3 after detailed routing, M2 to M7: the macro row
+The picture shows run 5 after detailed routing, M2 to M7: the macro row
 along the north edge as six face-to-face pairs, the sender table at the
 west end, the banks' logic below their macros and E2I along the south band.
 
-**Status: not signed off.** The design has been built once from synthesis
-to GDS and through the whole sign-off run (run 3), which ends `SIGNOFF
-OPEN`: 24 checks pass and rtl, slack, clocks and electrical are open, each
-listed in signoff/pending with its figure. The RTL is frozen at 6b8cf61.
-The figures below come from run 3 (commit 4ba2e50, RTL of 6b8cf61)
-unless a row says otherwise.
+**Status: not signed off.** Run 5 met setup and hold in both modes at
+every corner, and its sign-off run passes every check but three: rtl,
+clocks and electrical, each listed in signoff/pending with its figure.
+`make signoff` has run end to end from a clean checkout (run 4, commit
+23265d6). The RTL was frozen at 6b8cf61 and has changed once since, for
+the registered compares that run 3 called for (71fa4ab). The figures below
+come from run 5 (scripts of commit 4071d0d, RTL of 71fa4ab, testbench of
+c8d8c32) unless a row says otherwise.
 
 ## Targets and results
 
@@ -29,37 +31,38 @@ run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 3 sign-off |
-| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 3 sign-off |
-| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 3 sign-off |
+| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 5 sign-off |
+| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 5 sign-off |
+| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 5 sign-off |
 | One flow, BANKS = 2 | 750 per kcycle | 758 | bench `test=rates` |
 | Distinct flows of one macro | about 440 per kcycle | 461 | bench `test=rates` |
-| Bench runs pass, RTL | all 10 | 10 of 10 | run 3 sign-off |
-| Gate-level runs, final netlist, random and all-ones starts | all | 20 of 20 | run 3 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | pass | run 3 sign-off |
-| RTL coverage, all runs | 90% of lines and branches | 100% of 837 lines, 100% of 333 branches | run 3 sign-off |
-| Setup at SS, func, extracted | met | -170 ps, 1,958 endpoints, 140.8 ns in all (open) | run 3 sign-off |
-| Hold at SS, TT and FF, func | met | -2.7 ps at FF, 3 endpoints (open) | run 3 sign-off |
-| Hold, shift | met | -76 ps at SS, reset pin to its synchronizer (open) | run 3 sign-off |
-| Setup, shift | met | met | run 3 sign-off |
-| Port registers' clock spread | 5% of the period | 50.5 ps against 47.1 at SS (open) | run 3 sign-off |
-| Clock-pin slew at TT | 60 ps | 147 ps on 125 pins (open) | run 3 sign-off |
-| Slew, capacitance, fanout | Liberty's | slew 0.91 ns at SS on 303 pins behind two tie cells (open) | run 3 sign-off |
-| Static IR drop, each rail | at most 3% | pass | run 3 sign-off |
-| DRC, LVS | clean | pass | run 3 sign-off |
-| Router violations | 0 | 0 | run 3, detailed route and sign-off |
-| Global route overflow | 0 | 0 on every layer | run 3 |
-| Power, workload | recorded | 88.3 mW | run 3 sign-off |
-| Placed instances | about 50,000 | 79,036 (taps included, fill left out; 6,993 hold and 2,614 clock buffers) | run 3, design figures |
-| Utilization | 56% at floorplan | 56.0% planned, 57.78% routed | run 3, floorplan stage and design figures |
-| Outline | 3:2, long side horizontal | core 270.432 x 179.280 um, die 274.752 x 183.600 um | run 3, floorplan stage |
-| SLVT share | at most 32% | 9.15% | run 3, design figures |
-| Unpadded flip-flops and pin-dense cells, routed | 0 | 0 | run 3, rule report |
-| Shapes on reserved tracks, power via landings included, routed | 0 | 0 | run 3, rule report |
-| Clock trunk segments below M6, routed | 0 | 8,955 jogs of 0.2 to 0.5 um on M2 to M5 (open) | run 3, rule report |
-| Macro clock lead at FF | at least 30 ps | 33 to 49 ps at the clock stage, -25 to +18 ps in the design figures (open) | run 3 |
-| Scan shift, eight chains | every chain shifts | 8 of 8 | run 3, scan shift run |
-| Four-state run, control outputs after reset | none unknown | 0 of 15 unknown | run 3, four-state run |
+| Bench runs pass, RTL | all 10 | 10 of 10 | run 5 sign-off |
+| Gate-level runs, synthesized and final netlists | all | 20 of 20 | run 5 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | run 5 sign-off |
+| RTL coverage, all runs | 90% of lines and branches | 100% of lines, 100% of branches | run 5 sign-off |
+| Setup at SS, func, extracted | met | +0.6 ps | run 5 sign-off |
+| Hold at SS, TT and FF, func | met | +6.0 ps at FF | run 5 sign-off |
+| Hold, shift | met | +6.0 ps at FF, +9.5 ps at SS | run 5 sign-off |
+| Setup, shift | met | +369 ps at SS | run 5 sign-off |
+| Port registers' clock spread | 5% of the period | 49.5 ps against 47.1 at SS, 1 of 544 registers (open) | run 5 sign-off |
+| Clock-pin slew at TT | 60 ps | 78.4 ps on 241 of 11,749 pins (open) | run 5 sign-off |
+| Slew, capacitance, fanout | Liberty's | slew 0.405 ns at SS on 37 loads of one net (open) | run 5 sign-off |
+| Static IR drop, each rail | at most 3% | 1.13% | run 5 sign-off |
+| DRC, LVS | clean | pass | run 5 sign-off |
+| Router violations | 0 | 0 | run 5, detailed route and sign-off |
+| Global route overflow | 0 | 0 on every layer | run 5 |
+| Power, workload | recorded | 88.8 mW | run 5 sign-off |
+| Placed instances | about 50,000 | 82,469 (taps included, fill left out; 10,911 hold and 2,956 clock buffers) | run 5, design figures |
+| Utilization | 56% at floorplan | 55.7% planned in the fixed outline, 58.50% routed | run 5, floorplan stage and design figures |
+| Outline | 3:2, long side horizontal | core 270.432 x 179.280 um, die 274.752 x 183.600 um, fixed since run 3 | run 3, floorplan stage |
+| SLVT share | at most 32% | 7.79% | run 5, design figures |
+| Unpadded flip-flops and pin-dense cells, routed | 0 | 0 | run 5, rule report |
+| Shapes on reserved tracks, power via landings included, routed | 0 | 0 | run 5, rule report |
+| Clock trunk segments below M6, routed | 0 | 11,339 jogs on M2 to M5 (open) | run 5, rule report |
+| Macro clock lead at FF | at least 30 ps | 34.5 to 58.2 ps | run 5, design figures |
+| Scan shift, eight chains | every chain shifts | 8 of 8 (seven clk_core chains of 1,665 flip-flops, one clk_axi chain of 90) | run 5, scan shift run |
+| Four-state run, control outputs after reset | none unknown | 0 of 15 unknown | run 5, four-state run |
+| `make signoff` from a clean checkout | runs end to end | 2 h 17 min, every check reached | run 4 |
 
 BANKS is 2, chosen from the trial synthesis counts in runs/sizing.rst.
 
@@ -91,13 +94,15 @@ check and its two bad inputs in tests/cases/, each of which it must reject.
 `signoff run signoff/ccp_slice.toml` with every check in both modes, then
 the project's own checks on the routed database: the rule report, the
 design figures (SLVT share, utilization, clock trees, macro clock lead,
-hold buffers) at SS and FF, the scan shift simulation and the four-state
-run, each also against its bad inputs in tests/cases/. It takes hours and
-runs outside CI. The design is one level, so no flat timing across a
-hierarchy is needed.
+hold buffers) at SS and FF with the sign-off run's extracted parasitics,
+the scan shift simulation and the four-state run, each also against its
+bad inputs in tests/cases/. It took 2 h 17 min on 8 threads from a clean
+checkout (run 4) and runs outside CI. It fails while any check fails.
+`make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The
+design is one level, so no flat timing across a hierarchy is needed.
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
-`make cts`, `make grt`, `make route`, `make gds`, `make rule-report`,
+`make cts`, `make grt`, `make route`, `make eco`, `make gds`, `make rule-report`,
 `make design-figures`, `make scan-shift`, `make four-state`,
 `make check-floorplan`, `make picture`, `make BANKS=8 synth` for a sizing
 run. Each stage reruns when the hash of its inputs changes.
@@ -119,33 +124,39 @@ run. Each stage reruns when the hash of its inputs changes.
 ## Closed and open
 
 Closed: specification and interface, review table, reference model, RTL
-(frozen at 6b8cf61), testbench with full line and branch coverage, scan
-shift and four-state runs, constraints for func and shift, the flow from
-synthesis to GDS with clock trees, macro clocks, clk_axi balance, repair,
-routing and fill, and one whole sign-off run (run 3, runs/run3_first_full_pass.rst),
-whose passing checks include equivalence, crossings, gate-level runs,
-power, IR drop, routing, DRC and LVS. The design is one level, so no flat
-timing across a hierarchy is needed.
+(frozen at 6b8cf61, one change since at 71fa4ab), testbench with full line
+and branch coverage, scan shift and four-state runs, constraints for func
+and shift, and the flow from synthesis to GDS with clock trees, clock-gate
+balance, macro clocks, clk_axi balance, repair, routing, a
+threshold-voltage ECO on the routed database and fill. Run 5
+(runs/run5_timing_closure.rst) meets setup and hold in both modes at every
+corner, and its sign-off run passes slack, equivalence, crossings,
+gate-level runs, power, IR drop, routing, DRC and LVS among 24 checks.
+`make signoff` ran end to end from a clean checkout in run 4
+(runs/run4_clean_checkout.rst). The design is one level, so no flat timing
+across a hierarchy is needed.
 
 Open, each listed in signoff/pending with its figure:
 
-- Setup misses by 170 ps at SS into the macros. The bank's S1 flow
-  compares must move one stage earlier in the RTL (run 3 record,
-  section 3), which is the first change the frozen RTL calls for.
-- Hold misses by 2.7 ps at FF in func and by 76 ps in shift from the reset
-  pins; slew misses behind two shared tie cells. An ECO stage for both
-  stopped in detailed routing (DRT-1231) and is not in the flow yet.
-- Clock skew of the clk_core tree (113 to 129 ps), the port registers'
-  spread at SS and the clock-pin slew of one E2I leaf net.
-- Clock trunks run on M6 and M7, but the rule report counts 8,955 short
+- Slew of 0.405 ns against 0.32 ns on the 37 loads of one net. The flow
+  repairs slew on placement parasitics only, before the clock tree and
+  after it, and not on global routes.
+- Clock-pin slew of 78.4 ps against 60 ps at TT on 241 pins, mostly at
+  the leaves of the write buffers' branches, and one port register 49.5 ps
+  early against a spread of 47.1 ps at SS. The clk_core skew read by the
+  design figures is 159 ps at SS.
+- Clock trunks run on M6 and M7, but the rule report counts 11,339 short
   pin-access jogs below M6. Leaf nets run on M6 and M7 as well.
-- The macro clock lead is read as 33 to 49 ps by the clock stage and as
-  -25 to +18 ps by the design figures; the cause of the difference is not
-  found. Sign-off's hold check passes at every macro pin.
 - The formal RTL-to-netlist check leaves 662 registers undecided and one
   output unmatched; equivalence of the synthesized and final netlists and
   all gate-level runs pass.
-- Placed instances are 79,036 against the plan's 50,000.
+- Placed instances are 82,469 against the plan's 50,000, of which 10,911
+  are hold buffers.
+- An ECO that resizes cells or adds buffers on the routed database is not
+  in the flow: its detailed route ran away in run 5, so the ECO stage only
+  swaps threshold voltages.
+- Three mutants survive the bench. The test plan (section 8) gives the
+  reason that no port shows each of them.
 - The four-state run has no traffic, so it cannot show a clock gate that
   lost its reset term. RTL assertions fire before reset from a random
   start state, so the RTL bench runs start from the simulator's default
