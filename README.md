@@ -16,8 +16,11 @@ along the north edge as six face-to-face pairs, the sender table at the
 west end, the banks' logic below their macros and E2I along the south band.
 
 **Status: not signed off.** Run 5 met setup and hold in both modes at
-every corner, and its sign-off run passes every check but three: rtl,
-clocks and electrical, each listed in signoff/pending with its figure.
+every corner. Its sign-off run failed rtl, clocks and electrical, each
+listed in signoff/pending with its figure, and ended `SIGNOFF FAIL` only
+because the pending list still named three slack items that now pass.
+Those rows are removed, and a run of slack, clocks and electrical alone
+then passes slack.
 `make signoff` has run end to end from a clean checkout (run 4, commit
 23265d6). The RTL was frozen at 6b8cf61 and has changed once since, for
 the registered compares that run 3 called for (71fa4ab). The figures below
