@@ -73,10 +73,10 @@ Stage              Seconds   Report lines
                              buffers; hold WNS +9.6 ps
 5_2_route          3,069     0 violations after the seventh pass, peak 32.1 GB
                              on 10 threads
-5_3_eco            about 200 extracted: setup WNS -25.5 ps, TNS -0.15 ns on 15
+5_3_eco            117       extracted: setup WNS -25.5 ps, TNS -0.15 ns on 15
                              endpoints; 68 cells one threshold voltage faster;
                              setup WNS +0.6 ps, hold WNS +4.3 ps
-5_4_fill           25        fill, DEF and netlist
+5_4_fill           30        fill, DEF and netlist
 =================  ========  =====================================================
 
 The following table compares the setup figures with run 3 at each point.
