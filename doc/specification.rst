@@ -48,14 +48,14 @@ names that reason.
 
 The clocks are given in the following table.
 
-==========  ==========  =========  ===========================================
-Clock       Source      Period     Notes
-==========  ==========  =========  ===========================================
-clk_core    clk_core    941.17 ps  53.125 GBd lane rate divided by 50
-clk_axi     clk_axi     1882.35 ps clk_core divided by 2 in the chip clock
-                                   generator, rising edges aligned at the pins
-shift       both ports  5000 ps    scan shift mode
-==========  ==========  =========  ===========================================
+==========  ==========  ==========  ===========================================
+Clock       Source      Period      Notes
+==========  ==========  ==========  ===========================================
+clk_core    clk_core    941.17 ps   53.125 GBd lane rate divided by 50
+clk_axi     clk_axi     1882.35 ps  clk_core divided by 2 in the chip clock
+                                    generator, rising edges aligned at the pins
+shift       both ports  5000 ps     scan shift mode
+==========  ==========  ==========  ===========================================
 
 The two functional clocks are synchronous and are timed together. Inside the
 slice the clk_axi tree is balanced to the clk_core tree, so a transfer
@@ -506,17 +506,17 @@ while the core is busy with an earlier access.
 The crossing signals are registers on both sides, and every crossing path
 is timed as a synchronous path between clk_axi and clk_core.
 
-===========  ===========  ====================================================
-Signal       From         Meaning
-===========  ===========  ====================================================
-req          clk_axi      level, high from the access until the acknowledge
-write, addr, clk_axi      stable while req is high
+=============  ===========  ====================================================
+Signal         From         Meaning
+=============  ===========  ====================================================
+req            clk_axi      level, high from the access until the acknowledge
+write, addr,   clk_axi      stable while req is high
 wdata, wstrb
-ack          clk_core     level, high from the response until req falls
-rdata, resp  clk_core     stable while ack is high
-busy         clk_core     an access is in progress or ack is high
-up           clk_core     the core is out of reset and init has ended
-===========  ===========  ====================================================
+ack            clk_core     level, high from the response until req falls
+rdata, resp    clk_core     stable while ack is high
+busy           clk_core     an access is in progress or ack is high
+up             clk_core     the core is out of reset and init has ended
+=============  ===========  ====================================================
 
 The core starts an access only on a rising req, so a request that an AXI
 reset drops is never replayed. The AXI side raises a new req only when ack

@@ -48,20 +48,20 @@ run's last line::
 
 The following table gives the project's own checks.
 
-==================  ======  ===============================================
-Check               Result  Lines
-==================  ======  ===============================================
-rule report         FAIL    0 unpadded, 8,955 low trunk segments, 0 shapes
-                            on reserved tracks, 0 unrouted nets
-rule report cases   pass    4 of 4 bad inputs rejected
-design figures      FAIL    clk_core port spread 52.5 ps against 47.1 at
-                            SS; macro clock leads -31 to +18 ps at FF
-design figure cases pass    3 of 3 bad inputs rejected
-scan shift          pass    8 of 8 chains
-scan shift case     pass    short chain rejected
-four-state run      pass    0 of 15 control outputs unknown
-four-state case     pass    cut core reset rejected
-==================  ======  ===============================================
+====================  ======  ===============================================
+Check                 Result  Lines
+====================  ======  ===============================================
+rule report           FAIL    0 unpadded, 8,955 low trunk segments, 0 shapes
+                              on reserved tracks, 0 unrouted nets
+rule report cases     pass    4 of 4 bad inputs rejected
+design figures        FAIL    clk_core port spread 52.5 ps against 47.1 at
+                              SS; macro clock leads -31 to +18 ps at FF
+design figure cases   pass    3 of 3 bad inputs rejected
+scan shift            pass    8 of 8 chains
+scan shift case       pass    short chain rejected
+four-state run        pass    0 of 15 control outputs unknown
+four-state case       pass    cut core reset rejected
+====================  ======  ===============================================
 
 3 What it showed
 ================

@@ -101,7 +101,7 @@ sign-off in both modes and renewed runs/signoff.csv. Its last line::
     SIGNOFF FAIL ccp_slice (not signed off): 24 passed; failed: slack; open: rtl, clocks, electrical
 
 Slack failed only because three rows of signoff/pending named setup and
-hold items that now pass (setup/func/SS, hold/func/FF, hold/shift/*),
+hold items that now pass (``setup/func/SS``, ``hold/func/FF``, ``hold/shift/*``),
 which the command asks to remove. With them removed, ``signoff run
 --only slack,clocks,electrical`` passes slack 36 of 36 and leaves clocks and
 electrical open, as listed in signoff/pending.
@@ -126,21 +126,21 @@ hold buffers                6,993               10,911
 The following table gives the project's own checks on the routed
 database.
 
-==================  ======  ===============================================
-Check               Result  Lines
-==================  ======  ===============================================
-rule report         FAIL    0 unpadded, 11,339 low trunk segments, 0
-                            shapes on reserved tracks, 0 unrouted nets
-rule report cases   pass    4 of 4 bad inputs rejected
-design figures, SS  FAIL    clk_core port spread 49.5 ps against 47.1
-design figures, FF  pass    macro clock leads 34.5 to 58.2 ps, port spread
-                            26.5 ps, SLVT 7.79%
-design figure cases pass    3 of 3 bad inputs rejected
-scan shift          pass    8 of 8 chains (1,665 flip-flops each on clk_core,
-                            90 on clk_axi); short-chain case rejected
-four-state run      pass    0 of 15 control outputs unknown; cut core
-                            reset case rejected
-==================  ======  ===============================================
+====================  ======  ===============================================
+Check                 Result  Lines
+====================  ======  ===============================================
+rule report           FAIL    0 unpadded, 11,339 low trunk segments, 0
+                              shapes on reserved tracks, 0 unrouted nets
+rule report cases     pass    4 of 4 bad inputs rejected
+design figures, SS    FAIL    clk_core port spread 49.5 ps against 47.1
+design figures, FF    pass    macro clock leads 34.5 to 58.2 ps, port spread
+                              26.5 ps, SLVT 7.79%
+design figure cases   pass    3 of 3 bad inputs rejected
+scan shift            pass    8 of 8 chains (1,665 flip-flops each on clk_core,
+                              90 on clk_axi); short-chain case rejected
+four-state run        pass    0 of 15 control outputs unknown; cut core
+                              reset case rejected
+====================  ======  ===============================================
 
 The remaining slew misses are the 37 loads of one net, a BUFx10 driving
 69 inputs over 79 um, which the flow never repairs on routed or

@@ -14,15 +14,15 @@ both modes at SS, TT and FF. Overflow is the global router's, DRC the
 detailed router's count and the sign-off DRC deck's verdict. Area is the
 instance area (cells, taps and the twelve macros).
 
-=====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
-Run    Commit    Stage reached      WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area um2   Record
-=====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
-run1   16cf862   global placement   -274      -111,862   --    --        --   25,445     run1_first_placement.rst
-run2   7b00d86   detailed placement +0.97     0          --    --        --   26,712     run2_placed.rst
-run3   4ba2e50   GDS, sign-off      -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
-run4   23265d6   GDS, sign-off      -170      -140,800   -76   0         0    27,834     run4_clean_checkout.rst
-run5   4071d0d   GDS, sign-off      +0.6      0          +6.0  0         0    28,178     run5_timing_closure.rst
-=====  ========  =================  ========  =========  ====  ========  ===  =========  ==========================
+=====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
+Run    Commit    Stage reached       WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area um2   Record
+=====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
+run1   16cf862   global placement    -274      -111,862   --    --        --   25,445     run1_first_placement.rst
+run2   7b00d86   detailed placement  +0.97     0          --    --        --   26,712     run2_placed.rst
+run3   4ba2e50   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
+run4   23265d6   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run4_clean_checkout.rst
+run5   4071d0d   GDS, sign-off       +0.6      0          +6.0  0         0    28,178     run5_timing_closure.rst
+=====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
 3 is the first to reach GDS and the whole sign-off run. Its area is
