@@ -33,6 +33,6 @@ meets setup and hold; its area is 11,324 um2 of cells and the macros.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the
-floorplan check) ran on a fresh clone of af9fe84 with an empty HOME in 20
+floorplan check) ran on a fresh clone of 5b2a71b with an empty HOME in 22
 minutes on 15 threads and passed, both floorplan bad inputs rejected. The
 keep-outs are not judged there, since global placement is not legalized.
