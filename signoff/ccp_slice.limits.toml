@@ -94,3 +94,8 @@ min = 1000
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: 56% utilization, 3:2, die 274.752 x 183.600 um
+[[goal]]
+figure = "die_area_um2"
+max = 50445
