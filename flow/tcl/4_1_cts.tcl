@@ -38,6 +38,58 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Leaf drivers
+# ----------------------------------------------------------------------------
+# In run 5 the leaf buffers of the clock gates' branches stood at one end of
+# their clusters: the worst clock pin at TT (78.4 ps against 60 ps) hung on a
+# leaf of 18 registers spread over 41 um, driven from its east end. Each
+# buffer that drives registers moves to the centroid of its loads, and the
+# detailed placement of the repair stage legalizes it.
+set leaf_moves 0
+set leaf_distance 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ni {PLACED}} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [[$iterm getInst] getMaster]
+    if {[$load isSequential] && ![string match ICG* [$load getName]]} {
+      incr registers
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$registers == 0 || [llength $xs] < 2} {
+    continue
+  }
+  set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2}]
+  set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys]) - [$master getHeight] / 2}]
+  lassign [$inst getLocation] x y
+  set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+  if {$distance > 5.0} {
+    $inst setLocation $cx $cy
+    incr leaf_moves
+    set leaf_distance [expr {$leaf_distance + $distance}]
+  }
+}
+puts [format "cts: %d leaf buffers moved to their loads' centroid, %.1f um on average" \
+  $leaf_moves [expr {$leaf_moves ? $leaf_distance / $leaf_moves : 0.0}]]
+
 # The tree builder leaves some leaf nets of the clock gates' branches 115
 # to 185 um long (run 3), whose registers follow the data path: one of them
 # broke the 60 ps clock slew limit at TT. Each clock net longer than 70 um

@@ -53,7 +53,12 @@ estimate_parasitics -global_routing
 puts [format "grt: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
+# Global routes read slew 25 to 45% under extraction: in run 5 one
+# BUFx10 net of 69 loads over 79 um read 212 ps with placement parasitics,
+# 307 ps on global routes and 405 ps extracted, against 320 ps. Design
+# repair keeps 30% of the slew limit and 10% of the capacitance limit here.
 global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 50
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 rules_pad
