@@ -26,6 +26,9 @@ then passes slack.
 the registered compares that run 3 called for (71fa4ab). The figures below
 come from run 5 (scripts of commit 4071d0d, RTL of 71fa4ab, testbench of
 c8d8c32) unless a row says otherwise.
+Run 6 (commit e9ef47d) moves the leaf clock buffers to their loads and
+repairs slew on global routes. It has reached global route only, so
+nothing below comes from it yet (runs/run6_leaf_drivers.rst).
 
 ## Targets and results
 
