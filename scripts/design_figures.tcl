@@ -1,5 +1,5 @@
 # ============================================================================
-# design_figures.tcl : SLVT share, utilization and clock tree figures
+# design_figures.tcl : SLVT share, utilization, clock tree and hold buffer figures
 # ============================================================================
 
 # Limits
@@ -54,13 +54,16 @@ proc section {title} {
 # ----------------------------------------------------------------------------
 # setup.tcl reads both corners into one timer, whose pin arrivals are then
 # the later or earlier of the two. Only this session's corner is read, so
-# every clock figure below belongs to it.
+# every clock figure below belongs to it. The files of both corners are
+# kept, so that the typical views can be found beside them.
+set kit_liberty {}
 rename define_corners define_kit_corners
 rename read_liberty read_kit_liberty
 proc define_corners {args} {
   define_kit_corners $::figures_corner
 }
 proc read_liberty {option liberty_corner path} {
+  dict lappend ::kit_liberty $liberty_corner $path
   if {$liberty_corner eq $::figures_corner} {
     read_kit_liberty $option $liberty_corner $path
   }
@@ -416,6 +419,762 @@ if {!$built} {
   }
   set unclocked [expr {$macros - $macro_count}]
   figure "macros without a clock arrival" $unclocked "0" [expr {$unclocked == 0 ? "pass" : "FAIL"}]
+
+  # --------------------------------------------------------------------------
+  # Clock sinks and branches
+  # --------------------------------------------------------------------------
+  # Every register and macro with its clock, the clock gate above it (or the
+  # clock's ungated branch) and the leaf net at its clock pin, by instance.
+  set sinks {}
+  set gates {}
+  foreach clock $clocks {
+    set queue   [list [[$block findBTerm $clock] getNet] "$clock ungated"]
+    set visited {}
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net branch]
+      if {[dict exists $visited [$net getId]]} {
+        continue
+      }
+      dict set visited [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[rules_is_register $master]} {
+          set kind [expr {[$master isBlock] ? "macro" : "flop"}]
+          dict set sinks [$inst getName] [list $clock $branch $net $kind]
+          continue
+        }
+        set below $branch
+        if {[string match ICG* [$master getName]]} {
+          set below [$inst getName]
+          dict set gates $below [list $clock $branch]
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] $below
+          }
+        }
+      }
+    }
+  }
+
+  set sink_arrival {}
+  set sink_pin     {}
+  foreach clock $clocks {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      dict set sink_arrival $name [arrival $pin]
+      dict set sink_pin $name $pin
+    }
+  }
+  set gate_arrival {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[$pin port_name] eq "CLK"} {
+        dict set gate_arrival [[sta::sta_to_db_inst $cell] getName] [arrival $pin]
+      }
+    }
+  }
+
+  set untraced 0
+  dict for {name sink} $sinks {
+    if {![dict exists $sink_arrival $name] || [dict get $sink_arrival $name] eq ""} {
+      incr untraced
+    }
+  }
+  dict for {name value} $sink_arrival {
+    if {![dict exists $sinks $name]} {
+      incr untraced
+    }
+  }
+  dict for {name gate} $gates {
+    if {![dict exists $gate_arrival $name] || [dict get $gate_arrival $name] eq ""} {
+      incr untraced
+    }
+  }
+
+  proc plain_name {name} {
+    string map {\\ ""} $name
+  }
+
+  proc row {pattern args} {
+    set line [format $pattern {*}$args]
+    puts "figures: $line"
+    lappend ::lines $line
+  }
+
+  # Nearest-rank percentiles of a list of values
+  proc percentiles {values} {
+    set sorted [lsort -real $values]
+    set last   [expr {[llength $sorted] - 1}]
+    set result {}
+    foreach percent {0 1 10 50 90 99 100} {
+      lappend result [lindex $sorted [expr {int(round($percent / 100.0 * $last))}]]
+    }
+    return $result
+  }
+
+  # --------------------------------------------------------------------------
+  # Insertion delay at the sinks
+  # --------------------------------------------------------------------------
+  section "clock insertion at the sinks at $figures_corner"
+  if {$untraced > 0} {
+    figure "clock sinks or gates not traced" $untraced "" FAIL
+  }
+  foreach clock $clocks {
+    set values {}
+    set macro_values {}
+    set earliest ""
+    set latest ""
+    dict for {name sink} $sinks {
+      lassign $sink sink_clock branch net kind
+      set value [dict get $sink_arrival $name]
+      if {$sink_clock ne $clock || $value eq ""} {
+        continue
+      }
+      lappend values $value
+      if {$kind eq "macro"} {
+        lappend macro_values $value
+      }
+      if {$earliest eq "" || $value < [dict get $sink_arrival $earliest]} {
+        set earliest $name
+      }
+      if {$latest eq "" || $value > [dict get $sink_arrival $latest]} {
+        set latest $name
+      }
+    }
+    if {[llength $values] == 0} {
+      figure "$clock sinks" "not measured" "" FAIL
+      continue
+    }
+    figure "$clock sinks, flip-flops and macros" [llength $values]
+    figure "$clock sink insertion delay min/mean/max ps" [format "%.1f/%.1f/%.1f" \
+      [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+    if {[llength $macro_values] > 0} {
+      figure "$clock macro clock pins min/mean/max ps" [format "%.1f/%.1f/%.1f" \
+        [tcl::mathfunc::min {*}$macro_values] [mean $macro_values] [tcl::mathfunc::max {*}$macro_values]]
+    }
+    note [format "%s earliest sink %s at %.1f ps, latest %s at %.1f ps" $clock \
+      [plain_name $earliest] [dict get $sink_arrival $earliest] [plain_name $latest] [dict get $sink_arrival $latest]]
+  }
+
+  # --------------------------------------------------------------------------
+  # Clock gate branches
+  # --------------------------------------------------------------------------
+  # The sinks that each gate clocks directly, and those of each clock's
+  # ungated branch, in order of their mean arrival.
+  section "clock gate branches at $figures_corner"
+  set branch_values {}
+  dict for {name sink} $sinks {
+    lassign $sink clock branch
+    dict lappend branch_values $branch [dict get $sink_arrival $name]
+  }
+  set branch_rows {}
+  foreach branch [concat [lmap clock $clocks {string cat "$clock ungated"}] [dict keys $gates]] {
+    if {[dict exists $gates $branch]} {
+      set clock [lindex [dict get $gates $branch] 0]
+      set gate  [format "%.1f" [dict get $gate_arrival $branch]]
+    } else {
+      set clock [lindex $branch 0]
+      set gate  "-"
+    }
+    if {![dict exists $branch_values $branch]} {
+      lappend branch_rows [list $branch $clock 0 $gate "" "" ""]
+      continue
+    }
+    set values [dict get $branch_values $branch]
+    lappend branch_rows [list $branch $clock [llength $values] $gate \
+      [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+  }
+  row "%-52s %-8s %6s %8s %8s %8s %8s" branch clock sinks gate min mean max
+  foreach branch_row [lsort -real -index 5 [lsearch -all -inline -not -index 2 $branch_rows 0]] {
+    lassign $branch_row branch clock count gate first middle last
+    row "%-52s %-8s %6d %8s %8.1f %8.1f %8.1f" [plain_name $branch] $clock $count $gate $first $middle $last
+  }
+  foreach branch_row [lsearch -all -inline -index 2 $branch_rows 0] {
+    lassign $branch_row branch clock count gate
+    row "%-52s %-8s %6d %8s %8s %8s %8s" [plain_name $branch] $clock 0 $gate - - -
+  }
+  foreach clock $clocks {
+    set means {}
+    foreach branch_row $branch_rows {
+      if {[lindex $branch_row 1] eq $clock && [lindex $branch_row 2] > 0} {
+        lappend means [lindex $branch_row 5]
+      }
+    }
+    figure "$clock branches with sinks" [llength $means]
+    if {[llength $means] == 0} {
+      continue
+    }
+    figure "$clock branch means min/max ps" [format "%.1f/%.1f" \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+
+  # --------------------------------------------------------------------------
+  # Local skew
+  # --------------------------------------------------------------------------
+  # Capture minus launch clock arrival on the worst path of each register,
+  # macro and clock gate endpoint, setup at SS and hold at FF. A macro's own
+  # paths are taken from a second search, since few of them are the worst
+  # of their endpoint. Scan hops come from the chain list, because shift
+  # paths are not timed in this mode.
+  if {$figures_corner eq "ss"} {
+    set check setup
+    set path_delay max
+    set harm -1
+  } else {
+    set check hold
+    set path_delay min
+    set harm 1
+  }
+  section "local skew at $figures_corner, $check paths"
+
+  set pair_classes {
+    "flop to flop, one branch"
+    "flop to flop, two branches"
+    "across clocks"
+    "to macro"
+    "from macro"
+    "to clock gate"
+    "scan hop"
+  }
+  set pairs    {}
+  set unpaired 0
+  set scan_slack {}
+  set macro_cells [lmap name [dict keys $sinks] {
+    if {[lindex [dict get $sinks $name] 3] ne "macro"} continue
+    [dict get $sink_pin $name] instance
+  }]
+  set worst_ends {}
+  foreach search {all macros} {
+    set options [list -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1]
+    if {$search eq "macros"} {
+      lappend options -from $macro_cells
+    }
+    foreach path_end [find_timing_paths {*}$options] {
+      set end_pin   [$path_end pin]
+      set start_pin [[[$path_end path] start_path] pin]
+      if {[$end_pin is_top_level_port] || [$start_pin is_top_level_port]} {
+        continue
+      }
+      set capture [[sta::sta_to_db_inst [$end_pin instance]] getName]
+      set launch  [[sta::sta_to_db_inst [$start_pin instance]] getName]
+      set slack   [expr {[$path_end slack] * 1e12}]
+      if {[$end_pin port_name] eq "SI"} {
+        dict set scan_slack $capture $slack
+        continue
+      }
+      if {![dict exists $sinks $launch]} {
+        incr unpaired
+        continue
+      }
+      lassign [dict get $sinks $launch] launch_clock launch_branch - launch_kind
+      if {($launch_kind eq "macro") != ($search eq "macros")} {
+        continue
+      }
+      if {[dict exists $gate_arrival $capture]} {
+        set class [expr {$launch_kind eq "macro" ? "from macro" : "to clock gate"}]
+        set capture_arrival [dict get $gate_arrival $capture]
+      } elseif {[dict exists $sinks $capture]} {
+        lassign [dict get $sinks $capture] capture_clock capture_branch - capture_kind
+        set capture_arrival [dict get $sink_arrival $capture]
+        if {$launch_kind eq "macro"} {
+          set class "from macro"
+        } elseif {$capture_kind eq "macro"} {
+          set class "to macro"
+        } elseif {$capture_clock ne $launch_clock} {
+          set class "across clocks"
+        } elseif {$capture_branch eq $launch_branch} {
+          set class "flop to flop, one branch"
+        } else {
+          set class "flop to flop, two branches"
+        }
+      } else {
+        incr unpaired
+        continue
+      }
+      # One entry for each endpoint, the worst where it lies in two groups
+      set key "$search [get_full_name $end_pin]"
+      if {[dict exists $worst_ends $key] && [lindex [dict get $worst_ends $key] 4] <= $slack} {
+        continue
+      }
+      set skew [expr {$capture_arrival - [dict get $sink_arrival $launch]}]
+      dict set worst_ends $key [list $class $skew $launch $capture $slack]
+    }
+  }
+  dict for {key pair} $worst_ends {
+    dict lappend pairs [lindex $pair 0] [lrange $pair 1 end]
+  }
+
+  # Scan hops from the chain list, each from a flip-flop to the next one
+  set chains_path [file join [file dirname $database] scan_chains.txt]
+  if {[info exists ::env(FIGURES_CHAINS)]} {
+    set chains_path $::env(FIGURES_CHAINS)
+  }
+  set chain_faults 0
+  set chain_count  0
+  set scan_hops    {}
+  if {![file exists $chains_path]} {
+    figure "scan chain list" "missing" "" FAIL
+    note "no chain list at $chains_path"
+  } else {
+    set chain_file [open $chains_path]
+    set chain_lines [split [read $chain_file] \n]
+    close $chain_file
+    set chain_members {}
+    set chain_lengths {}
+    foreach line $chain_lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {[lindex $line 0] eq "chain"} {
+        incr chain_count
+        lappend chain_lengths [lindex $line 3]
+        lappend chain_members {}
+        continue
+      }
+      if {$chain_count == 0} {
+        incr chain_faults
+        continue
+      }
+      lset chain_members end [concat [lindex $chain_members end] [list $line]]
+    }
+    foreach members $chain_members length $chain_lengths {
+      if {[llength $members] != $length} {
+        incr chain_faults
+      }
+      set previous ""
+      foreach flop $members {
+        if {![dict exists $sink_arrival $flop] || [dict get $sink_arrival $flop] eq ""} {
+          incr chain_faults
+          set previous ""
+          continue
+        }
+        if {$previous ne ""} {
+          set slack [expr {[dict exists $scan_slack $flop] ? [dict get $scan_slack $flop] : ""}]
+          set skew  [expr {[dict get $sink_arrival $flop] - [dict get $sink_arrival $previous]}]
+          lappend scan_hops [list $previous $flop]
+          dict lappend pairs "scan hop" [list $skew $previous $flop $slack]
+        }
+        set previous $flop
+      }
+    }
+    if {$chain_count == 0 || $chain_faults > 0} {
+      figure "scan chain list" "$chain_faults faults" "" FAIL
+      note "$chains_path does not match the database"
+    }
+  }
+
+  if {$unpaired > 0} {
+    figure "endpoints without a known launch or capture" $unpaired "" FAIL
+  }
+  if {[dict size $pairs] == 0} {
+    figure "local skew" "not measured" "" FAIL
+  }
+  row "%-28s %7s %7s %7s %7s %7s %7s %7s %7s" "pair class, ps" pairs min 1% 10% 50% 90% 99% max
+  foreach class $pair_classes {
+    if {![dict exists $pairs $class]} {
+      row "%-28s %7s" $class none
+      continue
+    }
+    set skews [lmap pair [dict get $pairs $class] {lindex $pair 0}]
+    row "%-28s %7d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $class [llength $skews] {*}[percentiles $skews]
+  }
+
+  # The five pairs of registers whose skew takes most from this check, and
+  # for scan hops the five latest captures, which only hold cares about.
+  section "worst pairs at $figures_corner, capture minus launch"
+  foreach class $pair_classes {
+    if {![dict exists $pairs $class]} {
+      continue
+    }
+    set direction [expr {$class eq "scan hop" ? 1 : $harm}]
+    set ranked [lsort -real -index 0 [dict get $pairs $class]]
+    if {$direction > 0} {
+      set ranked [lreverse $ranked]
+    }
+    set shown {}
+    foreach pair $ranked {
+      lassign $pair skew launch capture slack
+      if {[dict size $shown] == 5 || [dict exists $shown "$launch $capture"]} {
+        continue
+      }
+      dict set shown "$launch $capture" 1
+      set slack [expr {$slack eq "" ? "-" : [format "%.1f" $slack]}]
+      row "%-28s skew %+7.1f slack %7s  %s -> %s" $class $skew $slack [plain_name $launch] [plain_name $capture]
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Hold buffers by cause
+  # --------------------------------------------------------------------------
+  # Each hold buffer is traced forward through the logic to the pins that
+  # end its paths, and is marked when an input port lies in front of it.
+  section "hold buffers by cause"
+  set causes {
+    scan   "scan hop, ends at SI"
+    macro  "macro input"
+    input  "starts at an input port"
+    output "ends at an output port"
+    data   "flip-flop D"
+    enable "clock gate enable"
+    other  "other register pin"
+  }
+  set bit 1
+  foreach {cause text} $causes {
+    set ::cause_bit($cause) $bit
+    set bit [expr {$bit * 2}]
+  }
+
+  # Causes at the ends of the paths through one instance, memoized
+  set ::reach {}
+  proc reach {inst} {
+    set id [$inst getId]
+    if {[dict exists $::reach $id]} {
+      return [dict get $::reach $id]
+    }
+    dict set ::reach $id 0
+    set bits 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          set bits [expr {$bits | $::cause_bit(output)}]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink   [$iterm getInst]
+        set master [$sink getMaster]
+        set pin    [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+          set cause macro
+        } elseif {[string match ICG* [$master getName]]} {
+          set cause [expr {$pin eq "CLK" ? "other" : "enable"}]
+        } elseif {[$master isSequential]} {
+          set cause [expr {$pin eq "SI" ? "scan" : $pin eq "D" ? "data" : "other"}]
+        } else {
+          set bits [expr {$bits | [reach $sink]}]
+          continue
+        }
+        set bits [expr {$bits | $::cause_bit($cause)}]
+      }
+    }
+    dict set ::reach $id $bits
+    return $bits
+  }
+
+  # Logic in the fan-out of the input ports, clocks aside
+  set from_inputs {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clocks && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set visited {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [rules_is_register [$inst getMaster]] \
+            || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set from_inputs [$inst getId] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+
+  set first_cause {}
+  set any_cause   {}
+  set mixtures    {}
+  set unreached   0
+  set traced      0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold\d+$} [$inst getName]]} {
+      continue
+    }
+    incr traced
+    # A buffer must end somewhere, whatever lies in front of it
+    set bits [reach $inst]
+    if {$bits == 0} {
+      incr unreached
+      continue
+    }
+    if {[dict exists $from_inputs [$inst getId]]} {
+      set bits [expr {$bits | $::cause_bit(input)}]
+    }
+    set names {}
+    foreach {cause text} $causes {
+      if {$bits & $::cause_bit($cause)} {
+        lappend names $cause
+        dict incr any_cause $cause
+      }
+    }
+    dict incr first_cause [lindex $names 0]
+    dict incr mixtures [join $names " + "]
+  }
+  figure "hold buffers traced" $traced
+  if {$unreached > 0} {
+    figure "hold buffers that reach no endpoint" $unreached "" FAIL
+  }
+  note "each buffer counts once under the first cause of this list that it meets"
+  row "%-28s %10s %12s" cause counted "on its paths"
+  foreach {cause text} $causes {
+    set counted [expr {[dict exists $first_cause $cause] ? [dict get $first_cause $cause] : 0}]
+    set met     [expr {[dict exists $any_cause $cause] ? [dict get $any_cause $cause] : 0}]
+    row "%-28s %10d %12d" $text $counted $met
+  }
+  row "%-28s %10d" total [tcl::mathop::+ 0 {*}[dict values $first_cause]]
+  row "%-40s %10s" "causes met together" buffers
+  foreach {names count} [lsort -integer -decreasing -stride 2 -index 1 $mixtures] {
+    row "%-40s %10d" $names $count
+  }
+
+  # Hold buffers in the single-input chain in front of an input pin
+  proc chain_hold_buffers {iterm} {
+    set count 0
+    set net [$iterm getNet]
+    for {set step 0} {$step < 200 && $net ne "NULL"} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst   [$driver getInst]
+      set master [$inst getMaster]
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $inputs] != 1 || [$master isSequential] || [$master isBlock]} {
+        break
+      }
+      if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+        incr count
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    return $count
+  }
+
+  # Scan hops and macro inputs by the hold buffers in front of them
+  set hop_groups {}
+  foreach hop $scan_hops {
+    lassign $hop previous flop
+    set count [chain_hold_buffers [[$block findInst $flop] findITerm SI]]
+    set skew  [expr {[dict get $sink_arrival $flop] - [dict get $sink_arrival $previous]}]
+    dict lappend hop_groups [expr {min($count, 6)}] $skew
+  }
+  set pin_groups {}
+  dict for {name sink} $sinks {
+    if {[lindex $sink 3] ne "macro"} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        dict incr pin_groups [expr {min([chain_hold_buffers $iterm], 12)}]
+      }
+    }
+  }
+  row "%-28s %10s %14s" "hold buffers in front" "scan hops" "hop skew ps"
+  foreach count [lsort -integer [dict keys $hop_groups]] {
+    set skews [dict get $hop_groups $count]
+    row "%-28s %10d %14.1f" [expr {$count == 6 ? "6 or more" : $count}] [llength $skews] [mean $skews]
+  }
+  row "%-28s %10s" "hold buffers in front" "macro pins"
+  foreach count [lsort -integer [dict keys $pin_groups]] {
+    row "%-28s %10d" [expr {$count == 12 ? "12 or more" : $count}] [dict get $pin_groups $count]
+  }
+
+  # --------------------------------------------------------------------------
+  # Clock-pin slew at TT
+  # --------------------------------------------------------------------------
+  # The typical views are added as a second scene once every figure of this
+  # corner is taken, because pin arrivals are then read over both scenes.
+  # It runs in the SS session only.
+  set slew_mark_ps 60.0
+  section "clock-pin slew at tt"
+  if {$figures_corner ne "ss"} {
+    note "clock-pin slew at TT is read in the SS session"
+  } elseif {![info exists ::env(FIGURES_SPEF)]} {
+    figure "clock-pin slew at TT" "not measured" "" FAIL
+    note "the typical corner is read with extracted parasitics only"
+  } else {
+    set typical_spef [file join [file dirname $::env(FIGURES_SPEF)] TT.spef]
+    if {[info exists ::env(FIGURES_TT_SPEF)]} {
+      set typical_spef $::env(FIGURES_TT_SPEF)
+    }
+    set typical_liberty {}
+    set missing_views 0
+    foreach path [dict get $kit_liberty ss] {
+      set typical [string map {_SS_ _TT_} $path]
+      if {$typical eq $path} {
+        continue
+      }
+      if {![file exists $typical]} {
+        incr missing_views
+      }
+      lappend typical_liberty $typical
+    }
+    if {![file exists $typical_spef] || $missing_views > 0} {
+      figure "clock-pin slew at TT" "not measured" "" FAIL
+      note "typical parasitics at $typical_spef or $missing_views typical views missing"
+    } else {
+      note "parasitics at TT from $typical_spef"
+      read_spef -name tt $typical_spef
+      # The scene starts from the loaded views, and each typical view read
+      # for it then takes the place of its SS twin. The macro keeps its one
+      # typical view.
+      define_scene tt -liberty [lmap library [get_libs *] {get_name $library}] -spef tt
+      suppress_message STA 1111
+      foreach path $typical_liberty {
+        read_liberty -corner tt $path
+      }
+      unsuppress_message STA 1111
+      set typical [sta::get_scenes tt]
+
+      proc typical_slew {pin scene} {
+        set worst ""
+        foreach edge {rise fall} {
+          set value [[lindex [$pin vertices] 0] slew_scenes_string $edge $scene max 0 3]
+          if {![string is double -strict $value]} {
+            return ""
+          }
+          if {$worst eq "" || $value > $worst} {
+            set worst $value
+          }
+        }
+        return $worst
+      }
+
+      # Routed length of a net from its wire's segments, in um
+      proc wire_length {net dbu} {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+          return 0.0
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set total 0
+        set last  ""
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+          if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            if {$last ne ""} {
+              set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) \
+                                      + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+          } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                                  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last ""
+          }
+        }
+        return [expr {$total / $dbu}]
+      }
+
+      set unmeasured 0
+      set flop_slews {}
+      set macro_slews {}
+      set over {}
+      dict for {name sink} $sinks {
+        lassign $sink clock branch net kind
+        set slew [typical_slew [dict get $sink_pin $name] $typical]
+        if {$slew eq ""} {
+          incr unmeasured
+          continue
+        }
+        lappend ${kind}_slews $slew
+        if {$slew > $slew_mark_ps} {
+          dict lappend over [$net getName] [list $slew $name]
+        }
+      }
+      set over_flops [llength [lmap slew $flop_slews {expr {$slew > $slew_mark_ps ? 1 : [continue]}}]]
+      set over_macros [llength [lmap slew $macro_slews {expr {$slew > $slew_mark_ps ? 1 : [continue]}}]]
+      if {$unmeasured > 0 || [llength $flop_slews] == 0} {
+        figure "clock pins without a slew at TT" $unmeasured "" FAIL
+      } else {
+        figure "flip-flop clock pins" [llength $flop_slews]
+        figure "flip-flop clock-pin slew max ps" [format "%.1f" [tcl::mathfunc::max {*}$flop_slews]]
+        figure "flip-flop clock pins over [format %.0f $slew_mark_ps] ps" $over_flops
+      }
+      if {[llength $macro_slews] > 0} {
+        figure "macro clock-pin slew max ps" [format "%.1f" [tcl::mathfunc::max {*}$macro_slews]]
+        figure "macro clock pins over [format %.0f $slew_mark_ps] ps" $over_macros
+      }
+
+      # Leaf nets, all of them and those with a pin over the mark
+      set leaf_nets {}
+      dict for {name sink} $sinks {
+        set net [lindex $sink 2]
+        dict set leaf_nets [$net getName] $net
+      }
+      set lengths {}
+      set fanouts {}
+      set net_rows {}
+      dict for {net_name net} $leaf_nets {
+        set length [wire_length $net $dbu]
+        set fanout [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        lappend lengths $length
+        lappend fanouts $fanout
+        if {![dict exists $over $net_name]} {
+          continue
+        }
+        set pins [lsort -real -decreasing -index 0 [dict get $over $net_name]]
+        set driver [$net getFirstOutput]
+        set cell   [expr {$driver eq "NULL" ? "-" : [[[$driver getInst] getMaster] getName]}]
+        set sink_pin_of_net [dict get $sink_pin [lindex $pins 0 1]]
+        set driver_input ""
+        foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [$sink_pin_of_net net] -filter "direction == output"]]] {
+          if {[$pin port_name] in {A CLK}} {
+            set driver_input [typical_slew $pin $typical]
+          }
+        }
+        lappend net_rows [list [lindex $pins 0 0] [llength $pins] $fanout $length \
+          $cell $driver_input [lindex [dict get $sinks [lindex $pins 0 1]] 1] $net_name]
+      }
+      figure "leaf nets" [dict size $leaf_nets]
+      lassign [percentiles $lengths] shortest - - middle ninety - longest
+      figure "leaf net length min/median/90%/max um" [format "%.1f/%.1f/%.1f/%.1f" \
+        $shortest $middle $ninety $longest]
+      figure "leaf net fanout min/mean/max" [format "%d/%.1f/%d" \
+        [tcl::mathfunc::min {*}$fanouts] [mean $fanouts] [tcl::mathfunc::max {*}$fanouts]]
+      figure "leaf nets with a pin over [format %.0f $slew_mark_ps] ps" [llength $net_rows]
+
+      set branch_over {}
+      dict for {net_name pins} $over {
+        foreach pin $pins {
+          dict incr branch_over [lindex [dict get $sinks [lindex $pin 1]] 1]
+        }
+      }
+      row "%-52s %10s" "branch" "pins over"
+      foreach {branch count} [lsort -integer -decreasing -stride 2 -index 1 $branch_over] {
+        row "%-52s %10d" [plain_name $branch] $count
+      }
+
+      row "%7s %5s %6s %8s %-22s %8s  %s" "slew ps" over fanout "length" "driver" "input ps" "leaf net, branch"
+      foreach net_row [lrange [lsort -real -decreasing -index 0 $net_rows] 0 39] {
+        lassign $net_row slew count fanout length cell input branch net_name
+        row "%7.1f %5d %6d %8.1f %-22s %8s  %s, %s" $slew $count $fanout $length $cell \
+          [expr {$input eq "" ? "-" : [format "%.1f" $input]}] [plain_name $net_name] [plain_name $branch]
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
