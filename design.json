@@ -24,7 +24,9 @@
       "+test=order",
       "+test=backpressure",
       "+test=reset_traffic",
-      "+test=reset_min"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_start +order=core_first +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_start +order=axi_first +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,12 @@ inside each clk_axi cycle, because the port's readies also follow core
 state and can change at that edge. No output is judged until both resets
 have begun, so a random start state is never checked.
 
+Every assertion of the RTL lies in a clk_core module and states a property
+of the logic after reset, which a random start state need not meet. The
+testbench turns them off with ``$assertoff`` at time 0 and on again with
+``$asserton`` at the edge at which the first core reset ends, so every
+later cycle is checked and the RTL stays as frozen.
+
 Each run checks, against the model:
 
 * every verdict in descriptor order, with its flow, tag and defer bit,
@@ -55,8 +61,9 @@ fails after 1,000 cycles without a response.
 2 Runs
 ======
 
-The runs below are selected by ``+test=NAME`` and take about 4 s
-together on the RTL. The review findings are those of the design review
+The runs below are selected by ``+test=NAME`` and take about 10 s of
+processor time together on the RTL (9.8 s in the bench run of section
+2.2). The review findings are those of the design review
 table, and R2-1 to R2-6 are the second-round cases.
 
 =============  ============================================================  =================
@@ -112,19 +119,89 @@ reset_traffic  Eight core resets and eight AXI resets in mid-traffic, the    DR-
                inputs offered and the outputs ready in each of the four      R2-5
                combinations at the reset edge, a descriptor and a register
                access in the first cycle after each reset ends.
-reset_min      Both resets at their minimum length together from power-up,   DR-07, DR-13,
-               a BECN on an unwritten entry, core, AXI and both resets at    DR-17
-               their minimum length started in each cycle of a register
-               access, an AXI reset started in each of 24 cycles around
-               a write whose master holds AWVALID and WVALID through the
-               reset, an AXI reset during a TABLE read queued behind
+reset_min      Both resets at their minimum length together from a random    DR-07, DR-13,
+               start, a BECN on an unwritten entry, core, AXI and both       DR-17
+               resets at their minimum length started in each cycle of a
+               register access, an AXI reset started in each of 24 cycles
+               around a write whose master holds AWVALID and WVALID through
+               the reset, an AXI reset during a TABLE read queued behind
                saturated same-macro traffic, a core reset in test mode.
+reset_start    From a random start, the first reset of each domain in the    DR-12, DR-13
+               order that ``+order`` gives, each held for exactly its
+               minimum length. Then descriptors each way at one a cycle
+               with BECNs and consumed CNPs and register reads, a core
+               reset alone with a read in flight, an AXI reset alone with
+               a write in flight and both resets together, all at their
+               minimum lengths in mid-traffic, with traffic after each.
 =============  ============================================================  =================
 
-For a random start state, reset_min is run with
-``+verilator+rand+reset+2 +verilator+seed+N``, and with
-``+verilator+rand+reset+1`` for all ones. The bench itself has no
-uninitialised state.
+2.1 Resets from a random start
+------------------------------
+
+Three runs start from a random state, in which every register, memory and
+uninitialised variable of the RTL takes a value drawn from Verilator's
+seed. The sign-off configuration lists them with the plusargs below.
+
+===========  ==================================================  ==============================================
+Run          Plusargs                                            First resets
+===========  ==================================================  ==============================================
+reset_min    ``+verilator+rand+reset+2 +verilator+seed+1``       both pins low from time 0, ``rst_core_n`` for
+                                                                 4 clk_core cycles, ``rst_axi_n`` for 80
+                                                                 clk_axi cycles
+reset_start  ``+order=core_first +seed=2``                       ``rst_core_n`` alone for 4 clk_core cycles
+             ``+verilator+rand+reset+2 +verilator+seed+2``       from time 0, then ``rst_axi_n`` alone for 80
+                                                                 clk_axi cycles
+reset_start  ``+order=axi_first +seed=3``                        ``rst_axi_n`` alone for 80 clk_axi cycles
+             ``+verilator+rand+reset+2 +verilator+seed+3``       from time 0, then ``rst_core_n`` alone for 4
+                                                                 clk_core cycles
+===========  ==================================================  ==============================================
+
+In core_first and axi_first the two pulses never overlap, and the second
+falls 1 to 600 clk_core cycles after the first pin rises, drawn from the
+bench's own seed. Each domain's first reset thus acts while the other
+domain still holds its random state, and in core_first the core may end
+init before the AXI port has been reset. ``+order=together`` runs the
+power-up of reset_min instead. The other runs start from the simulator's
+default state, and the sign-off command's gate-level check runs each of
+them on both netlists from three random starts and from all ones. The
+bench itself has no uninitialised state.
+
+2.2 Results
+-----------
+
+The bench run of this change,
+``signoff run signoff/ccp_slice.toml --only lock,design,bench -j 2``,
+gave the lines below. All 12 runs passed, the random-start runs
+included.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 33 s
+   PASS  bench        16 of 16 items passed, 75 s
+   figures: bench_i2e_desc_per_kcycle=1000 bench_e2i_desc_per_kcycle=1000 bench_verdict_latency_cycles=6
+   SIGNOFF PARTIAL ccp_slice (not signed off): 3 passed; not run: coverage, mutants, ...
+
+The seed sweep of this change ran the same bench binary outside the
+sign-off command: each of the ten other runs from the default start, from
+all ones (``+verilator+rand+reset+1``) and from random seeds 11 to 13, and
+reset_start in each order from random seeds 101 to 120, from all ones and
+from the default start. All 116 runs passed.
+
+The bad input tests/cases/bench_xon_queue_no_reset.patch removes the
+reset of the occupied bits of the XON queues in ``ccp_verdict_merge``, so
+that a random start leaves stale XONs queued. It is applied with
+``git apply`` to a copy of the checkout, and the bench is run there with
+``signoff run signoff/ccp_slice.toml --only design,bench``. The nine runs
+that start from the default state pass it, and the three random-start
+runs fail:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 16 items passed, 50 s
+     fail run/test=reset_min,...: BENCH FAIL cycle 940: unexpected XON f820 (flow 32 quantum 31)
+     fail run/test=reset_start,order=core_first,...: BENCH FAIL cycle 9387: 32 verdicts never arrived
+     fail run/test=reset_start,order=axi_first,...: BENCH FAIL cycle 1250: unexpected XON f86c (flow 108 quantum 31)
 
 3 Checked figures and tolerances
 ================================
@@ -234,6 +311,9 @@ axi_r      {rresp, rdata}, 34 bits
   partial XON and after each new defer verdict.
 * A sender entry that was never sent a CNP is checked on its valid and
   expired bits only, because init leaves its other fields unstated.
+* The end of init is taken from the core reset alone, because after a
+  random start the core can end init before the AXI port has had its
+  first reset. Outputs are still judged only once both resets have begun.
 
 7 Gate-level runs
 =================
@@ -245,7 +325,9 @@ made for the LVT and SLVT names. Flip-flop and latch outputs get a 10 ps
 delay in those copies, because the runs have no timing and a flop whose
 clock passes more buffers or a clock gate would otherwise take data
 launched at the same edge. The macros use the project's overwrite model.
-The following table gives each run and what fails it.
+Their scratch folders lie under /var/cache/ccp_scan, or under the folder
+that ``GATE_SIM_WORK`` names. The following table gives each run and what
+fails it.
 
 ==================  ===========================================  ================================================
 Run                 Stimulus                                     Fails on
@@ -260,10 +342,11 @@ scan shift          ``scan_en`` and ``test_mode`` high, both     a chain count o
 four-state          Every register and latch starts unknown.     any of the 15 control bits below unknown after
                     Both reset pins fall together between two    its domain's minimum reset length, a data bus
                     edges and are each held for their minimum    unknown while its valid is high, the descriptor
-                    length, with ``test_mode`` and ``scan_en``   readies not high at the end
-                    low, every valid low, every ready high and
-                    all data zero. The run goes on through init
-                    and 200 idle cycles.
+                    length, with ``test_mode`` and ``scan_en``   readies not high after init, a handshake not
+                    low, every valid low, every ready high and   completed within 200 cycles, a transfer count
+                    all data zero. The run goes on through init  or a counter read that differs from the
+                    and 200 idle cycles, then the traffic        stimulus, a response other than OKAY
+                    phase of section 7.1.
 ==================  ===========================================  ================================================
 
 The first change at a chain's output after the flush is the marker, and
@@ -275,9 +358,77 @@ odd. The control bits are ``eth_rx_desc_ready``, ``eth_verdict_valid``,
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_bresp``,
 ``s_axil_arready``, ``s_axil_rvalid`` and ``s_axil_rresp``, checked from 80
 clk_axi cycles after it. Outputs are sampled at every falling edge of
-clk_core. ``scan_out`` is not a control output and is not judged. Each run
-must reject its bad input in tests/cases/, which is a Tcl patch applied to
-the database before the netlist is written.
+clk_core, from the end of reset to the end of the run, traffic phase
+included. The slice has no interrupt output, and ``scan_out`` is not a
+control output and is not judged. Each run must reject its bad inputs in
+tests/cases/, which are Tcl patches applied to the database before the
+netlist is written.
+
+7.1 Four-state traffic phase
+----------------------------
+
+After the idle cycles the four-state run sends the traffic below, one
+transfer at a time, with every output ready except where stated.
+
+=====  ================================================  ==============================================
+Step   Stimulus                                          Expected at the ports
+=====  ================================================  ==============================================
+1      read of STATUS                                    OKAY, BANKS in bits 7:4
+2      writes of TABLE_DATA0, TABLE_DATA1 and            three OKAY responses
+       TABLE_CTRL that make the sender entry of flow 5
+       valid
+3      five IB descriptors of 16,383 bytes on a flow     five verdicts and one XON, since the fifth is
+       of bank 0 whose SWEEP falls about 150 cycles      deferred and the SWEEP releases the flow
+       later
+4      IB descriptor on flow 11, then a BECN-marked      two verdicts and one CNP header
+       one on flow 5
+5      IB descriptor on flow 300 with                    one verdict, taken once the port is ready
+       ``eth_verdict_ready`` low for 6 cycles            again
+6      four RoCE descriptors: plain, CE, CNP of a flow   three edited descriptors, the CNP of the
+       not limited, CNP of a limited flow                limited flow consumed
+7      reads of I2E_ACCEPTED and E2I_ACCEPTED after      8 and 4, OKAY
+       the outputs drain
+=====  ================================================  ==============================================
+
+The flow of the deferred descriptors is computed from the wheel cycle at
+which the traffic starts, with the sweep order of the specification,
+section 7.1. A handshake that times out ends the stimulus, and the
+transfer counts are then not judged.
+
+7.2 Four-state results
+----------------------
+
+The four-state run of this change
+(``python3 scripts/four_state.py build/run5/final.odb``) was made on the
+routed and filled database of run 5 and gave the lines below, in 39 s of
+which 17 s were simulation.
+
+.. code-block:: text
+
+   four_state: traffic 8 IB and 4 RoCE descriptors, 8 verdicts, 1 XON, 1 CNP, 3 edited, 3 writes, 3 reads
+   four_state: 728 clk_core cycles, 721 samples checked, 15 control outputs, 0 faults
+   four_state: PASS
+
+The following table gives the bad inputs, each run the same way with
+``--patch``. A bad input counts as rejected only when a line
+``four_state: FAIL`` names a port or init.
+
+==================================  ================================================  =============================================
+Bad input                           Fault                                             Result
+==================================  ================================================  =============================================
+four_state_core_reset_cut.tcl       D of the core reset synchronizer's first stage    rejected: init not ended, the six clk_core
+                                    tied low                                          control bits unknown from 7.065 ns
+four_state_ib_flow_floating.tcl     D of the IB descriptor's flow bit 0 register      rejected: ``ib_rx_desc_ready`` unknown from
+                                    (``u_i2e_dispatch.becn_flow[0]_reg``) on an       496.905 ns, among the first descriptors, and
+                                    undriven net                                      ``eth_rx_desc_ready``, ``eth_verdict_valid``
+                                                                                      and ``eth_xon_valid`` after it. The fourth
+                                                                                      descriptor is never taken.
+==================================  ================================================  =============================================
+
+The register of the second bad input is read only under its valid, so
+the run without traffic passes it: the four-state testbench of commit
+edbeb70, run on the same patched database, gave ``four_state: PASS``
+with 0 faults.
 
 8 Not checked
 =============
@@ -298,11 +449,16 @@ changes at the clk_core edge inside a clk_axi cycle is not flagged, since
 only its value at the clk_axi edge is sampled. Test mode is exercised in
 scan shift (section 7) and for one core reset of the reset_min run, and
 scan capture is not simulated. The
-four-state run has no traffic, so it cannot show a register that only
-reaches an output under a valid, such as a parameter left unknown.
+four-state traffic phase uses the default parameters and one stall of
+the verdict port, so a parameter register left unknown is seen only
+where it reaches a verdict, XON or CNP of that short traffic, and
+backpressure on the other outputs is not simulated at gate level.
 
-Three mutants of the sign-off command's mutation check survive the bench,
-and no test through the ports can catch them, for the reasons below.
+The mutants run of this change
+(``signoff run signoff/ccp_slice.toml --only mutants -j 2``) caught 28 of
+30 mutants and 19 of 20 control mutants, as run 5 did. Three mutants of
+the sign-off command's mutation check survive the bench, and no test
+through the ports can catch them, for the reasons below.
 
 =====================================  ==========================================================
 Mutant                                 Why no port shows it

@@ -10,7 +10,8 @@ from pathlib import Path
 import cell_models
 
 ROOT        = Path(__file__).resolve().parent.parent
-CACHE       = Path("/var/cache/ccp_scan")
+# GATE_SIM_WORK moves the scratch folders, for a run beside another one
+CACHE       = Path(os.environ.get("GATE_SIM_WORK", "/var/cache/ccp_scan"))
 MACRO_MODEL = ROOT / "sim/fakeram_256x128.v"
 
 

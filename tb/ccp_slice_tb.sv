@@ -210,6 +210,8 @@ module ccp_slice_tb;
   int core_epoch              = 0;
   int w0                      = 0;
 
+  bit rtl_checks_on           = 1'b0;
+
   bit axi_armed               = 1'b0;
   bit axi_pin_seen            = 1'b0;
   int axi_low_run             = 0;
@@ -1234,6 +1236,7 @@ module ccp_slice_tb;
     if (core_in_reset && core_high_run == 2) begin
       core_in_reset  = 1'b0;
       core_reset_end = t;
+      rtl_checks_on_after_reset();
     end
 
     // Transfers at this edge. At the edge at which a core reset begins they
@@ -1293,6 +1296,17 @@ module ccp_slice_tb;
     pend_tx      = 1'b0;
 
     if (reset_began_now) core_reset_begins(t);
+  endfunction
+
+  // Every RTL assertion belongs to the core domain and holds only once that
+  // domain has been reset, so they are off until its first reset has ended.
+  initial $assertoff;
+
+  function automatic void rtl_checks_on_after_reset();
+    if (!rtl_checks_on) begin
+      rtl_checks_on = 1'b1;
+      $asserton;
+    end
   endfunction
 
   // Core reset begins, and everything in flight is dropped
@@ -1361,10 +1375,12 @@ module ccp_slice_tb;
     if (test_mode && rst_core_n && core_in_reset) begin
       core_in_reset  = 1'b0;
       core_reset_end = core_edge;
+      rtl_checks_on_after_reset();
     end
 
-    // First cycle after init
-    if (judging() && core_down && !core_in_reset && core_reset_end >= 0 && ib_rx_desc_ready) begin
+    // First cycle after init. It follows from the core's own reset, because
+    // the core may finish init before the AXI reset of a random start.
+    if (core_armed && core_down && !core_in_reset && core_reset_end >= 0 && ib_rx_desc_ready) begin
       if (core_edge + 1 - core_reset_end < 256 || core_edge + 1 - core_reset_end > 272)
         fail($sformatf("IB descriptor ready rises %0d edges after the core reset ends",
                        core_edge + 1 - core_reset_end));
@@ -2139,7 +2155,6 @@ module ccp_slice_tb;
 
   // Power-up: both resets held for their minimum, then BANKS from STATUS
   task automatic power_up();
-    logic [31:0] status;
     rst_core_n = 1'b0;
     rst_axi_n  = 1'b0;
     if (trace) $display("RESET 1 core 0");
@@ -2152,6 +2167,11 @@ module ccp_slice_tb;
     #0.1;
     rst_axi_n = 1'b1;
     if (trace) $display("RESET %0d axi 1", core_edge + 2);
+    read_banks();
+  endtask
+
+  task automatic read_banks();
+    logic [31:0] status;
     reg_read(A_STATUS, status);
     if (banks == 0) begin
       banks = int'(status[7:4]);
@@ -3414,6 +3434,125 @@ module ccp_slice_tb;
     finish_run(1'b0);
   endtask
 
+  // ==========================================================================
+  // Run: first resets from a random start state
+  // ==========================================================================
+
+  // +order gives the first resets: together, core_first or axi_first. Each
+  // pin is held for exactly its minimum. In core_first and axi_first the two
+  // pulses do not overlap, so each domain's first reset acts alone while the
+  // other domain still holds its random start state.
+  task automatic first_resets(input string order);
+    int gap;
+    gap = rand_range(1, 600);
+    $display("ORDER %s", order);
+    case (order)
+      "together": begin
+        power_up();
+        return;
+      end
+      "core_first": begin
+        rst_axi_n = 1'b1;
+        if (trace) $display("RESET 1 core 0");
+        repeat (4) @(posedge clk_core);
+        #0.1;
+        rst_core_n = 1'b1;
+        if (trace) $display("RESET %0d core 1", core_edge + 1);
+        $display("AXI reset %0d cycles after the core reset", gap);
+        repeat (gap) @(posedge clk_core);
+        axi_reset_pulse(80);
+      end
+      "axi_first": begin
+        rst_core_n = 1'b1;
+        if (trace) $display("RESET 1 axi 0");
+        while (axi_low_run < 80) @(posedge clk_axi);
+        #0.1;
+        rst_axi_n = 1'b1;
+        if (trace) $display("RESET %0d axi 1", core_edge + 2);
+        $display("core reset %0d cycles after the AXI reset", gap);
+        repeat (gap) @(posedge clk_core);
+        core_reset_pulse(4);
+      end
+      default: begin
+        fail($sformatf("unknown reset order %s", order));
+        $finish;
+      end
+    endcase
+    wait_axi_reset_end();
+    read_banks();
+  endtask
+
+  // Sender entries for BECNs, then descriptors both ways at one a cycle
+  task automatic start_traffic();
+    write_senders(6);
+    ib_gen_on  = 1'b1;
+    eth_gen_on = 1'b1;
+  endtask
+
+  task automatic run_reset_start();
+    string order;
+    max_cycles = 16000;
+    if (!$value$plusargs("order=%s", order)) order = "together";
+    first_resets(order);
+
+    ib_len_max   = 1500;
+    ib_big_share = 60;
+    ib_big_min   = 4096;
+    ib_big_max   = 12000;
+    becn_gen_on  = 1'b1;
+    becn_gap_min = 12;
+    becn_gap_max = 60;
+    start_traffic();
+    fork
+      wait_cycles(1500);
+      begin
+        wait_cycles(rand_range(100, 400));
+        reg_check(counter_addr(C_I2E_ACCEPTED));
+        reg_check(counter_addr(C_E2I_ACCEPTED));
+        row_read(becn_flows[0]);
+      end
+    join
+
+    // Core reset alone in mid-traffic, a register read in flight
+    fork
+      core_reset_pulse(4);
+      begin
+        wait_cycles(rand_range(0, 3));
+        reg_check(counter_addr(C_BECN_RECEIVED));
+      end
+    join
+    wait_core_up();
+    reg_check(param_addr(0));
+    start_traffic();
+    wait_cycles(1000);
+
+    // AXI reset alone, a register write in flight
+    fork
+      reg_write(A_TABLE_DATA0, rand32());
+      begin
+        wait_cycles(rand_range(0, 12));
+        axi_reset_pulse(80);
+      end
+    join
+    wait_axi_reset_end();
+    reg_check_now(counter_addr(C_I2E_ACCEPTED));
+    table_data_check(4);
+    wait_cycles(500);
+
+    // Both resets together, then traffic on the new epoch
+    both_reset_pulse();
+    wait_core_up();
+    reg_check(A_STATUS);
+    start_traffic();
+    wait_cycles(1500);
+
+    ib_gen_on  = 1'b0;
+    eth_gen_on = 1'b0;
+    wait_quiet(2000);
+    counters_check();
+    finish_run(1'b0);
+  endtask
+
 
   // ==========================================================================
   // Run selection
@@ -3437,6 +3576,7 @@ module ccp_slice_tb;
       "backpressure":  run_backpressure();
       "reset_traffic": run_reset_traffic();
       "reset_min":     run_reset_min();
+      "reset_start":   run_reset_start();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $finish;

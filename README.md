@@ -42,7 +42,7 @@ run that measured it.
 | Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 5 sign-off |
 | One flow, BANKS = 2 | 750 per kcycle | 758 | bench `test=rates` |
 | Distinct flows of one macro | about 440 per kcycle | 461 | bench `test=rates` |
-| Bench runs pass, RTL | all 10 | 10 of 10 | run 5 sign-off |
+| Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | bench run of commit 3659044's successor, `signoff run --only lock,design,bench,mutants,coverage` |
 | Gate-level runs, synthesized and final netlists | all | 20 of 20 | run 5 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | run 5 sign-off |
 | RTL coverage, all runs | 90% of lines and branches | 100% of lines, 100% of branches | run 5 sign-off |
@@ -67,7 +67,7 @@ run that measured it.
 | Clock trunk segments below M6, routed | 0 | 11,339 jogs on M2 to M5 (open) | run 5, rule report |
 | Macro clock lead at FF | at least 30 ps | 34.5 to 58.2 ps | run 5, design figures |
 | Scan shift, eight chains | every chain shifts | 8 of 8 (seven clk_core chains of 1,665 flip-flops, one clk_axi chain of 90) | run 5, scan shift run |
-| Four-state run, control outputs after reset | none unknown | 0 of 15 unknown | run 5, four-state run |
+| Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown | four-state run with traffic on run 5's database |
 | `make signoff` from a clean checkout | runs end to end | 2 h 17 min, every check reached | run 4 |
 
 BANKS is 2, chosen from the trial synthesis counts in runs/sizing.rst.
@@ -163,9 +163,15 @@ Open, each listed in signoff/pending with its figure:
   swaps threshold voltages.
 - Three mutants survive the bench. The test plan (section 8) gives the
   reason that no port shows each of them.
-- The four-state run has no traffic, so it cannot show a clock gate that
-  lost its reset term. RTL assertions fire before reset from a random
-  start state, so the RTL bench runs start from the simulator's default
-  state.
+- The bench's reset runs now start from random states (three seeds, each
+  reset at its minimum length, alone and together) with the RTL
+  assertions held off until the first core reset ends, and the four-state
+  run carries traffic after reset. Both pass on the RTL and on run 5's
+  routed database, and each rejects its new bad input (test plan, sections
+  2 and 7). The gate-level runs with twelve bench runs per netlist have
+  not yet run in a sign-off run.
+- Most hold buffers (10,175 of 10,911 in run 5) sit on scan hops whose
+  skew is near zero: the 15 to 20 ps hold margin of the repair stages,
+  not the clock tree, places them (runs/run5_clock_breakdown.rst).
 - CI stops at global placement, where the floorplan check cannot judge
   the macro keep-outs and says so.
