@@ -546,11 +546,88 @@ in the first cycle after init.
 13 Sizing
 =========
 
-BANKS is a parameter of ``ccp_slice`` with the values 2, 4 and 8. The first
-synthesis runs at 4 and counts the instances. BANKS is then set to the
-value whose placed count, taps and fill aside, comes nearest 50,000. At
-BANKS = 2 each bank serves four macros over two channels, its op rate
+13.1 Bank count
+---------------
+
+BANKS is a parameter of ``ccp_slice`` with the values 2, 4 and 8. The
+first estimate gave the banks about 21,000 cells at BANKS = 4 and the slice
+about 50,000 placed instances. Trial synthesis (the sizing record in runs/)
+showed that a bank costs about 19,000 cells, so no bank count comes near
+that estimate, and BANKS is set to 2, the lowest value that the plan
+accepts. Each bank then serves four macros over two channels, its op rate
 doubles, and a single flow runs at 0.75 descriptor a cycle.
+
+13.2 Synthesized cells
+----------------------
+
+The planned size is derived from the synthesis of the RTL at BANKS = 2.
+The following table gives the cells of each unit as the synthesis of run 5
+counted them (RTL of commit 71fa4ab), in a mapping that keeps each unit
+whole. Macros are left out and flip-flops are included. Queues, boundary
+registers and wrappers are counted in the unit that holds them.
+
+===================  =======  ==========
+Unit                 Cells    Flip-flops
+===================  =======  ==========
+ccp_bank, bank 0      19,711       3,311
+ccp_bank, bank 1      19,736       3,311
+ccp_regs               7,566         932
+ccp_cnp_gen            5,479       1,043
+ccp_verdict_merge      4,847       1,283
+ccp_e2i                3,906       1,658
+ccp_axil_slave           504          91
+ccp_i2e_dispatch         256          82
+ccp_timer_wheel          213          35
+ccp_reset_sync (2)        14           4
+ccp_slice                  6           0
+Sum of the units      62,238      11,750
+Flat netlist          61,576      11,749
+===================  =======  ==========
+
+The two banks hold 63% of the cells. A bank carries its own op queue,
+forwarding compares and DCQCN arithmetic and a write buffer for each of
+its four macros, so it costs about 19,700 cells against the 10,500 of the
+first estimate. The flat netlist, which the physical flow and sign-off
+use, is 662 cells smaller than the sum because it is optimized across the
+unit boundaries.
+
+13.3 Placed instances
+---------------------
+
+The physical flow removes the synthesis buffers before placement and adds
+taps, repair buffers, tie cells, clock trees and hold buffers. The
+following table derives the placed count from the synthesized one with the
+counts of run 5's routed database (scripts of commit 4071d0d), fill left
+out.
+
+========================================  =========
+Item                                      Instances
+========================================  =========
+Synthesized cells                            61,576
+Synthesis buffers removed                    -5,243
+Repair buffers and cloned gates               5,267
+Port buffers                                    528
+Tie cells                                       186
+Reset and test input buffers                     18
+Clock buffers and inverters                   2,956
+Hold buffers                                 10,911
+Standard cells                               76,199
+Taps                                          6,258
+Macros                                           12
+Placed instances                             82,469
+========================================  =========
+
+The hold buffers are the largest addition. About 10,160 of them lie on
+scan links, in front of the scan inputs of 9,994 of the 11,745 scan
+flip-flops, because a link from one flip-flop to the next has almost no
+logic delay and hold repair lengthens it wherever the second flip-flop's
+clock arrives later. The other 750 lie on functional paths and behind the
+input ports. Their count therefore follows the flip-flop count and not the
+1,656 macro inputs, for which about 4,000 were first planned.
+
+The planned size of the slice is about 62,000 synthesized cells and about
+82,500 placed instances with taps, or about 76,200 without them. The
+design is neither padded nor cut to meet the first estimate.
 
 14 Floorplan
 ============

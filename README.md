@@ -42,7 +42,7 @@ run that measured it.
 | Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 5 sign-off |
 | One flow, BANKS = 2 | 750 per kcycle | 758 | bench `test=rates` |
 | Distinct flows of one macro | about 440 per kcycle | 461 | bench `test=rates` |
-| Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | bench run of commit 3659044's successor, `signoff run --only lock,design,bench,mutants,coverage` |
+| Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | `signoff run --only lock,design,bench,mutants,coverage` on commit 19de7d6 |
 | Gate-level runs, synthesized and final netlists | all | 20 of 20 | run 5 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | run 5 sign-off |
 | RTL coverage, all runs | 90% of lines and branches | 100% of lines, 100% of branches | run 5 sign-off |
