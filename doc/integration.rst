@@ -1,0 +1,443 @@
+.. ==========================================================================
+.. integration.rst : placing, powering, clocking and timing ccp_slice
+.. ==========================================================================
+
+=======================================
+Kereru-CCP slice: integration notes
+=======================================
+
+1 Design
+========
+
+``ccp_slice`` is one congestion-control translation proxy of the gateway,
+hardened flat on ASAP7 at 1.0625 GHz with twelve ``fakeram_256x128``
+macros. The chip top places eight of them, one for each port pair. The
+ports and their behaviour are in the interface specification, and the plan
+behind the figures is in the specification.
+
+Every figure below comes from run 5, the last routed database, with the
+parasitics that its sign-off run extracted, unless its row says otherwise.
+Run 5 is not signed off, so the figures will be measured again on the
+database of release 1.0 (not yet built). ``make handoff`` builds every
+view named here from the routed database.
+
+2 Placement
+===========
+
+2.1 Outline
+-----------
+
+The slice is a hard block whose outline is the die. The following table
+gives its sizes, read from the routed database.
+
+==========================  ==================================
+Item                        Value
+==========================  ==================================
+Outline (die)               274.752 x 183.600 um, 50,444.467 um2
+Core                        270.432 x 179.280 um
+Core origin in the outline  (2.160, 2.160) um
+Orientation                 R0 only
+Placement grid              2.880 um in x, 8.640 um in y
+Signal layers               M1 to M7
+Power layers                M8 and M9
+==========================  ==================================
+
+The slice must be placed in R0. Mirrored about the y axis, its M7 tracks
+would fall half a pitch off the kit's track grid, and mirrored about the x
+axis its M6 tracks a quarter pitch, because neither side of the outline is
+a whole number of pitches plus twice the first track's offset. The
+abstract therefore gives no symmetry.
+
+The origin must lie on the placement grid, counted from the top's own die
+origin, with the top's tracks made from the kit as the slice's are. The x
+step is the least common multiple of the vertical pitches (M1 and M3 at
+0.036 um, M5 at 0.048 um, the reserved M7 period of 0.320 um and M9 at
+0.080 um), and the y step that of the horizontal pitches and the row
+height (M2 pattern and rows at 0.270 um, M4 at 0.048 um, the reserved M6
+period of 0.320 um and M8 at 0.080 um). Every track of the slice then lies
+on a track of the top, and every reserved track on the top's every fifth.
+Slices side by side therefore stand at least 276.480 um apart in x, and
+slices above each other at least 190.080 um apart in y.
+
+2.2 Pins
+--------
+
+Every signal pin lies on the outline, 0.084 um deep and 0.024 um wide, on
+the layer of its edge. No pin lies on the north edge or on M6 or M7. The
+pins of each edge are given below, with the span of their centres.
+
+======  =====  ====  =================  ======================================
+Edge    Layer  Pins  Span               Interfaces
+======  =====  ====  =================  ======================================
+west    M4     440   y 6.588 to 90.876  ``eth_rx_desc_``, ``eth_verdict_``,
+                                        ``eth_xon_``, ``eth_cnp_``, one pin
+                                        every 4 tracks
+east    M4     260   y 5.196 to 92.220  ``ib_tx_desc_``, ``ib_rx_desc_``, one
+                                        pin every 7 tracks
+south   M5     118   x 125.580 to       ``s_axil_``, clocks, resets,
+                     148.044            ``scan_en``, ``test_mode``, one pin
+                                        every 4 tracks
+south   M5     16    x 17.580 to        ``scan_in`` and ``scan_out`` in
+                     257.196            pairs, four on each side of the
+                                        centre group
+======  =====  ====  =================  ======================================
+
+``clk_core`` lies at x 137.292 um and ``clk_axi`` at x 137.484 um, at the
+centre of the south edge, with the resets and test controls beside them.
+
+2.3 Keep-out
+------------
+
+The outline already holds 2.160 um of empty margin around the core, so the
+slice needs no placement halo of its own. The top keeps its signal shapes
+out of the outline on M1 to M7, except on the reserved tracks (section 8),
+and joins the slice's supplies only on the M9 straps (section 3). The pins
+need room for their escape outside the west, east and south edges, on M4
+or M5 at their own pitch.
+
+3 Power
+=======
+
+3.1 Connection on M8 and M9
+---------------------------
+
+The grid of the slice has rails on M1 and M2, vertical straps on M5 and a
+mesh on M8 and M9. The M9 straps are its supply pins, and the top feeds
+them from above. The mesh is given in the following table.
+
+=====  ==========  ===  ======  ===========  ======  ======================
+Layer  Direction   Net  Straps  First strap  Pitch   Extent
+=====  ==========  ===  ======  ===========  ======  ======================
+M9     vertical    VSS  27      x 3.920      10.240  y 1.616 to 181.449
+M9     vertical    VDD  26      x 9.040      10.240  y 2.151 to 181.449
+M8     horizontal  VSS  18      y 1.616      10.240  x 2.356 to 271.760
+M8     horizontal  VDD  17      y 6.736      10.240  x 2.996 to 269.676
+=====  ==========  ===  ======  ===========  ======  ======================
+
+Every strap is 1.600 um wide, and the first strap is given by its lower or
+left edge in outline coordinates. VDD and VSS alternate every 5.120 um.
+The vias from M5 to M8 land between the reserved tracks of M6 and M7.
+
+3.2 Share of the IR-drop limit
+------------------------------
+
+The specification allows 3% of static drop on each rail, and the drops of
+the top and the slice add. The sign-off run of run 5 found the following
+drop inside the slice, at 0.70 V, with the 88.8 mW of the sustained
+workload at TT and an ideal supply along every M9 strap.
+
+====  ============  ==========  ========================  ===================
+Rail  Slice's drop  In mV       Worst point               Left for the top
+====  ============  ==========  ========================  ===================
+VDD   0.925%        6.48        (209.358, 181.170) um     2.075%, 14.5 mV
+VSS   1.133%        7.93        (155.790, 122.040) um     1.867%, 13.1 mV
+====  ============  ==========  ========================  ===================
+
+The top must hold its own drop at the slice's M9 straps, at the worst
+point along each strap, to the share that is left. A top that feeds the
+straps at a few points must count the drop along them as its own, because
+the slice's analysis took every strap as ideal over its whole length. The
+macro power comes from the typical-only macro view, 66.0 mW of the 88.8 mW
+or 5.5 mW for each macro against the 2.5 mW that the specification
+assumes, so the drop is an estimate (section 10).
+
+4 Clocks
+========
+
+4.1 Clock pins and insertion delay
+----------------------------------
+
+Both clocks are plain inputs with rising-edge registers behind them. The
+following table gives the arrival of the rising edge at the slice's clock
+pins of flip-flops and macros, from an ideal edge at the slice pin, without
+derates and with extracted parasitics. ``make timing-model`` prints it.
+
+=========  ======  =========================  =====================  ===========
+Clock      Corner  Flip-flops min/mean/max    Macros min/max         Sinks
+=========  ======  =========================  =====================  ===========
+clk_core   SS      332.4 / 388.3 / 507.6 ps   252.5 / 310.8 ps       11,657 + 12
+clk_core   TT      249.5 / 288.8 / 372.6 ps   188.3 / 233.4 ps       11,657 + 12
+clk_core   FF      202.8 / 232.6 / 297.0 ps   152.4 / 189.9 ps       11,657 + 12
+clk_axi    SS      390.9 / 400.6 / 410.4 ps   none                   92
+clk_axi    TT      286.5 / 293.3 / 300.2 ps   none                   92
+clk_axi    FF      225.1 / 230.2 / 235.3 ps   none                   92
+=========  ======  =========================  =====================  ===========
+
+The macro clocks lead their flip-flops on purpose (the specification,
+section 15). The Liberty views carry the earliest and latest sink of each
+clock as their clock tree arcs.
+
+The port budgets of section 6 count from the mean flip-flop arrival. The
+top must clock the registers at the other end of each port at that time,
+and any difference between the two comes out of the budget.
+
+4.2 clk_axi against clk_core
+----------------------------
+
+clk_axi must be clk_core divided by two, with its rising edges aligned
+with those of clk_core at the slice's pins. Every transfer between the two
+clocks inside the slice is timed as a synchronous path. A misalignment at
+the pins adds to one side of the crossing paths and takes from the other.
+The following table gives the limits that run 5 leaves, read from the
+crossing paths' slack with the sign-off derates and uncertainty.
+
+==================================  ========  ========  ===========================
+clk_axi at its pin                  SS        FF        Binding paths
+==================================  ========  ========  ===========================
+earlier than clk_core, at most      86.0 ps   27.8 ps   hold, clk_axi to clk_core
+later than clk_core, at most        64.8 ps   32.7 ps   hold, clk_core to clk_axi
+==================================  ========  ========  ===========================
+
+The top must therefore deliver the two rising edges within 27 ps of each
+other, the FF limit, at every corner. TT was not measured.
+
+5 Resets
+========
+
+Both reset pins are asynchronous and active low. Each is sampled by two
+flip-flops on its own clock, which assert and release the domain's reset
+(the interface specification, section 6.1). The clocks must run during
+reset. The following table gives the minimum lengths.
+
+============  ===================  =====================================
+Reset         Minimum low time     Effect
+============  ===================  =====================================
+rst_core_n    4 clk_core cycles    core defaults, then 256 cycles of init
+rst_axi_n     80 clk_axi cycles    AXI4-Lite protocol state only
+============  ===================  =====================================
+
+The slice needs no order between the two. Either may be asserted alone or
+both together, and either may be released first. The core accepts no
+descriptor and the AXI port no access until init has ended, 256 clk_core
+cycles after the core reset is released.
+
+The Liberty views give the reset pins no arc, because their timing
+inside the slice is not a clocked check. The slice bounds its own wire from
+each pin to the first synchronizer flip-flop to 941 ps, and run 5 reads
+221 ps at SS and 114 ps at FF. In test mode the synchronizers are bypassed
+and each reset pin becomes a synchronous input of its own clock (section
+7).
+
+6 Port budgets
+==============
+
+The specification gives the budgets below in func mode (section 17). They
+count from the mean flip-flop arrival of the port's clock (section 4.1),
+with BUFx4_ASAP7_75t_L drivers and 10 fF loads.
+
+=========  ===========  ============  ========  =======================
+Ports      Input delay  Output delay  Clock     Edge
+=========  ===========  ============  ========  =======================
+eth_*      375 ps       375 ps        clk_core  west
+ib_*       470 ps       470 ps        clk_core  east
+s_axil_*   850 ps       850 ps        clk_axi   south
+other      375 ps       375 ps        its own   south
+shift      2000 ps      2000 ps       5 ns      all
+=========  ===========  ============  ========  =======================
+
+The Liberty views give the same ports as windows at the pins, counted from
+the clock edge at the slice's own clock pin, with the slice's OCV and
+without uncertainty. The following table gives the worst port of each
+edge in the views of run 5 in ps, with outputs at 10 fF. The scan ports
+lie on the south edge, and ``scan_in[3]`` and ``scan_out[3]`` belong to
+clk_axi.
+
+============================  =========  =========  =========  =========
+Window at the pin             West       East       South      Scan
+============================  =========  =========  =========  =========
+input setup, SS               55.2       -65.2      122.8      -76.8
+input hold, SS                317.3      352.3      314.5      328.9
+input hold, FF                193.7      204.9      187.8      197.3
+clock-to-output late, SS      842.5      802.5      689.4      651.8
+clock-to-output early, SS     489.6      465.2      492.6      457.2
+clock-to-output early, FF     282.9      273.1      277.6      266.1
+============================  =========  =========  =========  =========
+
+A west input, for example, may change from 317 ps after the clk_core edge
+at the pin at SS and must settle 55 ps before the next one, each widened
+by the top's uncertainty. The specification's budget of 375 ps after the
+mean of 388 ps asks the input to settle 178 ps before the next edge, so
+95 ps are left with 28 ps of uncertainty.
+
+7 Scan
+======
+
+Scan is full, with eight chains stitched after placement. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``, and a chain never mixes the two
+clocks. The chains are given in the following table (run 5).
+
+=========================  ========  ==========  ======================
+Chains                     Clock     Flip-flops  Output
+=========================  ========  ==========  ======================
+0, 1, 2, 4, 5, 6, 7        clk_core  1,665 each  inverted
+3                          clk_axi   90          not inverted
+=========================  ========  ==========  ======================
+
+ASAP7 scan flip-flops have only an inverted output, so each stage inverts
+and a chain of odd length delivers its data inverted at ``scan_out``.
+Shift runs at 200 MHz on both clocks, with ``scan_en`` and ``test_mode``
+held high. In test mode the reset pins act as synchronous inputs of their
+own clocks. Every port in shift mode has a budget of 2000 ps for input and
+output delay from the mean flip-flop arrival (the slice's shift
+constraints). Run 5 met shift mode with 369 ps of setup slack at SS and
+6.0 ps of hold slack at FF.
+
+The Liberty views hold func mode only. ``scan_in`` and ``scan_out`` have
+arcs there, because the path from ``scan_in`` to the first flip-flop and
+from the last one to ``scan_out`` is the same in both modes. ``scan_en``
+and ``test_mode`` are held low in func mode, so they have no arc, and the
+top times shift mode with the budgets above.
+
+8 Reserved tracks
+=================
+
+Every fifth M6 and M7 track over the slice belongs to the top, counted
+from the first track of the kit's grid at the slice's origin. The slice
+keeps every shape off them, its power vias included, and run 5's rule
+report counts zero shapes on them. The following table gives the tracks
+in outline coordinates.
+
+=====  ==========  =====  ===========  ===========  ===========  =====
+Layer  Direction   Width  First track  Track pitch  Reserved     Count
+=====  ==========  =====  ===========  ===========  ===========  =====
+M6     horizontal  0.032  y 0.016      0.064        every 0.320  574
+M7     vertical    0.032  x 0.016      0.064        every 0.320  859
+=====  ==========  =====  ===========  ===========  ===========  =====
+
+The abstract LEF blocks M1 to M7 over the whole outline, apart from a
+notch around each pin and the reserved tracks, which it leaves open for
+the wire and one spacing on each side, across the whole outline. The top
+can route a legal M6 or M7 wire along any of them, and must use no other
+track over the slice.
+
+9 Timing model
+==============
+
+9.1 Views
+---------
+
+The slice is timed at the top from Liberty views in func mode. The
+following table lists them with their sizes and arcs for run 5.
+
+=========================  ======  ===================  ============  ============================
+View                       Corner  Clock-to-output      Size          Arcs
+=========================  ======  ===================  ============  ============================
+ccp_slice_ss.lib           SS      late, for setup      507,528 B     247 setup, 247 hold,
+                                                                      299 clock-to-output,
+                                                                      4 clock tree
+ccp_slice_ss_early.lib     SS      early, for hold      507,529 B     as above
+ccp_slice_tt.lib           TT      late                 506,925 B     as above
+ccp_slice_ff.lib           FF      early, for hold      506,238 B     as above
+=========================  ======  ===================  ============  ============================
+
+Each view holds one cell, ``ccp_slice``, with 347 inputs and 487 outputs
+and the outline's area. The two SS views differ only in their
+clock-to-output arcs.
+
+9.2 How the views are made
+--------------------------
+
+``make timing-model`` writes each corner's views in an openroad session of
+its own, with only that corner's Liberty, the routed database and the
+sign-off run's SPEF of that corner. ASAP7 has one set of extraction rules,
+so the TT view reads the sign-off run's TT SPEF, which is the same
+extraction as SS and FF. OpenSTA's ``write_timing_model`` writes the
+arcs, and the script then corrects them as follows.
+
+* The functional SDC is read without its driving cells and output loads,
+  because the tool counts both into every arc, and the top would count
+  them again. Each port is timed from an ideal edge at its clock pin.
+* The tool leaves out every timing derate. Each check arc gets the change
+  that the functional SDC's derates (5% on cells and nets, 10% on the
+  macros) make in its port's slack, so the views include the slice's OCV.
+* The tool writes one clock-to-output arc, the latest, and OpenSTA keeps
+  only one of two parallel arcs. The late views take the derated latest
+  arrival and the early views the derated earliest, each with the tool's
+  load dependence.
+* The reset pins get no arc (section 5).
+
+9.3 Use at the top
+------------------
+
+At SS the late view is read for max and the early view for min in one
+corner (``read_liberty -max`` and ``read_liberty -min``, which was tried in
+sta on the views of run 5). At FF the FF view serves hold, and setup is
+not judged there. The TT view serves typical estimates.
+
+Because the views include the slice's OCV, the top sets the slice
+instances' cell derate to 1.0 (``set_timing_derate`` on the instances)
+while it derates its own cells. The top applies its clock uncertainty as
+usual. Clocks must be propagated: with ideal clocks OpenSTA takes the
+slice's clock tree arcs out of its arcs, as for an ideal clock inside the
+slice.
+
+9.4 Accuracy
+------------
+
+``make timing-model-check`` compares every view with flat timing of the
+routed slice at the same corner. The flat side reads the functional SDC
+with the specification's drivers and loads, an ideal edge at the clock
+pins and no uncertainty. The view side places one slice in a top with the
+same drivers and loads, 5% OCV on everything but the slice, and
+propagated clocks. Each port is timed from a zero input or output delay at
+its clock. The sample holds every one-bit port and four bits of every bus,
+spread along the edge as the database places them.
+
+An arc passes when its slack or arrival is within 5 ps of flat timing.
+The following table gives the results of run 5.
+
+======  =================  ======================  ==========  ===================================
+Corner  Views              Arcs of 86 ports        Worst       At
+======  =================  ======================  ==========  ===================================
+SS      late and early     216 each                +4.9 ps     eth_verdict_ready, setup, falling
+TT      late               216                     +3.0 ps     s_axil_bready, setup, rising
+FF      early              216                     +2.0 ps     s_axil_bready, setup, rising
+======  =================  ======================  ==========  ===================================
+
+A positive difference is optimistic. The input checks are characterized
+from an ideal edge at the pin, while flat timing has the driver's slew and
+the pin net's wire. The model therefore reads the input data up to about
+5 ps early at SS, which makes its setup slightly optimistic and its hold
+slightly pessimistic. Clock-to-output agrees within 1 ps at 10 fF. The
+input checks are single values, so the top's input slew does not change
+them, and the clock-to-output tables cover loads of 2.88 to 184 fF.
+
+``make timing-model-cases`` runs the check on two bad inputs in
+tests/cases/, and the check must reject both. One scales the late
+clock-to-output of ``eth_verdict_valid`` by 1.05 (41 ps at SS), the other
+reads the FF view in place of the SS view.
+
+9.5 What the views leave out
+----------------------------
+
+The views leave out shift mode (section 7), the reset pins (section 5),
+clock uncertainty, the hold view at TT and a setup view at FF. The 94
+inputs that the slice ignores and its 188 constant outputs have no arc.
+The views carry no limits on input slew or output load.
+
+10 Estimates
+============
+
+The macros have a typical view only, which serves every corner. Figures
+that rest on it are estimates.
+
+* The earliest clock arc of clk_core in every view, whose sink is a macro
+  clock pin. No port arc passes through a macro, since every port is
+  registered at the boundary, and each view's header lists the arcs that
+  rest on a macro.
+* The macros' share of the IR drop and of the power in section 3.2.
+
+11 What was run
+===============
+
+The views, the check and its bad inputs were run on run 5's routed
+database and sign-off parasitics with ``make timing-model``,
+``make timing-model-check`` and ``make timing-model-cases``. The check
+passed at SS, TT and FF, and rejected both bad inputs. The insertion
+delays come from ``make timing-model``, and the windows of section 6 were
+read from its views. The crossing limits of section 4.2 and the reset
+wire of section 5 were read once from run 5 in openroad with the
+functional SDC, and the pins, tracks and straps from the routed database.
+No target of the repository repeats those readings. The IR drop is the
+sign-off run's. No chip top with eight slices has been timed or analysed
+for IR drop, so every limit above is the slice's side of its budget only.
