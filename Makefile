@@ -238,3 +238,5 @@ PICTURE_PNG ?= runs/routed.png
 picture: $(PICTURE_DB)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_RESOLUTION=0.25 PICTURE_ROUTING=1 \
 	  xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl
+
+include flow/handoff.mk
