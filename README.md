@@ -113,6 +113,30 @@ Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make check-floorplan`, `make picture`, `make BANKS=8 synth` for a sizing
 run. Each stage reruns when the hash of its inputs changes.
 
+## Hand-off views
+
+`make handoff` builds what chip integration takes from the routed
+database into build/ccp_slice/handoff/, once `make signoff` has built the
+database, the GDS and the sign-off parasitics. The integration notes
+(doc/integration.rst) say how each view is used. The views have been
+built from run 5's database only, since no release has been built yet
+(runs/handoff_run5.rst).
+
+| View | File |
+|---|---|
+| GDS with fill, routed database | ccp_slice.gds, ccp_slice.odb |
+| Abstract with every fifth M6 and M7 track open | ccp_slice.lef |
+| Netlist, with and without physical cells | ccp_slice.v, ccp_slice_physical.v |
+| Parasitics at SS, TT and FF | ccp_slice_{ss,tt,ff}.spef |
+| Constraints at the pins, func and shift | ccp_slice_{func,shift}_{ss,tt,ff}.sdc |
+| Timing model (SS late and early, TT, FF) | ccp_slice_{ss,ss_early,tt,ff}.lib |
+| Rule report | rule_report.txt |
+| Manifest with sizes, counts and sums | manifest.txt |
+
+The abstract check (`make handoff-check`) and the timing model's check
+against flat timing (`make timing-model-check`, 5 ps) passed on run 5,
+and each rejects its bad inputs in tests/cases/.
+
 ## Layout of the repository
 
 | Folder | Contents |
