@@ -617,14 +617,15 @@ Macros                                           12
 Placed instances                             82,469
 ========================================  =========
 
-The hold buffers are the largest addition. About 10,160 of them lie on
-scan links, in front of the scan inputs of 9,994 of the 11,745 scan
-flip-flops, because a link from one flip-flop to the next has almost no
-logic delay and hold repair keeps 15 to 20 ps of margin over the 8 ps of
-uncertainty on every one of them. The mean skew of these links is +0.4 ps
-at FF in run 5, so the margin, not the clock tree, places them. The other 750 lie on functional paths and behind the
-input ports. Their count therefore follows the flip-flop count and not the
-1,656 macro inputs, for which about 4,000 were first planned.
+The hold buffers are the largest addition. About 10,160 of them lie on scan
+links, in front of the scan inputs of 9,994 of the 11,745 scan flip-flops,
+because a link from one flip-flop to the next has almost no logic delay and
+hold repair keeps 15 to 20 ps of margin over the 8 ps of uncertainty on
+every one of them. The mean skew of these links is +0.4 ps at FF in run 5,
+so the margin, not the clock tree, places them. The other 750 lie on
+functional paths and behind the input ports. Their count therefore follows
+the flip-flop count and not the 1,656 macro inputs, for which about 4,000
+were first planned.
 
 The planned size of the slice is about 62,000 synthesized cells and about
 82,500 placed instances with taps, or about 76,200 without them. The

@@ -57,8 +57,53 @@ global route (5_1)         setup -20.8 ps,           setup -20.3 ps,
                            hold +9.6 ps              hold +10.1 ps
 =========================  ========================  ========================
 
-Detailed routing, the ECO and sign-off of run 6 had not finished when
-this record was written. Clock-pin slew at TT is read only by the
-sign-off run, so the first change is not judged yet. The hold-buffer
-count barely moved: the leaf moves do not touch its causes, which the
-clock breakdown of run 5 is to show.
+The later stages and the sign-off run compare as follows.
+
+=========================  ========================  ========================
+Stage                      Run 5                     Run 6
+=========================  ========================  ========================
+detailed route (5_2)       0 violations, 3,069 s     0 violations, 3,531 s
+ECO (5_3), extracted       setup -25.5 ps before,    setup -7.4 ps before,
+                           68 swaps, +0.6 ps after   42 swaps, +0.4 ps after
+=========================  ========================  ========================
+
+The sign-off run was started by hand on the stage databases (``signoff run
+signoff/ccp_slice.toml -j 12``), since the stages ran outside make. It
+printed::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row
+    FAIL  clocks       16 of 18 items passed
+            fail pending/port_skew/func/SS/clk_core: nothing fails under the pending row
+            fail pending/slew/*/TT: nothing fails under the pending row
+    OPEN  rtl          4 of 6 items passed
+    SIGNOFF FAIL ccp_slice (not signed off): 26 passed; failed: clocks,
+    electrical; open: rtl
+
+Both failures are pending rows under which nothing fails any more, and
+those rows are removed. The following table gives the sign-off figures.
+
+===============================  ========================  ========================
+Figure                           Run 5                     Run 6
+===============================  ========================  ========================
+setup, func, SS                  +0.6 ps                   +0.4 ps
+hold, func, FF                   +6.0 ps                   +3.9 ps
+clock-pin slew at TT             78.4 ps on 241 pins       45.8 ps, 0 pins over 60
+clk_core port spread, SS         49.5 ps                   45.1 ps (limit 47.1)
+electrical slew, worst           0.405 ns on 37 pins       0.318 ns at FF, 0 over
+                                                           0.32 (scan-enable pin of
+                                                           a clock gate)
+IR drop, VDD and VSS             1.13%                     0.93% and 1.10%
+power, workload                  88.8 mW                   88.7 mW
+hold buffers                     10,911                    10,760
+rule report, trunk segments      11,339                    11,087
+===============================  ========================  ========================
+
+The leaf moves took the TT clock slew under its limit and the port spread
+with it, and the repair on global routes took the last electrical miss
+away. The hold-buffer count hardly moved, as the clock breakdown of run 5
+predicted: the repair margin on scan hops places them, and run 6 left that
+margin unchanged. The electrical figure now has 2 ps to spare at FF, and
+the hold figure 3.9 ps. The rule report was run on the routed database
+(``scripts/rule_report.tcl``); the design figures, scan shift and
+four-state runs were not run on run 6.

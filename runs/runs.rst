@@ -22,7 +22,7 @@ run2   7b00d86   detailed placement  +0.97     0          --    --        --   2
 run3   4ba2e50   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
 run4   23265d6   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run4_clean_checkout.rst
 run5   4071d0d   GDS, sign-off       +0.6      0          +6.0  0         0    28,178     run5_timing_closure.rst
-run6   e9ef47d   global route        -20.3     -518       +10.1 0         --   --         run6_leaf_drivers.rst
+run6   e9ef47d   GDS, sign-off       +0.4      0          +3.9  0         0    28,163     run6_leaf_drivers.rst
 =====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -31,8 +31,9 @@ signoff's cell area (10,980 um2) and the macros (16,854 um2). Run 4 is
 ``make signoff`` from a clean checkout of run 3's scripts, and repeats its
 figures exactly. Run 5 has the RTL of 71fa4ab (registered compares) and
 meets setup and hold; its area is 11,324 um2 of cells and the macros.
-Run 6 gives global-route figures with the flow's own estimates, since its
-detailed route and sign-off were still running when it was recorded.
+Run 6 moves the leaf clock buffers to their loads and repairs slew on
+global routes; its sign-off run fails only on pending rows that it
+clears, and leaves rtl open.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the
