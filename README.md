@@ -9,9 +9,9 @@ answers BECN-marked IB packets with RoCEv2 CNP headers. It holds 2,048
 flows in twelve `fakeram_256x128` macros and is built flat on ASAP7 at
 1.0625 GHz. The chip top places eight of them.
 
-<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, run 5">
+<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, run 6">
 
-The picture shows run 5 after detailed routing, M2 to M7: the macro row
+The picture shows run 6 after detailed routing, M2 to M7: the macro row
 along the north edge as six face-to-face pairs, the sender table at the
 west end, the banks' logic below their macros and E2I along the south band.
 
