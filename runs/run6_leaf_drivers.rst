@@ -81,7 +81,9 @@ printed::
     electrical; open: rtl
 
 Both failures are pending rows under which nothing fails any more, and
-those rows are removed. The following table gives the sign-off figures.
+those rows are removed. A run of the two checks alone with the rows gone
+(``signoff run signoff/ccp_slice.toml --only clocks,electrical``) then
+printed ``PASS clocks 16 of 16`` and ``PASS electrical 13 of 13``. The following table gives the sign-off figures.
 
 ===============================  ========================  ========================
 Figure                           Run 5                     Run 6
