@@ -33,6 +33,16 @@ foreach net [$block getNets] {
 puts "grt: non-default rule taken off $ndr_nets clock nets"
 
 # ----------------------------------------------------------------------------
+# Trunk drops
+# ----------------------------------------------------------------------------
+# Each trunk pin gets a planned straight via stack from an M6 track, and a
+# trunk cell without a clear stack moves to a spot that has one. The
+# stacks are drawn in the route stage. The plan is made again after the
+# repairs below, whose new cells can stand in a planned stack's way.
+source $flow_tcl/trunk_drops.tcl
+puts "grt: [trunk_drops_place] trunk pins without a stack before global route"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 file mkdir $build/reports
@@ -61,9 +71,7 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 50
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
-rules_pad
-detailed_placement
-check_placement
+puts "grt: [trunk_drops_place] trunk pins without a stack after repair"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
 
 # ----------------------------------------------------------------------------

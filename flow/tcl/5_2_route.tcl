@@ -1,19 +1,31 @@
 # ============================================================================
-# 5_2_route.tcl : detailed route on M2 to M7
+# 5_2_route.tcl : detailed route on M2 to M7, trunk drops first
 # ============================================================================
 
-set input_db 5_1_grt.odb
-source [file dirname [info script]]/setup.tcl
-
-# The layers are set up with the views (M2 to M7). The reserved M6 and M7
-# tracks are routing obstructions since the floorplan.
+set build    $::env(BUILD)
+set flow_tcl [file dirname [file normalize [info script]]]
+source $flow_tcl/rules.tcl
+source $flow_tcl/trunk_drops.tcl
 file mkdir $build/reports
-detailed_route \
-  -output_drc           $build/reports/5_2_route_drc.rpt \
-  -droute_end_iter      64 \
-  -verbose              1
 
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed route"
+# ----------------------------------------------------------------------------
+# Pillar masters
+# ----------------------------------------------------------------------------
+# The router reaches a cell's M1 pin only by jogs on M2 to M5. Each planned
+# trunk pin is given to it as a pad on M6 over the pin's stack instead, and
+# the stacks are drawn into the wiring once every net is routed.
+trunk_drops_make_pillars $build/5_1_grt.odb $build/5_2_pillars.odb
 
-write_db $build/5_2_route.odb
+# ----------------------------------------------------------------------------
+# Trunk pass and full pass
+# ----------------------------------------------------------------------------
+# The router keeps its settings for the rest of a session, so each pass
+# runs in a session of its own.
+foreach pass {5_2_trunks 5_2_detail} {
+  exec openroad -no_init -exit $flow_tcl/$pass.tcl >@ stdout 2>@ stderr
+}
+
+# ----------------------------------------------------------------------------
+# Masters back, stacks drawn
+# ----------------------------------------------------------------------------
+trunk_drops_restore $build/5_2_detail.odb $build/5_2_route.odb

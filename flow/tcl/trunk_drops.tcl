@@ -1,0 +1,986 @@
+# ============================================================================
+# trunk_drops.tcl : straight via stacks under clock trunk pins
+# ============================================================================
+
+# Sourced after rules.tcl, whose register test, padding and reserved-track
+# period it uses.
+
+set trunk_drops_roots {clk_core clk_axi}
+
+# ----------------------------------------------------------------------------
+# Stack vias
+# ----------------------------------------------------------------------------
+# Boxes in nm about the via centre: bottom metal, cut, top metal. The pads
+# are drawn longer than the kit's vias along each layer's direction, so
+# that a bare stack meets the minimum area of every layer (M2 and M3
+# 666 nm2, M4 and M5 2000 nm2, M6 2188 nm2) without a patch wire.
+set trunk_drops_vias {
+  TRUNK_V12  M1 {-9 -11 9 11}     V1 {-9 -9 9 9}      M2 {-19 -9 19 9}
+  TRUNK_V23  M2 {-19 -9 19 9}     V2 {-9 -9 9 9}      M3 {-9 -19 9 19}
+  TRUNK_V34  M3 {-9 -19 9 19}     V3 {-9 -12 9 12}    M4 {-42 -12 42 12}
+  TRUNK_V45  M4 {-42 -12 42 12}   V4 {-12 -12 12 12}  M5 {-12 -42 12 42}
+  TRUNK_V56  M5 {-12 -42 12 42}   V5 {-12 -16 12 16}  M6 {-35 -16 35 16}
+}
+
+# Clearance of a stack shape to other shapes: side, end of line, the
+# layer's direction, and the width from which a neighbour is wide metal,
+# which needs 72 nm (the M5 power straps).
+set trunk_drops_clearance {
+  V1  {27 27 H 999}
+  M2  {18 32 H 999}
+  M3  {18 32 V 999}
+  M4  {25 48 H 25}
+  M5  {25 48 V 25}
+  M6  {32 48 H 33}
+}
+
+# Reach of the cell moves in each pass: sites along the row, rows up and
+# down. A cell still without a spot looks further in the next pass.
+set trunk_drops_reach {{20 3} {40 6} {80 9}}
+
+# Bin size of the clearance search, in database units.
+set trunk_drops_bin 2000
+
+proc trunk_drops_via_defs {block} {
+  set tech [[$block getDb] getTech]
+  set vias {}
+  foreach {name bottom bottom_box cut cut_box top top_box} $::trunk_drops_vias {
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      set via [odb::dbVia_create $block $name]
+      foreach {layer box} [list $bottom $bottom_box $cut $cut_box $top $top_box] {
+        odb::dbBox_create $via [$tech findLayer $layer] {*}$box
+      }
+    }
+    dict set vias $bottom $via
+  }
+  return $vias
+}
+
+# Shapes of a stack from its bottom layer up to the M6 pad, in die units.
+proc trunk_drops_stack {x y bottom} {
+  set shapes {}
+  set started 0
+  foreach {name low low_box cut cut_box high high_box} $::trunk_drops_vias {
+    if {$low eq $bottom} {
+      set started 1
+    }
+    if {!$started} {
+      continue
+    }
+    foreach {layer box} [list $low $low_box $cut $cut_box $high $high_box] {
+      lassign $box x1 y1 x2 y2
+      dict set shapes "$layer $box" [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  dict values $shapes
+}
+
+# ----------------------------------------------------------------------------
+# Trunk nets and cells
+# ----------------------------------------------------------------------------
+proc trunk_drops_nets {block} {
+  set nets {}
+  foreach name $::trunk_drops_roots {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  set seen   {}
+  set trunks {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[rules_is_register [$inst getMaster]]} {
+        set trunk 0
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    if {$trunk} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Cells in a fixed order, each with its terminals on trunk nets, and the
+# trunk ports.
+proc trunk_drops_cells {block} {
+  set cells {}
+  set ports {}
+  foreach net [trunk_drops_nets $block] {
+    foreach iterm [$net getITerms] {
+      dict lappend cells [[$iterm getInst] getName] $iterm
+    }
+    lappend ports {*}[$net getBTerms]
+  }
+  list $cells $ports
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+proc trunk_drops_to_die {inst x1 y1 x2 y2} {
+  set box    [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient in {MY R180}} {
+    lassign [list [expr {[$box getDX] - $x2}] [expr {[$box getDX] - $x1}]] x1 x2
+  }
+  if {$orient in {MX R180}} {
+    lassign [list [expr {[$box getDY] - $y2}] [expr {[$box getDY] - $y1}]] y1 y2
+  }
+  list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}] [expr {[$box xMin] + $x2}] [expr {[$box yMin] + $y2}]
+}
+
+proc trunk_drops_to_master {inst x1 y1 x2 y2} {
+  set box    [$inst getBBox]
+  set orient [$inst getOrient]
+  set x1 [expr {$x1 - [$box xMin]}]
+  set x2 [expr {$x2 - [$box xMin]}]
+  set y1 [expr {$y1 - [$box yMin]}]
+  set y2 [expr {$y2 - [$box yMin]}]
+  if {$orient in {MY R180}} {
+    lassign [list [expr {[$box getDX] - $x2}] [expr {[$box getDX] - $x1}]] x1 x2
+  }
+  if {$orient in {MX R180}} {
+    lassign [list [expr {[$box getDY] - $y2}] [expr {[$box getDY] - $y1}]] y1 y2
+  }
+  list $x1 $y1 $x2 $y2
+}
+
+proc trunk_drops_pin_boxes {iterm} {
+  set inst  [$iterm getInst]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend boxes [list [[$box getTechLayer] getName] \
+        {*}[trunk_drops_to_die $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+# M6 track origin, pitch and the reserved tracks, whose positions the pads
+# must leave free.
+proc trunk_drops_m6_tracks {block} {
+  set layer [[[$block getDb] getTech] findLayer M6]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set reserved {}
+  for {set index 0} {$index < $count} {incr index $::rules_reserved_every} {
+    dict set reserved [expr {$origin + $index * $step}] 1
+  }
+  list $origin $step $reserved
+}
+
+# ----------------------------------------------------------------------------
+# Clearance search
+# ----------------------------------------------------------------------------
+# Shapes that a stack must keep clear of, binned by layer and square. A
+# shape owned by the stack's own net is passed over except on V1 and M2,
+# where a pin's own cuts and M2 would merge with the pad into a shape that
+# is not a rectangle.
+proc trunk_drops_add {box owner} {
+  lassign $box layer x1 y1 x2 y2
+  set keys {}
+  for {set i [expr {$x1 / $::trunk_drops_bin}]} {$i <= $x2 / $::trunk_drops_bin} {incr i} {
+    for {set j [expr {$y1 / $::trunk_drops_bin}]} {$j <= $y2 / $::trunk_drops_bin} {incr j} {
+      lappend ::trunk_drops_bins($layer,$i,$j) [list $box $owner]
+      lappend keys $layer,$i,$j
+    }
+  }
+  return $keys
+}
+
+proc trunk_drops_take_back {keys} {
+  foreach key [lreverse $keys] {
+    set ::trunk_drops_bins($key) [lrange $::trunk_drops_bins($key) 0 end-1]
+  }
+}
+
+proc trunk_drops_conflict {shape other} {
+  lassign $shape layer x1 y1 x2 y2
+  lassign $other other_layer ox1 oy1 ox2 oy2
+  lassign [dict get $::trunk_drops_clearance $layer] side tip direction wide
+  if {min($ox2 - $ox1, $oy2 - $oy1) >= $wide} {
+    set side 72
+    set tip  [expr {max($tip, 72)}]
+  }
+  if {$direction eq "H"} {
+    lassign [list $tip $side] gap_x gap_y
+  } else {
+    lassign [list $side $tip] gap_x gap_y
+  }
+  expr {$x1 - $gap_x < $ox2 && $ox1 - $gap_x < $x2 && $y1 - $gap_y < $oy2 && $oy1 - $gap_y < $y2}
+}
+
+proc trunk_drops_clear {shapes net_name {ignore {}}} {
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2
+    if {![dict exists $::trunk_drops_clearance $layer]} {
+      continue
+    }
+    for {set i [expr {($x1 - 72) / $::trunk_drops_bin}]} {$i <= ($x2 + 72) / $::trunk_drops_bin} {incr i} {
+      for {set j [expr {($y1 - 72) / $::trunk_drops_bin}]} {$j <= ($y2 + 72) / $::trunk_drops_bin} {incr j} {
+        if {![info exists ::trunk_drops_bins($layer,$i,$j)]} {
+          continue
+        }
+        foreach item $::trunk_drops_bins($layer,$i,$j) {
+          lassign $item box owner
+          lassign $owner kind owner_net owner_inst
+          if {$kind eq "STACK" && $owner_net eq $net_name} {
+            continue
+          }
+          if {$kind eq "NET" && $owner_net eq $net_name && $layer ni {V1 M2}} {
+            continue
+          }
+          if {$owner_inst ne "" && [dict exists $ignore $owner_inst]} {
+            continue
+          }
+          if {[trunk_drops_conflict $shape $box]} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Pin and obstruction shapes of a cell on V1 to M6, pins owned by their net.
+proc trunk_drops_cell_shapes {inst} {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {![info exists ::trunk_drops_masters($name)]} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] in {V1 M2 M3 M4 M5 M6}} {
+            lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] in {V1 M2 M3 M4 M5 M6}} {
+        lappend shapes [list {} [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set ::trunk_drops_masters($name) $shapes
+  }
+  set result {}
+  foreach shape $::trunk_drops_masters($name) {
+    lassign $shape mterm layer x1 y1 x2 y2
+    set owner [list CELL {} [$inst getName]]
+    if {$mterm ne "" && [[$inst findITerm $mterm] getNet] ne "NULL"} {
+      set owner [list NET [[[$inst findITerm $mterm] getNet] getName] [$inst getName]]
+    }
+    lappend result [list [list $layer {*}[trunk_drops_to_die $inst $x1 $y1 $x2 $y2]] $owner]
+  }
+  return $result
+}
+
+# Power wires and vias, routing obstructions, ports, and the cells within
+# two bins of a trunk cell.
+proc trunk_drops_obstacles {block cells} {
+  array unset ::trunk_drops_bins
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          lassign [$sbox getViaXY] x y
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          foreach box [$via getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer in {M2 M3 M4 M5 M6}} {
+              trunk_drops_add [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] {POWER {} {}}
+            }
+          }
+        } elseif {[[$sbox getTechLayer] getName] in {M2 M3 M4 M5 M6}} {
+          trunk_drops_add [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] {POWER {} {}}
+        }
+      }
+    }
+  }
+
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] in {M2 M3 M4 M5 M6}} {
+      trunk_drops_add [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {BLOCKAGE {} {}}
+    }
+  }
+
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] in {M2 M3 M4 M5 M6}} {
+          trunk_drops_add [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [list NET [[$bterm getNet] getName] {}]
+        }
+      }
+    }
+  }
+
+  set near {}
+  dict for {name iterms} $cells {
+    set box [[[lindex $iterms 0] getInst] getBBox]
+    for {set i [expr {[$box xMin] / $::trunk_drops_bin - 2}]} {$i <= [$box xMax] / $::trunk_drops_bin + 2} {incr i} {
+      for {set j [expr {[$box yMin] / $::trunk_drops_bin - 2}]} {$j <= [$box yMax] / $::trunk_drops_bin + 2} {incr j} {
+        dict set near $i,$j 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $near [expr {[$box xMin] / $::trunk_drops_bin}],[expr {[$box yMin] / $::trunk_drops_bin}]]} {
+      continue
+    }
+    foreach item [trunk_drops_cell_shapes $inst] {
+      trunk_drops_add {*}$item
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stack positions
+# ----------------------------------------------------------------------------
+# A stack stands on an M1 bar 18 nm wide or on an M2 pin, with its M6 pad
+# on a free M6 track. M3 and M5 tracks never share an x, nor M2 and M4 a
+# y, so the pads below M6 are off the track grid, and the router keeps its
+# own wires clear of them. The M2 pad keeps 43 nm from the row edges,
+# where the M2 rails run.
+proc trunk_drops_candidates {iterm tracks} {
+  lassign $tracks origin step reserved
+  set row [[$iterm getInst] getBBox]
+  set candidates {}
+  foreach box [trunk_drops_pin_boxes $iterm] {
+    lassign $box layer x1 y1 x2 y2
+    if {$layer eq "M1" && $x2 - $x1 == 18 && $y2 - $y1 >= 40} {
+      set xs   [list [expr {($x1 + $x2) / 2}]]
+      set low  [expr {max($y1 + 11, [$row yMin] + 43)}]
+      set high [expr {min($y2 - 11, [$row yMax] - 43)}]
+    } elseif {$layer eq "M2" && $y2 - $y1 == 18} {
+      set xs {}
+      for {set x [expr {$x1 + 19}]} {$x <= $x2 - 19} {incr x 9} {
+        lappend xs $x
+      }
+      set low  [expr {($y1 + $y2) / 2}]
+      set high $low
+    } else {
+      continue
+    }
+    set centre_x [expr {($x1 + $x2) / 2.0}]
+    set centre_y [expr {($y1 + $y2) / 2.0}]
+    for {set y [expr {$origin + $step * int(ceil(double($low - $origin) / $step))}]} {$y <= $high} {incr y $step} {
+      if {[dict exists $reserved $y]} {
+        continue
+      }
+      foreach x $xs {
+        lappend candidates [list [expr {abs($y - $centre_y) + abs($x - $centre_x)}] $x $y $layer]
+      }
+    }
+  }
+  lsort -real -index 0 $candidates
+}
+
+# A port on M5 takes V5 from a free M6 track, its M5 pad overlapping the pin.
+proc trunk_drops_port_candidates {block bterm tracks} {
+  lassign $tracks origin step reserved
+  set die [$block getDieArea]
+  set candidates {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+      set low  [expr {max([$box yMin] - 42, [$die yMin] + 42)}]
+      set high [expr {min([$box yMax] + 42, [$die yMax] - 42)}]
+      for {set y [expr {$origin + $step * int(ceil(double($low - $origin) / $step))}]} {$y <= $high} {incr y $step} {
+        if {![dict exists $reserved $y]} {
+          lappend candidates [list $x $y]
+        }
+      }
+    }
+  }
+  return $candidates
+}
+
+# Stacks for every trunk terminal of one cell, kept in the bins; nothing
+# when one terminal has none.
+proc trunk_drops_place_cell {iterms tracks {ignore {}}} {
+  set stacks {}
+  set keys   {}
+  foreach iterm $iterms {
+    set net    [[$iterm getNet] getName]
+    set chosen {}
+    foreach candidate [trunk_drops_candidates $iterm $tracks] {
+      lassign $candidate score x y bottom
+      set shapes {}
+      foreach shape [trunk_drops_stack $x $y $bottom] {
+        # A stack on an M2 pin merges with it.
+        if {$bottom ne "M2" || [lindex $shape 0] ne "M2"} {
+          lappend shapes $shape
+        }
+      }
+      if {[trunk_drops_clear $shapes $net $ignore]} {
+        set chosen [list $x $y $bottom $shapes]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      trunk_drops_take_back $keys
+      return {}
+    }
+    lassign $chosen x y bottom shapes
+    foreach shape $shapes {
+      lappend keys {*}[trunk_drops_add $shape [list STACK $net {}]]
+    }
+    lappend stacks [list $iterm $x $y $bottom]
+  }
+  return $stacks
+}
+
+proc trunk_drops_plan {block} {
+  lassign [trunk_drops_cells $block] cells ports
+  trunk_drops_obstacles $block $cells
+  set tracks [trunk_drops_m6_tracks $block]
+  set plan   {}
+  set missed {}
+  dict for {name iterms} $cells {
+    set stacks [trunk_drops_place_cell $iterms $tracks]
+    if {$stacks ne ""} {
+      lappend plan {*}$stacks
+      continue
+    }
+    # Terminal by terminal, so that one bad pin keeps the others' stacks.
+    foreach iterm $iterms {
+      set stacks [trunk_drops_place_cell [list $iterm] $tracks]
+      if {$stacks eq ""} {
+        lappend missed "$name/[[$iterm getMTerm] getName]"
+      } else {
+        lappend plan {*}$stacks
+      }
+    }
+  }
+  foreach bterm $ports {
+    set net    [[$bterm getNet] getName]
+    set chosen {}
+    foreach candidate [trunk_drops_port_candidates $block $bterm $tracks] {
+      lassign $candidate x y
+      if {[trunk_drops_clear [trunk_drops_stack $x $y M5] $net]} {
+        set chosen [list $bterm $x $y M5]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      lappend missed [$bterm getName]
+      continue
+    }
+    foreach shape [trunk_drops_stack {*}[lrange $chosen 1 end]] {
+      trunk_drops_add $shape [list STACK $net {}]
+    }
+    lappend plan $chosen
+  }
+  list $plan $missed
+}
+
+# ----------------------------------------------------------------------------
+# Cell moves, before global route
+# ----------------------------------------------------------------------------
+# Legalization pads both neighbours, so two padded cells stand two sites
+# apart. Returns whether inst fits at x y and, when placed over movable
+# cells (forced), the cells that legalization will push aside.
+proc trunk_drops_fits {rows cells inst x y forced trunk} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set inside 0
+  if {[dict exists $rows $y]} {
+    foreach segment [dict get $rows $y] {
+      lassign $segment row_min row_max orient site
+      if {$x >= $row_min && $x + $width <= $row_max} {
+        set inside 1
+        break
+      }
+    }
+  }
+  if {!$inside} {
+    return {0 {}}
+  }
+  if {![dict exists $cells $y]} {
+    return {1 {}}
+  }
+  set padded  [expr {[lsearch -exact $::trunk_drops_padded [$master getName]] >= 0}]
+  set pushed {}
+  foreach cell [dict get $cells $y] {
+    lassign $cell x1 x2 other name fixed
+    if {$name eq [$inst getName]} {
+      continue
+    }
+    set gap [expr {($padded + $other) * $site}]
+    if {$x - $gap < $x2 && $x1 < $x + $width + $gap} {
+      if {!$forced || $fixed || [dict exists $trunk $name]} {
+        return {0 {}}
+      }
+      dict set pushed $name 1
+    }
+  }
+  list 1 $pushed
+}
+
+# A trunk cell with a terminal that has no clear stack moves to the
+# nearest spot within reach where all its terminals have one: a free spot
+# first, else one whose movable neighbours legalization will push aside.
+# Trunk cells are then FIRM, so that later legalization keeps them, and
+# the stacks are planned again after each pass.
+proc trunk_drops_place {} {
+  set block [ord::get_db_block]
+  set ::trunk_drops_padded [rules_padded_masters]
+  rules_pad
+  for {set pass 1} {$pass <= [llength $::trunk_drops_reach]} {incr pass} {
+    lassign [trunk_drops_cells $block] trunk_cells ports
+    dict for {name iterms} $trunk_cells {
+      [[lindex $iterms 0] getInst] setPlacementStatus PLACED
+    }
+    trunk_drops_obstacles $block $trunk_cells
+    set tracks [trunk_drops_m6_tracks $block]
+
+    # row segments and cells by row
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+    set cells {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set box    [$inst getBBox]
+      set padded [expr {[lsearch -exact $::trunk_drops_padded [$master getName]] >= 0}]
+      set fixed  [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [$master getType] eq "CORE_WELLTAP"}]
+      dict lappend cells [$box yMin] [list [$box xMin] [$box xMax] $padded [$inst getName] $fixed]
+    }
+
+    # moves, nearest first
+    lassign [lindex $::trunk_drops_reach [expr {$pass - 1}]] reach_sites reach_rows
+    set moves {}
+    for {set dy -$reach_rows} {$dy <= $reach_rows} {incr dy} {
+      for {set dx -$reach_sites} {$dx <= $reach_sites} {incr dx} {
+        if {$dx != 0 || $dy != 0} {
+          lappend moves [list [expr {abs($dx) + 4 * abs($dy)}] $dx $dy]
+        }
+      }
+    }
+    set moves [lsort -integer -index 0 $moves]
+
+    # cells without a clear stack
+    set moved  0
+    set forced 0
+    set stuck  {}
+    dict for {name iterms} $trunk_cells {
+      if {[trunk_drops_place_cell $iterms $tracks] ne ""} {
+        continue
+      }
+      set inst   [[lindex $iterms 0] getInst]
+      set x0     [[$inst getBBox] xMin]
+      set y0     [[$inst getBBox] yMin]
+      set orient [$inst getOrient]
+      set site   [lindex [dict get $rows $y0] 0 3]
+      set done   0
+      foreach occupied {0 1} {
+        foreach move $moves {
+          lassign $move cost dx dy
+          set x [expr {$x0 + $dx * $site}]
+          set y [expr {$y0 + $dy * $row_height}]
+          lassign [trunk_drops_fits $rows $cells $inst $x $y $occupied $trunk_cells] fits pushed
+          if {!$fits} {
+            continue
+          }
+          $inst setOrient [lindex [dict get $rows $y] 0 2]
+          $inst setLocation $x $y
+          set keys {}
+          foreach item [trunk_drops_cell_shapes $inst] {
+            lappend keys {*}[trunk_drops_add {*}$item]
+          }
+          if {[trunk_drops_place_cell $iterms $tracks $pushed] ne ""} {
+            dict lappend cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] 1 $name 1]
+            incr moved
+            incr forced $occupied
+            set done 1
+            break
+          }
+          trunk_drops_take_back $keys
+          $inst setOrient $orient
+          $inst setLocation $x0 $y0
+        }
+        if {$done} {
+          break
+        }
+      }
+      if {!$done} {
+        lappend stuck $name
+      }
+    }
+    dict for {name iterms} $trunk_cells {
+      [[lindex $iterms 0] getInst] setPlacementStatus FIRM
+    }
+    puts "trunk drops: pass $pass, $moved trunk cells moved ($forced into occupied spots), [llength $stuck] without a spot"
+
+    # legalization and a fresh plan
+    detailed_placement
+    lassign [trunk_drops_plan $block] plan missed
+    puts "trunk drops: [llength $plan] stacks planned, [llength $missed] terminals without one $missed"
+    if {[llength $missed] == 0} {
+      break
+    }
+  }
+  check_placement
+  llength $missed
+}
+
+# ----------------------------------------------------------------------------
+# Pillar masters, between global and detailed route
+# ----------------------------------------------------------------------------
+# The router reaches an M1 pin only by jogs, since its vias sit on track
+# crossings. Each cell with planned stacks therefore gets a master of its
+# own whose trunk pins are just the M6 pads, with the stacks and the old
+# pin shapes as obstructions, so that the router connects on M6 and keeps
+# every other net clear of the stacks. A trunk port gets a temporary M6
+# pin in place of its M5 one. The router's guides of the trunk nets are
+# moved to M6 and M7, where it would otherwise drop to M4 and M5 near the
+# pins. This is done in a database of its own, because swapping a master
+# that has no Liberty view into the timer's database crashes it.
+proc trunk_drops_make_pillars {input output} {
+  set db    [odb::dbDatabase_create]
+  odb::read_db $db $input
+  set block [[$db getChip] getBlock]
+  set tech  [$db getTech]
+  lassign [trunk_drops_plan $block] plan missed
+  trunk_drops_via_defs $block
+  set lib [odb::dbLib_create $db trunk_drop_pillars $tech ,]
+
+  set by_cell {}
+  foreach entry $plan {
+    lassign $entry term x y bottom
+    if {[string match *dbBTerm $term]} {
+      trunk_drops_port_pillar $block $term $x $y
+    } else {
+      dict set by_cell [[$term getInst] getName] [[$term getMTerm] getName] [list $x $y $bottom]
+    }
+  }
+
+  # Cells of one master with their stacks at the same place in the
+  # master share a pillar master.
+  set pillars {}
+  dict for {name stacks} $by_cell {
+    set inst   [$block findInst $name]
+    set master [$inst getMaster]
+    set key    [list [$master getName]]
+    dict for {mterm_name stack} $stacks {
+      lassign $stack x y bottom
+      lappend key $mterm_name {*}[lrange [trunk_drops_to_master $inst $x $y $x $y] 0 1] $bottom
+    }
+    if {![dict exists $pillars $key]} {
+      dict set pillars $key [trunk_drops_pillar $lib $inst $stacks "[$master getName]_PILLAR[expr {[dict size $pillars] + 1}]"]
+    }
+    odb::dbStringProperty_create $inst trunk_drops [list [$master getName] $stacks]
+    $inst swapMaster [dict get $pillars $key]
+  }
+
+  set lifted [trunk_drops_lift_guides $block]
+  odb::write_db $db $output
+  odb::dbDatabase_destroy $db
+  puts "trunk drops: [llength $plan] stacks on [dict size $by_cell] cells of [dict size $pillars] pillar masters, $lifted guides lifted, [llength $missed] terminals without a stack $missed"
+  llength $missed
+}
+
+proc trunk_drops_pillar {lib inst stacks name} {
+  set tech   [[$lib getDb] getTech]
+  set master [$inst getMaster]
+  set pillar [odb::dbMaster_create $lib $name]
+  $pillar setWidth  [$master getWidth]
+  $pillar setHeight [$master getHeight]
+  $pillar setType   [$master getType]
+  $pillar setSite   [$master getSite]
+  $pillar setSymmetryX
+  $pillar setSymmetryY
+  foreach box [$master getObstructions] {
+    odb::dbBox_create $pillar [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  foreach mterm [$master getMTerms] {
+    set mpin    [odb::dbMPin_create [odb::dbMTerm_create $pillar [$mterm getName] [$mterm getIoType] [$mterm getSigType] [$mterm getShape]]]
+    set stacked [dict exists $stacks [$mterm getName]]
+    foreach source [$mterm getMPins] {
+      foreach box [$source getGeometry] {
+        odb::dbBox_create [expr {$stacked ? $pillar : $mpin}] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    if {!$stacked} {
+      continue
+    }
+    foreach shape [trunk_drops_stack {*}[dict get $stacks [$mterm getName]]] {
+      lassign $shape layer x1 y1 x2 y2
+      odb::dbBox_create [expr {$layer eq "M6" ? $mpin : $pillar}] [$tech findLayer $layer] \
+        {*}[trunk_drops_to_master $inst $x1 $y1 $x2 $y2]
+    }
+  }
+  $pillar setFrozen
+  return $pillar
+}
+
+proc trunk_drops_port_pillar {block bterm x y} {
+  set saved {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend saved [list [$bpin getPlacementStatus] $boxes]
+    odb::dbBPin_destroy $bpin
+  }
+  odb::dbStringProperty_create $bterm trunk_drops [list $saved $x $y]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[[$block getDb] getTech] findLayer M6] \
+    [expr {$x - 35}] [expr {$y - 16}] [expr {$x + 35}] [expr {$y + 16}]
+  $bpin setPlacementStatus PLACED
+}
+
+# Guides below M6 of the trunk nets go to M6 (wider than tall), M7 (taller
+# than wide) or both.
+proc trunk_drops_lift_guides {block} {
+  set tech   [[$block getDb] getTech]
+  set lifted 0
+  foreach net [trunk_drops_nets $block] {
+    set kept {}
+    set low  {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[[$guide getLayer] getRoutingLevel] >= 6} {
+        dict set kept "[[$guide getLayer] getName] $key" 1
+      } else {
+        lappend low $key
+        odb::dbGuide_destroy $guide
+      }
+    }
+    foreach key $low {
+      lassign $key x1 y1 x2 y2
+      set layers {}
+      if {$x2 - $x1 >= $y2 - $y1} {
+        lappend layers M6
+      }
+      if {$y2 - $y1 >= $x2 - $x1} {
+        lappend layers M7
+      }
+      foreach name $layers {
+        if {[dict exists $kept "$name $key"]} {
+          continue
+        }
+        dict set kept "$name $key" 1
+        set layer [$tech findLayer $name]
+        set rect  [odb::Rect]
+        $rect init $x1 $y1 $x2 $y2
+        odb::dbGuide_create $net $layer $layer $rect 0
+        incr lifted
+      }
+    }
+  }
+  return $lifted
+}
+
+# ----------------------------------------------------------------------------
+# Trunk pass of the detailed router
+# ----------------------------------------------------------------------------
+# The trunk nets whose terminals all stand on pillars are routed first and
+# alone, on M6 and M7 only: the other signal nets are special for this
+# pass and their guides are held aside. The full pass then keeps these
+# wires. detailed_route keeps its settings for the session, so the full
+# pass must run in a session of its own.
+proc trunk_drops_route_trunks {report} {
+  set block  [ord::get_db_block]
+  set trunks {}
+  foreach net [trunk_drops_nets $block] {
+    set pillared 1
+    foreach iterm [$net getITerms] {
+      set property [odb::dbStringProperty_find [$iterm getInst] trunk_drops]
+      if {$property eq "NULL" || ![dict exists [lindex [$property getValue] 1] [[$iterm getMTerm] getName]]} {
+        set pillared 0
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[odb::dbStringProperty_find $bterm trunk_drops] eq "NULL"} {
+        set pillared 0
+      }
+    }
+    if {$pillared} {
+      dict set trunks [$net getName] 1
+    }
+  }
+
+  set others {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $trunks [$net getName]]} {
+      continue
+    }
+    $net setSpecial
+    lappend others $net
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+
+  set lowest  [$block getMinRoutingLayer]
+  set highest [$block getMaxRoutingLayer]
+  set_routing_layers -signal M6-M7
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+
+  $block setMinRoutingLayer $lowest
+  $block setMaxRoutingLayer $highest
+  foreach net $others {
+    $net clearSpecial
+  }
+  foreach guide $guides {
+    lassign $guide net layer via_layer x1 y1 x2 y2 congested
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $layer $via_layer $rect $congested
+  }
+  puts "trunk drops: [dict size $trunks] trunk nets routed on M6 and M7, $violations violations"
+  return $violations
+}
+
+# ----------------------------------------------------------------------------
+# Original masters and ports back, after detailed route
+# ----------------------------------------------------------------------------
+# Each stack is written into its net's wiring as a branch from the
+# router's M6 point on the pad, so that extraction sees one connected net.
+# A stack written as a path of its own was extracted as an open.
+proc trunk_drops_restore {input output} {
+  set db    [odb::dbDatabase_create]
+  odb::read_db $db $input
+  set block [[$db getChip] getBlock]
+  set tech  [$db getTech]
+  set vias  [trunk_drops_via_defs $block]
+  set stacks 0
+
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst trunk_drops]
+    if {$property eq "NULL"} {
+      continue
+    }
+    lassign [$property getValue] master_name cell_stacks
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst swapMaster [$db findMaster $master_name]
+    odb::dbProperty_destroy $property
+    dict for {mterm_name stack} $cell_stacks {
+      trunk_drops_write_stack $vias [[$inst findITerm $mterm_name] getNet] {*}$stack
+      incr stacks
+    }
+  }
+
+  foreach bterm [$block getBTerms] {
+    set property [odb::dbStringProperty_find $bterm trunk_drops]
+    if {$property eq "NULL"} {
+      continue
+    }
+    lassign [$property getValue] saved x y
+    odb::dbProperty_destroy $property
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    foreach pin $saved {
+      lassign $pin status boxes
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      }
+      $bpin setPlacementStatus $status
+    }
+    trunk_drops_write_stack $vias [$bterm getNet] $x $y M5
+    incr stacks
+  }
+
+  set lib [$db findLib trunk_drop_pillars]
+  foreach pillar [$lib getMasters] {
+    odb::dbMaster_destroy $pillar
+  }
+  odb::dbLib_destroy $lib
+  odb::write_db $db $output
+  odb::dbDatabase_destroy $db
+  puts "trunk drops: $stacks stacks written"
+  return $stacks
+}
+
+proc trunk_drops_write_stack {vias net x y bottom} {
+  if {[$net getWire] eq "NULL"} {
+    error "trunk drops: [$net getName] has no wiring to its stack at $x $y"
+  }
+
+  # router's M6 point on the pad
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set best  {}
+  set layer ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    }
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] && $layer eq "M6"} {
+      lassign [$decoder getPoint] px py
+      if {$py == $y && abs($px - $x) <= 35 && ($best eq "" || abs($px - $x) < abs([lindex $best 1] - $x))} {
+        set best [list [$decoder getJunctionId] $px]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "trunk drops: no M6 wire of [$net getName] reaches its stack at $x $y"
+  }
+
+  # stack down from that point
+  lassign $best junction px
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath $junction ROUTED
+  if {$px != $x} {
+    $encoder addPoint $x $y
+  }
+  foreach layer {M5 M4 M3 M2 M1} {
+    $encoder addVia [dict get $vias $layer]
+    if {$layer eq $bottom} {
+      break
+    }
+  }
+  $encoder end
+}
