@@ -817,11 +817,9 @@ proc trunk_drops_lift_guides {block} {
 # ----------------------------------------------------------------------------
 # The trunk nets whose terminals all stand on pillars are routed first and
 # alone, on M6 and M7 only: the other signal nets are special for this
-# pass and their guides are held aside. The full pass then keeps these
-# wires. detailed_route keeps its settings for the session, so the full
-# pass must run in a session of its own.
-proc trunk_drops_route_trunks {report} {
-  set block  [ord::get_db_block]
+# pass and their guides are held aside. detailed_route keeps its settings
+# for the session, so the full pass must run in a session of its own.
+proc trunk_drops_pillared {block} {
   set trunks {}
   foreach net [trunk_drops_nets $block] {
     set pillared 1
@@ -837,9 +835,15 @@ proc trunk_drops_route_trunks {report} {
       }
     }
     if {$pillared} {
-      dict set trunks [$net getName] 1
+      dict set trunks [$net getName] $net
     }
   }
+  return $trunks
+}
+
+proc trunk_drops_route_trunks {report} {
+  set block  [ord::get_db_block]
+  set trunks [trunk_drops_pillared $block]
 
   set others {}
   set guides {}
@@ -878,6 +882,60 @@ proc trunk_drops_route_trunks {report} {
 }
 
 # ----------------------------------------------------------------------------
+# Trunk wires held through the full pass
+# ----------------------------------------------------------------------------
+# The full pass rips up a routed trunk net where a neighbour needs room,
+# and then stops (DRT-1231), because it made no access points for the pins
+# of nets that were routed already. Each routed trunk net is therefore
+# special for the full pass, with a copy of its wiring as special wiring,
+# which the router keeps clear of and leaves alone. The wiring itself is
+# detached from the net, because the router deletes a special net's
+# wiring, and is attached again afterwards. The guides go, since the
+# router reads the guides of special nets too.
+proc trunk_drops_hold {} {
+  set block [ord::get_db_block]
+  set held  0
+  dict for {name net} [trunk_drops_pillared $block] {
+    if {[$net getWire] eq "NULL"} {
+      error "trunk drops: $name has no wiring after the trunk pass"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $piece]
+          set via   [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    odb::dbIntProperty_create $net trunk_drops_held [$wire getId]
+    incr held
+  }
+  puts "trunk drops: $held routed trunk nets held as special wiring"
+  return $held
+}
+
+# ----------------------------------------------------------------------------
 # Original masters and ports back, after detailed route
 # ----------------------------------------------------------------------------
 # Each stack is written into its net's wiring as a branch from the
@@ -890,6 +948,26 @@ proc trunk_drops_restore {input output} {
   set tech  [$db getTech]
   set vias  [trunk_drops_via_defs $block]
   set stacks 0
+
+  foreach net [$block getNets] {
+    set property [odb::dbIntProperty_find $net trunk_drops_held]
+    if {$property eq "NULL"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "trunk drops: the full pass routed the held net [$net getName]"
+    }
+    set wire [odb::dbWire_getWire $block [$property getValue]]
+    if {$wire eq "NULL" || [$wire getNet] ne "NULL"} {
+      error "trunk drops: the held wiring of [$net getName] is gone"
+    }
+    $wire attach $net
+    odb::dbProperty_destroy $property
+  }
 
   foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst trunk_drops]
