@@ -92,7 +92,8 @@ early: $(EARLY_DB)
 # simulations run on the routed database, each with its bad inputs. Each
 # runs even when one before it failed, and the target fails if any did.
 OWN_CHECKS := rule-report rule-report-cases design-figures design-figures-cases \
-              scan-shift scan-shift-cases four-state four-state-cases
+              scan-shift scan-shift-cases four-state four-state-cases \
+              rtl-sim-equiv rtl-sim-equiv-cases
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
@@ -240,3 +241,4 @@ picture: $(PICTURE_DB)
 	  xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl
 
 include flow/handoff.mk
+include flow/rtl_sim_equiv.mk

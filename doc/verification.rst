@@ -477,3 +477,176 @@ during reset                           head, tail and count are 0, so the entry 
                                        after a write behind the reset, and an empty queue pops
                                        nothing from it.
 =====================================  ==========================================================
+
+9 RTL against the synthesized netlist
+=====================================
+
+The sign-off command's RTL check pairs the registers of the RTL and the
+netlist by name, so it cannot pair registers that synthesis merged or
+packed: the one register that carries CE to bits 12 and 14 of
+``ib_tx_desc_data``, and the event increments of ``ccp_regs``. Its two
+items therefore stay in the pending list as faults of the command, and
+``make rtl-sim-equiv`` stands in for them. It compares the RTL with the
+synthesized netlist (``synth.v`` of the build folder) by random simulation
+of a miter. This is evidence of equivalence, not a proof.
+
+9.1 Miter
+---------
+
+``scripts/rtl_sim_equiv.py`` runs inside Yosys. It reads the RTL with
+read_slang and the options of synthesis, reads the netlist with the kit's
+TT Liberty of the LVT and SLVT cells as cell models, and writes a miter
+of the two (``miter -equiv``) as AIGER. The following table gives how the
+miter models what neither design describes by itself.
+
+============  ==============================================================
+Item          Model
+============  ==============================================================
+Clock gate    Each ICGx1 is removed. Every register behind it gets a hold
+              multiplexer selected by ENA or SE, ANDed along a chain of
+              gates.
+clk_axi       Its registers load only at every other clk_core edge, where
+              the rising edges of the two clocks meet (``axi_tick``).
+Macro         Cut at its pins. The read data is an input that both designs
+              share and that is drawn at random in every cycle. The other
+              pins are compared outputs.
+Undefined     Reads past the last of the 14 entries of the counter and
+RTL           increment arrays of ``ccp_regs`` (2,080 undriven bits) are
+              taken as 0. Any other undriven bit fails the check.
+Start state   Every register of both designs takes its own random value,
+              except in runs 0 and 1, which start with every AIGER latch
+              at 0 and at 1.
+============  ==============================================================
+
+9.2 Stimulus
+------------
+
+``scripts/rtl_sim_equiv_sim.c`` simulates 64 runs at once, one to a bit
+of a machine word, and drives each input by its name. An input that it
+does not know stops the check. The stimulus of each run is given in the
+following table.
+
+=========================  ==================================================
+Inputs                     Stimulus
+=========================  ==================================================
+rst_core_n, rst_axi_n      Both low from cycle 0 for their minimum length
+                           (specification, section 2.2) plus 0 to 3 cycles
+                           of their clock. Later pulses of exactly the
+                           minimum length start at random, about one in
+                           6,000 clk_core cycles for each pin.
+ib_rx_desc, eth_rx_desc    Valid is held until the descriptor is taken. A
+                           new descriptor is offered in 1/4, 1/2, 3/4 or
+                           every cycle, by run. Data is random, and in about
+                           half of the runs the flow is one of four.
+Output readies             Always high, high in 3/4 or 1/2 of the cycles,
+                           or high and low in stretches of 1 to 400 cycles,
+                           by run.
+s_axil_*                   At most one write and one read outstanding, valid
+                           held until taken. Addresses are those of the
+                           register map and 0x008 and 0x3FC, and half of the
+                           writes have their upper 24 data bits cleared.
+                           Inputs change only after a clk_axi edge, and the
+                           master is idle while rst_axi_n is low.
+scan_en, test_mode,        0
+scan_in
+Macro read data            Random in every cycle.
+=========================  ==================================================
+
+9.3 Comparison
+--------------
+
+Every output bit except ``scan_out`` (471 bits) and every macro input pin
+(1,656 bits) is compared in every cycle from the one in which both first
+resets have ended, later resets included. The bits in the following
+table are judged only under a condition, which is read from the RTL.
+
+==================================================  ===========================
+Outputs                                             Judged while
+==================================================  ===========================
+``eth_verdict_data``, ``eth_xon_data``,             their valid is high
+``eth_cnp_data``, ``ib_tx_desc_data``
+``s_axil_rdata``, ``s_axil_rresp``                  ``s_axil_rvalid`` is high
+``s_axil_bresp``                                    ``s_axil_bvalid`` is high
+macro ``we_in``, ``addr_in``                        ``ce_in`` is high
+macro ``wd_in``                                     ``ce_in`` and ``we_in``
+                                                    are high
+==================================================  ===========================
+
+The conditions are needed because the start state is random. Data
+registers without a reset hold different values in the two designs until
+they are first loaded. Compared without conditions, all 64 runs of seed 1
+differed within 20,000 cycles, and the five runs printed differed first
+at ``eth_xon_data`` in cycles 160 to 166, with ``eth_xon_valid`` low. In
+every cycle the simulator also checks that the miter's own trigger equals
+the OR of all output pairs that it read, so an output that it did not
+pair stops the check.
+
+The check runs seeds 1 to 12, each of 64 runs of 100,000 clk_core cycles,
+two seeds at a time, and prints one ``rtl_sim_equiv: PASS`` or
+``rtl_sim_equiv: FAIL`` line. It passes only when every seed ends with its
+summary line and no run differs. A missing file or tool, a Yosys error, a
+miter that the simulator cannot parse, or a seed that exits with an error
+or runs past its limit of 1,200 s fails it.
+
+9.4 Results
+-----------
+
+The check was run on run 6's synthesized netlist, which is the same file
+as run 5's (same SHA-256), with ``make rtl-sim-equiv`` and BUILD set to a
+folder that held a copy of it. The following table gives the result.
+
+============  ==================  =============  ====================  ==========
+Netlist       Runs                Result         Wall time             Memory
+============  ==================  =============  ====================  ==========
+run 6,        768 of 100,000      no difference  9 min 34 s on two     3.7 GB
+``synth.v``   clk_core cycles,                   cores, of which       (Yosys)
+              seeds 1 to 12                      142 s for the miter
+============  ==================  =============  ====================  ==========
+
+Over the 768 runs the RTL took 36.1 million IB and 38.3 million RoCE
+descriptors and gave 35.9 million verdicts, 12.5 million XONs, 6.76
+million CNP headers and 28.7 million edited descriptors, with 2.29
+million register writes, 2.80 million reads, 12,567 core resets and
+12,456 AXI resets. A second run with the miter already built gave the
+same lines in 6 min 57 s. Some of them are given below.
+
+.. code-block:: text
+
+   rtl_sim_equiv: gold: 12052 register bits, 93 on clk_axi, 156 clock gates replaced by hold multiplexers
+   rtl_sim_equiv: gate: 11749 register bits, 92 on clk_axi, 156 clock gates replaced by hold multiplexers
+   rtl_sim_equiv: gold: 2080 undriven bits, all of memory reads past the last entry, taken as 0
+   rtl_sim_equiv: seed 12: 64 runs of 100000 clk_core cycles, 0 with a difference
+   rtl_sim_equiv: compared 2135 output bits (1656 of them macro pins), 8 not compared (scan_out)
+   rtl_sim_equiv: PASS 768 random runs of 100000 clk_core cycles (seeds 1 2 3 4 5 6 7 8 9 10 11 12), no difference, 574 s
+
+``make rtl-sim-equiv-cases`` applies each bad input of tests/cases/ to the
+netlist in memory, runs seeds 1 and 2 until their first difference, and
+counts the input as rejected only on a difference, never on a tool
+error. On run 6's netlist it took 4 min 24 s and gave the results in the
+following table.
+
+====================================  ==========================  ==================================
+Bad input                             Fault                       Result
+====================================  ==========================  ==================================
+rtl_sim_equiv_output_inverted.py      ``ib_tx_desc_data[12]``     rejected: 23 of 128 runs differ,
+                                      inverted behind its driver  first at cycle 267 on
+                                                                  ``ib_tx_desc_data[12]``
+rtl_sim_equiv_counter_next_state.py   D of                        rejected: 2 of 128 runs differ,
+                                      ``u_regs.counter[1][3]``    first at cycle 286 on
+                                      inverted                    ``s_axil_rdata[3]``
+====================================  ==========================  ==================================
+
+A build folder without ``synth.v`` gave ``rtl_sim_equiv: FAIL`` naming the
+missing file.
+
+9.5 Not covered
+---------------
+
+Random runs show no difference only in the states that they reach. A run
+of 100,000 cycles covers about 23 wheel periods and fewer than two CNP
+intervals at the default, and writes its parameters at random. The macro
+contents are not modelled, so an op never sees the row that was written
+before, and macro behaviour itself is left to the testbench. Scan shift,
+scan capture and test mode are not simulated, as in the sign-off
+command's check. The final netlist is compared with the synthesized one
+by the sign-off command's equivalence check, not here.
