@@ -24,9 +24,15 @@ set trunk_drops_vias {
 
 # Clearance of a stack shape to other shapes: side, end of line, the
 # layer's direction, and the width from which a neighbour is wide metal,
-# which needs 72 nm (the M5 power straps).
+# which needs 72 nm (the M5 power straps). Two stacks of one net keep the
+# same clearance, since the deck spaces a net's own shapes as well: in run
+# 7 two loads of one trunk net 54 nm apart broke V4 and V5 spacing.
 set trunk_drops_clearance {
   V1  {27 27 H 999}
+  V2  {33 33 H 999}
+  V3  {33 33 H 999}
+  V4  {33 33 H 999}
+  V5  {33 33 H 999}
   M2  {18 32 H 999}
   M3  {18 32 V 999}
   M4  {25 48 H 25}
@@ -239,9 +245,6 @@ proc trunk_drops_clear {shapes net_name {ignore {}}} {
         foreach item $::trunk_drops_bins($layer,$i,$j) {
           lassign $item box owner
           lassign $owner kind owner_net owner_inst
-          if {$kind eq "STACK" && $owner_net eq $net_name} {
-            continue
-          }
           if {$kind eq "NET" && $owner_net eq $net_name && $layer ni {V1 M2}} {
             continue
           }
