@@ -24,20 +24,21 @@ set trunk_drops_vias {
 
 # Clearance of a stack shape to other shapes: side, end of line, the
 # layer's direction, and the width from which a neighbour is wide metal,
-# which needs 72 nm (the M5 power straps). Two stacks of one net keep the
+# which needs 72 nm (the M5 power straps), and the corner spacing of two
+# shapes that face each other diagonally. Two stacks of one net keep the
 # same clearance, since the deck spaces a net's own shapes as well: in run
 # 7 two loads of one trunk net 54 nm apart broke V4 and V5 spacing.
 set trunk_drops_clearance {
-  V1  {27 27 H 999}
-  V2  {33 33 H 999}
-  V3  {33 33 H 999}
-  V4  {33 33 H 999}
-  V5  {33 33 H 999}
-  M2  {18 32 H 999}
-  M3  {18 32 V 999}
-  M4  {25 48 H 25}
-  M5  {25 48 V 25}
-  M6  {32 48 H 33}
+  V1  {27 27 H 999 0}
+  V2  {33 33 H 999 0}
+  V3  {33 33 H 999 0}
+  V4  {33 33 H 999 0}
+  V5  {33 33 H 999 0}
+  M2  {18 32 H 999 20}
+  M3  {18 32 V 999 20}
+  M4  {25 48 H 25  40}
+  M5  {25 48 V 25  40}
+  M6  {32 48 H 33  40}
 }
 
 # Reach of the cell moves in each pass: sites along the row, rows up and
@@ -218,7 +219,7 @@ proc trunk_drops_take_back {keys} {
 proc trunk_drops_conflict {shape other} {
   lassign $shape layer x1 y1 x2 y2
   lassign $other other_layer ox1 oy1 ox2 oy2
-  lassign [dict get $::trunk_drops_clearance $layer] side tip direction wide
+  lassign [dict get $::trunk_drops_clearance $layer] side tip direction wide corner
   if {min($ox2 - $ox1, $oy2 - $oy1) >= $wide} {
     set side 72
     set tip  [expr {max($tip, 72)}]
@@ -228,7 +229,14 @@ proc trunk_drops_conflict {shape other} {
   } else {
     lassign [list $side $tip] gap_x gap_y
   }
-  expr {$x1 - $gap_x < $ox2 && $ox1 - $gap_x < $x2 && $y1 - $gap_y < $oy2 && $oy1 - $gap_y < $y2}
+  if {$x1 - $gap_x < $ox2 && $ox1 - $gap_x < $x2 && $y1 - $gap_y < $oy2 && $oy1 - $gap_y < $y2} {
+    return 1
+  }
+
+  # In run 7, pads on neighbouring M6 tracks 38 nm apart broke corner spacing.
+  set dx [expr {max($ox1 - $x2, $x1 - $ox2)}]
+  set dy [expr {max($oy1 - $y2, $y1 - $oy2)}]
+  expr {$dx >= 0 && $dy >= 0 && $dx < $corner && $dy < $corner}
 }
 
 proc trunk_drops_clear {shapes net_name {ignore {}}} {
