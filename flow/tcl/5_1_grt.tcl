@@ -33,6 +33,56 @@ foreach net [$block getNets] {
 puts "grt: non-default rule taken off $ndr_nets clock nets"
 
 # ----------------------------------------------------------------------------
+# Early port registers
+# ----------------------------------------------------------------------------
+# The spread of the port registers' clock arrivals about the mean of all
+# registers is held to 5% of the period (47.1 ps on clk_core). In run 7
+# u_e2i.u_out.out_valid_reg, on the ungated register tree, arrived 48.0 ps
+# ahead of that mean at SS after the trunk moves had raised the mean by
+# 3 ps. A port register more than 38 ps ahead of the mean gets a buffer
+# of its own in front of its clock pin, about 16 ps at SS.
+source $flow_tcl/clock.tcl
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+
+set port_lead_limit 38.0
+set port_buffer     BUFx4f_ASAP7_75t_L
+set port_registers  {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [[$path_end pin] instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+set clock_pins [all_registers -rise_clock clk_core -edge_triggered -clock_pins]
+set flop_pins  {}
+foreach pin $clock_pins {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend flop_pins $pin
+  }
+}
+set core_mean  [clock_mean_arrival $flop_pins ss]
+set port_index 0
+foreach pin $flop_pins {
+  set name [get_full_name [$pin instance]]
+  if {![dict exists $port_registers $name]} {
+    continue
+  }
+  set arrival [clock_arrival $pin ss]
+  if {$arrival eq "" || $core_mean - $arrival <= $port_lead_limit} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [$inst getLocation] x y
+  clock_insert_buffer [[$inst findITerm CLK] getNet] [list $pin] $port_buffer port_clock_delay_$port_index $x $y
+  puts [format "grt: %s %.1f ps ahead of the clk_core mean at SS, one buffer added" $name [expr {$core_mean - $arrival}]]
+  incr port_index
+}
+puts [format "grt: %d port registers of %d delayed, clk_core mean %.1f ps at SS" \
+  $port_index [dict size $port_registers] $core_mean]
+
+# ----------------------------------------------------------------------------
 # Trunk drops
 # ----------------------------------------------------------------------------
 # Each trunk pin gets a planned straight via stack from an M6 track, and a
