@@ -33,6 +33,40 @@ foreach net [$block getNets] {
 puts "grt: non-default rule taken off $ndr_nets clock nets"
 
 # ----------------------------------------------------------------------------
+# Trunk drops
+# ----------------------------------------------------------------------------
+# Each trunk pin gets a planned straight via stack from an M6 track, and a
+# trunk cell without a clear stack moves to a spot that has one. The
+# stacks are drawn in the route stage. The plan is made again after the
+# repairs below, whose new cells can stand in a planned stack's way.
+source $flow_tcl/trunk_drops.tcl
+source $flow_tcl/clock.tcl
+puts "grt: [trunk_drops_place] trunk pins without a stack before global route"
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+file mkdir $build/reports
+global_route \
+  -congestion_iterations   30 \
+  -congestion_report_file  $build/reports/5_1_congestion.rpt \
+  -allow_congestion \
+  -verbose
+
+# ----------------------------------------------------------------------------
+# Hold repair on global routes
+# ----------------------------------------------------------------------------
+# Setup and hold move by tens of ps from placement to routed parasitics,
+# so both are repaired again here, with the changed nets routed
+# incrementally. Hold keeps 20 ps: run 3 kept 10 ps here, read +5.6 ps on
+# global routes and -2.7 ps at sign-off.
+estimate_parasitics -global_routing
+puts [format "grt: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
 # Early port registers
 # ----------------------------------------------------------------------------
 # The spread of the port registers' clock arrivals about the mean of all
@@ -41,10 +75,9 @@ puts "grt: non-default rule taken off $ndr_nets clock nets"
 # ahead of that mean at SS after the trunk moves had raised the mean by
 # 3 ps. A port register more than 38 ps ahead of the mean gets a buffer
 # of its own in front of its clock pin, about 16 ps at SS.
-source $flow_tcl/clock.tcl
-set_wire_rc -clock -layer M6
-estimate_parasitics -placement
-
+# The buffers are added by the resizer inside the incremental global
+# route, which routes their nets with the repairs' changes. A buffer made
+# by the timer's netlist commands there stopped design repair (EST-0104).
 set port_lead_limit 38.0
 set port_buffer     BUFx4f_ASAP7_75t_L
 set port_registers  {}
@@ -75,7 +108,10 @@ foreach pin $flop_pins {
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
   lassign [$inst getLocation] x y
-  clock_insert_buffer [[$inst findITerm CLK] getNet] [list $pin] $port_buffer port_clock_delay_$port_index $x $y
+  insert_buffer -buffer_cell $port_buffer -load_pins [list $pin] \
+    -buffer_name port_clock_delay_$port_index -net_name port_clock_delay_${port_index}_out \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
   puts [format "grt: %s %.1f ps ahead of the clk_core mean at SS, one buffer added" $name [expr {$core_mean - $arrival}]]
   incr port_index
 }
@@ -83,41 +119,12 @@ puts [format "grt: %d port registers of %d delayed, clk_core mean %.1f ps at SS"
   $port_index [dict size $port_registers] $core_mean]
 
 # ----------------------------------------------------------------------------
-# Trunk drops
+# Repairs
 # ----------------------------------------------------------------------------
-# Each trunk pin gets a planned straight via stack from an M6 track, and a
-# trunk cell without a clear stack moves to a spot that has one. The
-# stacks are drawn in the route stage. The plan is made again after the
-# repairs below, whose new cells can stand in a planned stack's way.
-source $flow_tcl/trunk_drops.tcl
-puts "grt: [trunk_drops_place] trunk pins without a stack before global route"
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-file mkdir $build/reports
-global_route \
-  -congestion_iterations   30 \
-  -congestion_report_file  $build/reports/5_1_congestion.rpt \
-  -allow_congestion \
-  -verbose
-
-# ----------------------------------------------------------------------------
-# Hold repair on global routes
-# ----------------------------------------------------------------------------
-# Setup and hold move by tens of ps from placement to routed parasitics,
-# so both are repaired again here, with the changed nets routed
-# incrementally. Hold keeps 20 ps: run 3 kept 10 ps here, read +5.6 ps on
-# global routes and -2.7 ps at sign-off.
-estimate_parasitics -global_routing
-puts [format "grt: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
-  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
-
 # Global routes read slew 25 to 45% under extraction: in run 5 one
 # BUFx10 net of 69 loads over 79 um read 212 ps with placement parasitics,
 # 307 ps on global routes and 405 ps extracted, against 320 ps. Design
 # repair keeps 30% of the slew limit and 10% of the capacitance limit here.
-global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 50
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
