@@ -678,6 +678,19 @@ above the leaves run on M6 and M7, off the reserved tracks. The global
 router keeps every net of a clock network in one layer range, so the leaf
 nets run on M6 and M7 as well and reach their registers by via stacks.
 
+A trunk reaches each of its cells by one straight stack of vias from M6
+down to the cell's M1 pin. The kit's M3 and M5 tracks never share an x,
+nor M2 and M4 a y, so the router on its own reaches an M1 pin only by
+short jogs on M2 to M5, which the product's rules forbid on a trunk. The
+global-route stage therefore plans a stack under every trunk pin, with its
+M6 pad on a free track off the reserved ones and its pads below M6 clear
+of every other shape, and moves a trunk cell that has no clear stack by up
+to 80 sites and 9 rows. Its pads below M6 lie off the track grid and are
+drawn long enough to meet each layer's minimum area. The route stage
+hands each planned pin to the router as its M6 pad alone, routes the
+trunk nets by themselves on M6 and M7, holds those wires while every
+other net is routed, and then writes the stacks into the nets' wiring.
+
 The tree builder balances the clock gates' branches against the ungated
 registers with delay buffers at the root of the register tree, but only
 coarsely: in run 3 the branches' registers arrived from 337 to 405 ps at

@@ -1,0 +1,168 @@
+.. ==========================================================================
+.. run7_trunk_drops.rst : clock trunks dropped by straight via stacks
+.. ==========================================================================
+
+================================================
+Run 7: clock trunks dropped by straight via stacks
+================================================
+
+1 Cause
+=======
+
+The product's rules allow a clock trunk no wire below M6. In run 6 the
+rule report still counted 11,087 trunk segments on M2 to M5, all of them
+short jogs where a trunk net leaves M6 for a buffer's or clock gate's M1
+pin. The router places its vias on track crossings, and on this kit's
+grid the M3 and M5 tracks never share an x (x = 9 mod 36 nm and 12 mod 48
+nm), nor do M2 and M4 a y. A stack straight down from an M6 track to a pin
+therefore needs pads off the track grid, which the router never draws, so
+it reaches every trunk pin by jogs. Stacks as routed, fixed or special
+wiring ahead of the router, cell shifts alone, and via-in-pin layers were
+tried on a small ASAP7 block and each left the jogs in place.
+
+2 Fix
+=====
+
+The global-route stage plans one stack of vias (V1 to V5 at one point)
+under every trunk pin, with its M6 pad on a free track off the reserved
+ones and its pads below M6 clear of power, pins, obstructions and other
+stacks, and moves a trunk cell that has no clear stack to the nearest spot
+that has one. It plans again after the repairs. The route stage then
+works in four steps:
+
+- Each planned cell gets a temporary master whose trunk pins are only the
+  M6 pads, with the stacks and the old pin shapes as obstructions, and the
+  trunk nets' guides below M6 are moved to M6 and M7.
+- The trunk nets are routed alone on M6 and M7, in a session of their
+  own.
+- Every other net is routed while the trunk wires are held (section 4).
+- The original masters come back, and each stack is written into its
+  net's wiring as a branch from the router's M6 point on the pad, so that
+  extraction sees one connected net.
+
+3 First attempt (scripts 06005d3)
+=================================
+
+Run 7 started from run 6's clock-tree database (4_3). The global-route
+stage moved 454 trunk cells in its first pass (184 of them into occupied
+spots, which legalization cleared) and 10 more in a second pass with a
+wider reach, after which all 3,598 trunk pins had a stack. No cell moved
+in the pass after the repairs.
+
+==========================  ====================  ====================
+5_1, global route           Run 6                 Run 7
+==========================  ====================  ====================
+trunk cells moved           --                    464
+trunk pins without a stack  --                    0 of 3,598
+setup before repair         -38.7 ps              -45.9 ps
+after repair                setup -20.3 ps,       setup -23.5 ps,
+                            TNS -518.5 ps,        TNS -517.6 ps,
+                            hold +10.1 ps         hold +16.2 ps
+overflow                    0                     0
+stage time                  1,153 s               1,464 s
+==========================  ====================  ====================
+
+The trunk pass routed 1,165 trunk nets on M6 and M7 in 64 iterations
+with 0 violations. The full pass then stopped 14 minutes into its first
+iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin clkbuf_2_0_0_g_bank\[0\].u_bank.g_slot\[5\].gclk/A does not have access point
+       Completing 70% with 11679 violations.
+
+The router had ripped up a trunk net that the trunk pass had routed, to
+make room for a neighbour, and it makes no access points for the pins of
+nets that arrive routed.
+
+4 Second attempt (scripts dc89596)
+==================================
+
+Each routed trunk net is now special for the full pass, with its wiring
+copied as special wiring, which the router keeps clear of and never
+rips up. Two more faults showed on the small block on the way. The router
+reads the guides of special nets and stopped with DRT-0218, so their
+guides are removed. It also deletes the wiring of special nets when it
+writes its result, so the trunk wiring is detached from its net before
+the pass and attached again afterwards; a stale preferred access point
+stopped it with DRT-0300 and is cleared. On the small block the result
+was 0 trunk segments below M6, 0 router violations, the same 10 markers
+of the router's DRC check as a plain route (all on two signal nets), and
+all 18 trunk nets connected in the extracted SPEF.
+
+The full pass of the second attempt ran on run 7's trunk-pass database
+(9 threads) and was followed by the restore and the project's rule
+counts. The following table compares the route stage with run 6.
+
+==============================  ====================  ====================
+Route stage                     Run 6                 Run 7
+==============================  ====================  ====================
+pillar masters                  --                    244 for 2,441 cells
+trunk pass                      --                    1,165 nets, 0
+                                                      violations, 20 min
+full pass                       59 min, 6 threads     50 min, 9 threads
+violations, first iteration     25,743                27,123
+violations, final               0                     0
+router peak memory              32.0 GB               31.4 GB
+stacks written                  --                    3,598
+trunk segments below M6         11,087                0
+shapes on reserved tracks       0                     0
+unrouted nets                   0                     0
+==============================  ====================  ====================
+
+5 Sign-off of run 7
+===================
+
+Run 7 went on through the threshold-voltage ECO (46 swaps, setup from
+-16.3 to +0.7 ps on the stage's own extraction), fill and GDS, and the
+sign-off command then ran on it (``signoff run`` with every check). It
+passed 25 checks, among them slack, corners, parasitics, electrical, LVS,
+IR drop, power and gate-level runs, and failed three.
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk_core: 0.047973 ns (at most 0.047059), u_e2i.u_out.out_valid_reg/CLK at 0.3437, mean 0.3916; 1 of 544 port registers over
+   fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (152.93, 18.19) in ccp_slice; stock blocks have none
+   fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (154.51, 80.27) in ccp_slice, (154.53, 80.27) in ccp_slice; stock blocks have none
+   fail rules/Corner_Spacing/M6: 20 in .../routing/violations.txt: clknet_0_g_bank[1].u_bank.g_queue[1].gclk and g_bank[1].u_bank.g_queue[6].gclk at 197.232 30.640 um, ...
+
+Every DRC and routing marker lies on a stack. The V4, V5 and M4 markers
+sit between two stacks of one trunk net whose loads stand 54 nm and 24 nm
+apart: the plan passed over stacks of the stack's own net. The 20 M6
+corner-spacing markers sit between pads of two trunk nets on neighbouring
+M6 tracks whose ends face each other diagonally 38 nm apart, against the
+kit's corner spacing of 40 nm; the router had taken the pads as pin
+shapes of the temporary masters and did not check them. The port-register
+spread is not caused by a stack: out_valid_reg arrives at the same time
+as in run 6 (0.3437 ns against 0.3436 ns), while the mean of the clk_core
+registers moved from 0.3886 to 0.3916 ns with the trunk moves, and the
+register was already 45.1 ps ahead in run 6.
+
+The following table compares the sign-off figures of runs 6 and 7.
+
+==============================  ====================  ====================
+Sign-off                        Run 6                 Run 7
+==============================  ====================  ====================
+setup at SS                     +0.42 ps              +0.70 ps
+hold at FF                      +3.9 ps               +3.7 ps
+clock-pin slew at TT            45.8 ps               48.3 ps
+worst slew                      0.318 ns              0.312 ns
+port-register spread at SS      45.1 ps               48.0 ps (over)
+IR drop, VDD and VSS            0.93%, 1.10%          0.91%, 1.12%
+power                           88.7 mW               88.7 mW
+DRC, deck                       pass                  3 markers, on stacks
+routing check                   pass                  36 markers, on stacks
+trunk segments below M6         11,087                0
+==============================  ====================  ====================
+
+6 Fixes after run 7
+===================
+
+Three changes followed, each at its cause. The plan keeps the same
+clearance between two stacks of one net as between any two shapes, with
+the cut spacing of V2 to V5 (93fe291). It keeps each layer's corner
+spacing between shapes that face each other diagonally (951d736). The
+global-route stage gives each port register that the placement estimate
+puts more than 38 ps ahead of the clk_core mean a clock buffer of its
+own, which on run 6's tree is out_valid_reg alone at 40.1 ps (3e8d01d).
+Run 9 checks them on run 6's clock tree.

@@ -1,0 +1,55 @@
+.. ==========================================================================
+.. run8_clean_checkout.rst : make signoff from a clean checkout of dc89596
+.. ==========================================================================
+
+==================================================
+Run 8: make signoff from a clean checkout of dc89596
+==================================================
+
+1 What ran
+==========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once in a fresh clone of
+commit dc89596 (the first flow with straight trunk drops), with an empty
+build folder and the Makefile's 6 threads, while other runs shared the
+machine. It rebuilt every stage from synthesis to GDS, ran the sign-off
+command with every check in both modes, then the project's own checks.
+``make handoff`` then built the hand-off views from the same build
+folder. The following table gives each stage's wall time in seconds.
+
+=================  =======  =================  =======
+Stage              Seconds  Stage              Seconds
+=================  =======  =================  =======
+2_1_floorplan      15       3_4_dplace         35
+2_2_macros         15       4_1_cts            56
+2_3_rules_taps     13       4_2_clocks         201
+2_4_pdn            105      4_3_repair         768
+2_5_scan_swap      14       5_1_grt            1,493
+3_1_gplace         692      5_2_route          6,147
+3_2_scan_stitch    19       5_3_eco            102
+3_3_repair         111      5_4_fill           26
+=================  =======  =================  =======
+
+The route stage took 102 minutes (trunk pass, full pass and restore),
+against 72 for the same stage in run 7 with more threads and a quieter
+machine.
+
+2 Results
+=========
+
+The synthesized netlist equals run 6's but for the source paths in its
+attributes. The flow from run 5's placement on repeats itself: the
+detailed router's violation counts in every iteration, the stacks (3,598
+on 2,441 cells) and every sign-off figure equal run 7's, which ran the
+same scripts stage by stage from run 6's clock tree. The sign-off run's
+last line was this.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ccp_slice (not signed off): 23 passed; failed: routing, drc, clocks; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The three failures are run 7's, with the causes and fixes given in
+runs/run7_trunk_drops.rst, sections 5 and 6: 36 routing-check markers and
+3 DRC markers on trunk stacks, and the clk_core port-register spread at
+48.0 ps against 47.1 ps. The main figures are setup +0.70 ps at SS, hold
++3.7 ps at FF, 88.7 mW and 61,576 synthesized cells.

@@ -9,24 +9,26 @@ answers BECN-marked IB packets with RoCEv2 CNP headers. It holds 2,048
 flows in twelve `fakeram_256x128` macros and is built flat on ASAP7 at
 1.0625 GHz. The chip top places eight of them.
 
-<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, run 6">
+<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, run 8">
 
-The picture shows run 6 after detailed routing, M2 to M7: the macro row
+The picture shows run 8 after detailed routing, M2 to M7: the macro row
 along the north edge as six face-to-face pairs, the sender table at the
 west end, the banks' logic below their macros and E2I along the south band.
 
-**Status: not signed off.** Run 6 meets setup and hold in both modes at
-every corner, and its sign-off run passes every check but rtl, whose two
-items stand in signoff/pending as faults of the command ('tool:' rows,
-with the evidence). That run ended `SIGNOFF FAIL` only on three pending
-rows (clocks and electrical) under which nothing fails any more; they are
-removed. The rule report still counts 11,087 clock trunk segments below
-M6, so the block is not signed off.
-`make signoff` has run end to end from a clean checkout once (run 4,
-commit 23265d6); run 6 ran stage by stage from run 5's placement. The RTL
-was frozen at 6b8cf61 and has changed once since (71fa4ab). The figures
-below come from run 6 (scripts of commit e9ef47d, RTL of 71fa4ab,
-testbench of 19de7d6 for its sign-off run) unless a row says otherwise.
+**Status: not signed off, and release 1.0 is not built.** The flow now
+drops every clock trunk to its cells by straight via stacks from M6, so
+the rule report reads 0 trunk segments below M6 (11,087 in run 6). Run 8,
+`make signoff` from a clean checkout of dc89596, meets setup and hold in
+both modes at every corner and repeats run 7's figures exactly, but its
+sign-off run ends `SIGNOFF FAIL` on three checks: the DRC deck (3
+markers) and the routing check (36 markers), all on trunk stacks that
+stood too close, and the clk_core port-register spread (48.0 ps against
+47.1 ps). rtl stays open on its two 'tool:' rows, with the project's own
+comparison standing in. The three causes are fixed in the scripts since
+(93fe291, 951d736, 1340555, runs/run7_trunk_drops.rst, section 6) and
+have not yet been through a routed run. The RTL was frozen at 6b8cf61 and
+has changed once since (71fa4ab). The figures below come from run 8
+(scripts of dc89596, RTL of 71fa4ab) unless a row says otherwise.
 
 ## Targets and results
 
@@ -35,38 +37,38 @@ run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 6 sign-off |
-| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 6 sign-off |
-| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 6 sign-off |
+| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 8 sign-off |
+| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 8 sign-off |
+| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 8 sign-off |
 | One flow, BANKS = 2 | 750 per kcycle | 758 | bench `test=rates` |
 | Distinct flows of one macro | about 440 per kcycle | 461 | bench `test=rates` |
 | Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | `signoff run --only lock,design,bench,mutants,coverage` on commit 19de7d6 |
-| Gate-level runs, synthesized and final netlists | all | 24 of 24 | run 6 sign-off |
+| Gate-level runs, synthesized and final netlists | all | 24 of 24 | run 8 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | run 5 sign-off |
 | RTL coverage, all runs | 90% of lines and branches | 100% of lines, 100% of branches | run 5 sign-off |
-| Setup at SS, func, extracted | met | +0.4 ps | run 6 sign-off |
-| Hold at SS, TT and FF, func | met | +3.9 ps at FF | run 6 sign-off |
-| Hold, shift | met | +3.9 ps at FF, +9.2 ps at SS | run 6 sign-off |
+| Setup at SS, func, extracted | met | +0.7 ps | run 8 sign-off |
+| Hold at SS, TT and FF, func | met | +3.7 ps at FF | run 8 sign-off |
+| Hold, shift | met | +3.7 ps at FF, +9.2 ps at SS | run 8 sign-off |
 | Setup, shift | met | +363 ps at SS | run 6 sign-off |
-| Port registers' clock spread | 5% of the period | 45.1 ps against 47.1 at SS, 0 of 544 registers over | run 6 sign-off |
-| Clock-pin slew at TT | 60 ps | 45.8 ps, 0 of 11,749 pins over | run 6 sign-off |
-| Slew, capacitance, fanout | Liberty's | worst slew 0.318 ns at FF against 0.32, 0 pins over | run 6 sign-off |
-| Static IR drop, each rail | at most 3% | 0.93% VDD, 1.10% VSS | run 6 sign-off |
-| DRC, LVS | clean | pass | run 6 sign-off |
-| Router violations | 0 | 0 | run 6, detailed route and sign-off |
-| Global route overflow | 0 | 0 on every layer | run 6 |
-| Power, workload | recorded | 88.7 mW | run 6 sign-off |
-| Placed instances | about 82,500 (specification, section 13; first estimate 50,000) | 82,469 (taps included, fill left out; 10,911 hold and 2,956 clock buffers) | run 5, design figures |
-| Utilization | 56% at floorplan | 55.7% planned in the fixed outline, 58.50% routed | run 5, floorplan stage and design figures |
+| Port registers' clock spread | 5% of the period | 48.0 ps against 47.1 at SS, 1 of 544 registers over (open; 45.1 in run 6) | run 8 sign-off |
+| Clock-pin slew at TT | 60 ps | 48.3 ps, 0 of 11,749 pins over | run 8 sign-off |
+| Slew, capacitance, fanout | Liberty's | worst slew 0.312 ns at FF against 0.32, 0 pins over | run 8 sign-off |
+| Static IR drop, each rail | at most 3% | 0.91% VDD, 1.12% VSS | run 8 sign-off |
+| DRC, LVS | clean | LVS pass; DRC 3 markers on trunk stacks (open; pass in run 6) | run 8 sign-off |
+| Router violations | 0 | 0 in detailed route; 36 markers on trunk stacks in the sign-off routing check (open; 0 in run 6) | run 8 |
+| Global route overflow | 0 | 0 on every layer | run 8 |
+| Power, workload | recorded | 88.7 mW | run 8 sign-off |
+| Placed instances | about 82,500 (specification, section 13; first estimate 50,000) | 82,298 (taps included, fill left out; 10,718 hold and 2,917 clock buffers) | run 8, design figures |
+| Utilization | 56% at floorplan | 55.7% planned in the fixed outline, 58.46% routed | run 5 floorplan stage, run 8 design figures |
 | Outline | 3:2, long side horizontal | core 270.432 x 179.280 um, die 274.752 x 183.600 um, fixed since run 3 | run 3, floorplan stage |
-| SLVT share | at most 32% | 7.79% | run 5, design figures |
-| Unpadded flip-flops and pin-dense cells, routed | 0 | 0 | run 5, rule report |
-| Shapes on reserved tracks, power via landings included, routed | 0 | 0 | run 5, rule report |
-| Clock trunk segments below M6, routed | 0 | 11,087 jogs on M2 to M5 (open) | run 6, rule report |
-| Macro clock lead at FF | at least 30 ps | 34.5 to 58.2 ps | run 5, design figures |
+| SLVT share | at most 32% | 7.92% | run 8, design figures |
+| Unpadded flip-flops and pin-dense cells, routed | 0 | 0 | run 8, rule report |
+| Shapes on reserved tracks, power via landings included, routed | 0 | 0 | run 8, rule report |
+| Clock trunk segments below M6, routed | 0 | 0 (11,087 in run 6) | run 8, rule report |
+| Macro clock lead at FF | at least 30 ps | 36.9 to 60.1 ps | run 8, design figures |
 | Scan shift, eight chains | every chain shifts | 8 of 8 (seven clk_core chains of 1,665 flip-flops, one clk_axi chain of 90) | run 5, scan shift run |
 | Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown | four-state run with traffic on run 5's database |
-| `make signoff` from a clean checkout | runs end to end | 2 h 17 min, every check reached | run 4 |
+| `make signoff` from a clean checkout | runs end to end | every stage and check reached, 3 h 21 min to the end of the sign-off run on a shared machine | run 8 |
 
 BANKS is 2, chosen from the trial synthesis counts in runs/sizing.rst.
 
@@ -76,7 +78,8 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also uses
 OpenROAD-flow-scripts (for synthesis and the GDS merge), OpenROAD, Yosys
 with read_slang, Verilator, Icarus Verilog (scan shift and four-state
-runs), KLayout, Python 3 and the ASAP7 kit as installed. `.ci/run` installs
+runs), KLayout, Python 3, gcc (the RTL comparison's simulator) and the
+ASAP7 kit as installed. `.ci/run` installs
 `time` from Debian if it is missing. `make picture` also needs Debian's
 `xvfb`.
 
@@ -99,7 +102,8 @@ check and its two bad inputs in tests/cases/, each of which it must reject.
 the project's own checks on the routed database: the rule report, the
 design figures (SLVT share, utilization, clock trees, macro clock lead,
 hold buffers) at SS and FF with the sign-off run's extracted parasitics,
-the scan shift simulation and the four-state run, each also against its
+the scan shift simulation, the four-state run and the random-simulation
+comparison of the RTL with the synthesized netlist, each also against its
 bad inputs in tests/cases/. It took 2 h 17 min on 8 threads from a clean
 checkout (run 4) and runs outside CI. It fails while any check fails.
 `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The
@@ -108,6 +112,7 @@ design is one level, so no flat timing across a hierarchy is needed.
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco`, `make gds`, `make rule-report`,
 `make design-figures`, `make scan-shift`, `make four-state`,
+`make rtl-sim-equiv`,
 `make check-floorplan`, `make picture`, `make BANKS=8 synth` for a sizing
 run. Each stage reruns when the hash of its inputs changes.
 
@@ -159,35 +164,46 @@ balance, macro clocks, clk_axi balance, repair, routing, a
 threshold-voltage ECO on the routed database and fill, and the hand-off
 views. The bench's reset runs start from random states, and the four-state
 run carries traffic (test plan, sections 2 and 7); run 6's gate-level runs
-passed 24 of 24 with them. Run 6 (runs/run6_leaf_drivers.rst) meets setup and hold in both
-modes at every corner, and its sign-off run passes slack, clocks,
-electrical, equivalence, crossings, gate-level runs, power, IR drop,
-routing, DRC and LVS among 26 checks. `make signoff` ran end to end from a
-clean checkout in run 4 (runs/run4_clean_checkout.rst), not yet on run 6's
-scripts. The design is one level, so no flat timing across a hierarchy is
-needed.
+passed 24 of 24 with them. Clock trunks reach their cells by straight
+via stacks (specification, section 15), so no trunk wire runs below M6.
+`make signoff` ran end to end from a clean checkout of dc89596 in run 8
+(runs/run8_clean_checkout.rst), and every stage repeated run 7. The
+design is one level, so no flat timing across a hierarchy is needed.
 
-Open, each listed in signoff/pending with its figure:
+Open:
 
-- Clock trunks run on M6 and M7, but the rule report counts 11,087 short
-  pin-access jogs below M6 in run 6. The block's M3 and M5 tracks never
-  share an x, nor M2 and M4 a y, so a straight drop needs an off-track
-  enclosure that the router does not draw by itself. Leaf nets run on M6
-  and M7 as well.
+- Run 8's sign-off DRC (3 markers) and routing check (36 markers) fail on
+  trunk stacks: two stacks of one net stood 24 to 54 nm apart, and pads on
+  neighbouring M6 tracks faced each other 38 nm apart diagonally, under
+  the kit's corner spacing. The clk_core port-register spread reads
+  48.0 ps against 47.1 ps, because the trunk moves raised the register
+  mean by 3 ps while u_e2i.u_out.out_valid_reg stayed 45 ps ahead. Run 6
+  passed all three. The scripts carry a fix for each cause (section 6 of
+  runs/run7_trunk_drops.rst), not yet through a routed run.
 - The sign-off command's RTL-to-netlist check reports one output
   (ib_tx_desc_data[12]) unmatched and 662 registers as differing. The
   evidence points at the command's pairing of registers that synthesis
   merged (bits 12 and 14 carry the same CE flag) or packed (the event
-  increments), so both are 'tool:' rows. The random-simulation comparison
-  that stands in for them ran outside the repository and is not yet one
-  of its checks.
+  increments), so both are 'tool:' rows, unchanged with signoff 1.6d.
+  `make rtl-sim-equiv`, the project's own random-simulation comparison of
+  the RTL with the synthesized netlist, stands in for them (verification
+  plan, section 9): 768 runs of 100,000 cycles from random start states
+  showed no difference on run 6's netlist, and the check rejects an
+  inverted output bit and an inverted register next state. It is random
+  simulation, not a proof.
 - The hold buffers (10,760 in run 6) sit mostly on scan hops whose skew
-  is near zero (10,175 of 10,911 in run 5, runs/run5_clock_breakdown.rst),
-  placed by the repair stages' hold margin; the margin has not yet been
-  set from the measured change between stages.
+  is near zero (10,175 of 10,911 in run 5, runs/run5_clock_breakdown.rst).
+  The change of hold slack from the repair stages to sign-off was measured
+  by endpoint class on run 6 (runs/run6_hold_change.rst): scan hops need
+  16 ps on global routes against the 20 ps applied, which accounts for
+  about 1,200 buffers. A margin by class is proposed there and has not
+  been run.
 - An ECO that resizes cells or adds buffers on the routed database is not
-  in the flow: its detailed route ran away in run 5, so the ECO stage only
-  swaps threshold voltages.
+  in the flow. The cause of run 5's router runaway was found
+  (runs/eco_runaway.rst): extraction rewrites every wire of the session's
+  database, so routing must not follow it in the same session. A
+  three-session ECO routed clean on a small ASAP7 block but has not been
+  run on the slice, so the ECO stage still only swaps threshold voltages.
 - Three mutants survive the bench. The test plan (section 8) gives the
   reason that no port shows each of them.
 - CI stops at global placement, where the floorplan check cannot judge
