@@ -24,6 +24,7 @@ run4   23265d6   GDS, sign-off       -170      -140,800   -76   0         0    2
 run5   4071d0d   GDS, sign-off       +0.6      0          +6.0  0         0    28,178     run5_timing_closure.rst
 run6   e9ef47d   GDS, sign-off       +0.4      0          +3.9  0         0    28,163     run6_leaf_drivers.rst
 run7   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run7_trunk_drops.rst
+run8   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run8_clean_checkout.rst
 =====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -38,6 +39,8 @@ clears, and leaves rtl open. Run 7 drops the clock trunks to their pins
 by straight via stacks from run 6's clock tree (0 trunk segments below M6
 against 11,087); its sign-off DRC and routing checks fail (F) on 3 and 36
 markers, all on stacks, and the port-register spread misses by 0.9 ps.
+Run 8 is ``make signoff`` from a clean checkout of the same scripts and
+repeats run 7's figures exactly.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the
