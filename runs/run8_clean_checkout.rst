@@ -53,3 +53,29 @@ runs/run7_trunk_drops.rst, sections 5 and 6: 36 routing-check markers and
 3 DRC markers on trunk stacks, and the clk_core port-register spread at
 48.0 ps against 47.1 ps. The main figures are setup +0.70 ps at SS, hold
 +3.7 ps at FF, 88.7 mW and 61,576 synthesized cells.
+
+The following table gives the project's own checks, run by ``make
+signoff`` after the sign-off command on the same database.
+
+=====================  ======  ===============================================
+Check                  Result  Lines
+=====================  ======  ===============================================
+rule report            pass    0 unpadded, 0 low trunk segments, 0 shapes on
+                               reserved tracks, 0 unrouted nets
+rule report cases      pass    4 of 4 bad inputs rejected
+design figures         FAIL    clk_core port register spread 48.0 ps against
+                               47.1 at SS; every target met at FF
+design figure cases    pass    4 of 4 bad inputs rejected
+scan shift             pass    8 of 8 chains shift
+scan shift cases       pass    1 of 1 bad input rejected
+four-state run         pass    721 samples of 15 control outputs, 0 unknown
+four-state cases       pass    2 of 2 bad inputs rejected
+=====================  ======  ===============================================
+
+``make signoff`` ended with exit status 2 after 3 h 40 min of wall time
+(``make signoff: failed: signoff design-figures``). The random-simulation
+comparison of the RTL with the netlist joined ``make signoff`` after
+dc89596, so it did not run inside this make. It ran on run 8's synthesized
+netlist on its own (``make rtl-sim-equiv`` at 536e940) and passed: 768
+random runs of 100,000 clk_core cycles with no difference, in 754 s; its
+two bad inputs were rejected.

@@ -188,7 +188,7 @@ Open:
   `make rtl-sim-equiv`, the project's own random-simulation comparison of
   the RTL with the synthesized netlist, stands in for them (verification
   plan, section 9): 768 runs of 100,000 cycles from random start states
-  showed no difference on run 6's netlist, and the check rejects an
+  showed no difference on the netlists of runs 6 and 8, and the check rejects an
   inverted output bit and an inverted register next state. It is random
   simulation, not a proof.
 - The hold buffers (10,760 in run 6) sit mostly on scan hops whose skew
