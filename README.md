@@ -104,8 +104,9 @@ design figures (SLVT share, utilization, clock trees, macro clock lead,
 hold buffers) at SS and FF with the sign-off run's extracted parasitics,
 the scan shift simulation, the four-state run and the random-simulation
 comparison of the RTL with the synthesized netlist, each also against its
-bad inputs in tests/cases/. It took 2 h 17 min on 8 threads from a clean
-checkout (run 4) and runs outside CI. It fails while any check fails.
+bad inputs in tests/cases/. It took 3 h 40 min on the Makefile's 6
+threads from a clean checkout on a shared machine (run 8, without the RTL
+comparison, which joined it later) and runs outside CI. It fails while any check fails.
 `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The
 design is one level, so no flat timing across a hierarchy is needed.
 
