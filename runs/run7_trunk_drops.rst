@@ -150,7 +150,7 @@ worst slew                      0.318 ns              0.312 ns
 port-register spread at SS      45.1 ps               48.0 ps (over)
 IR drop, VDD and VSS            0.93%, 1.10%          0.91%, 1.12%
 power                           88.7 mW               88.7 mW
-DRC, deck                       pass                  3 markers, on stacks
+DRC, deck                       pass                  4 markers, on stacks
 routing check                   pass                  36 markers, on stacks
 trunk segments below M6         11,087                0
 ==============================  ====================  ====================

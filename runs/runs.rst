@@ -37,7 +37,7 @@ Run 6 moves the leaf clock buffers to their loads and repairs slew on
 global routes; its sign-off run fails only on pending rows that it
 clears, and leaves rtl open. Run 7 drops the clock trunks to their pins
 by straight via stacks from run 6's clock tree (0 trunk segments below M6
-against 11,087); its sign-off DRC and routing checks fail (F) on 3 and 36
+against 11,087); its sign-off DRC and routing checks fail (F) on 4 and 36
 markers, all on stacks, and the port-register spread misses by 0.9 ps.
 Run 8 is ``make signoff`` from a clean checkout of the same scripts and
 repeats run 7's figures exactly.

@@ -20,7 +20,7 @@ drops every clock trunk to its cells by straight via stacks from M6, so
 the rule report reads 0 trunk segments below M6 (11,087 in run 6). Run 8,
 `make signoff` from a clean checkout of dc89596, meets setup and hold in
 both modes at every corner and repeats run 7's figures exactly, but its
-sign-off run ends `SIGNOFF FAIL` on three checks: the DRC deck (3
+sign-off run ends `SIGNOFF FAIL` on three checks: the DRC deck (4
 markers) and the routing check (36 markers), all on trunk stacks that
 stood too close, and the clk_core port-register spread (48.0 ps against
 47.1 ps). rtl stays open on its two 'tool:' rows, with the project's own
@@ -54,7 +54,7 @@ run that measured it.
 | Clock-pin slew at TT | 60 ps | 48.3 ps, 0 of 11,749 pins over | run 8 sign-off |
 | Slew, capacitance, fanout | Liberty's | worst slew 0.312 ns at FF against 0.32, 0 pins over | run 8 sign-off |
 | Static IR drop, each rail | at most 3% | 0.91% VDD, 1.12% VSS | run 8 sign-off |
-| DRC, LVS | clean | LVS pass; DRC 3 markers on trunk stacks (open; pass in run 6) | run 8 sign-off |
+| DRC, LVS | clean | LVS pass; DRC 4 markers on trunk stacks (open; pass in run 6) | run 8 sign-off |
 | Router violations | 0 | 0 in detailed route; 36 markers on trunk stacks in the sign-off routing check (open; 0 in run 6) | run 8 |
 | Global route overflow | 0 | 0 on every layer | run 8 |
 | Power, workload | recorded | 88.7 mW | run 8 sign-off |
@@ -122,9 +122,10 @@ run. Each stage reruns when the hash of its inputs changes.
 `make handoff` builds what chip integration takes from the routed
 database into build/ccp_slice/handoff/, once `make signoff` has built the
 database, the GDS and the sign-off parasitics. The integration notes
-(doc/integration.rst) say how each view is used. The views have been
-built from run 5's database only, since no release has been built yet
-(runs/handoff_run5.rst).
+(doc/integration.rst) say how each view is used. The views were last
+built from run 8, the clean-checkout run of dc89596
+(runs/handoff_run8.rst). Run 8 is not signed off and release 1.0 has not
+been built, so these views are not a release.
 
 | View | File |
 |---|---|
@@ -137,9 +138,13 @@ built from run 5's database only, since no release has been built yet
 | Rule report | rule_report.txt |
 | Manifest with sizes, counts and sums | manifest.txt |
 
-The abstract check (`make handoff-check`) and the timing model's check
-against flat timing (`make timing-model-check`, 5 ps) passed on run 5,
-and each rejects its bad inputs in tests/cases/.
+On run 8 the abstract check (`make handoff-check`) passed, with no shape
+on a reserved M6 or M7 track in the abstract or in the GDS. The abstract
+is the same file as run 5's, since the trunks' via stacks stay off the
+reserved tracks. The timing model's check against flat timing
+(`make timing-model-check`, 5 ps) passed at SS, TT and FF, with worst
+differences of +4.8, +3.0 and +2.0 ps. Each check rejected both of its bad
+inputs in tests/cases/. `make handoff` took 18 min 29 s.
 
 ## Layout of the repository
 
@@ -173,7 +178,7 @@ design is one level, so no flat timing across a hierarchy is needed.
 
 Open:
 
-- Run 8's sign-off DRC (3 markers) and routing check (36 markers) fail on
+- Run 8's sign-off DRC (4 markers) and routing check (36 markers) fail on
   trunk stacks: two stacks of one net stood 24 to 54 nm apart, and pads on
   neighbouring M6 tracks faced each other 38 nm apart diagonally, under
   the kit's corner spacing. The clk_core port-register spread reads
