@@ -166,3 +166,48 @@ global-route stage gives each port register that the placement estimate
 puts more than 38 ps ahead of the clk_core mean a clock buffer of its
 own, which on run 6's tree is out_valid_reg alone at 40.1 ps (3e8d01d).
 Run 9 checks them on run 6's clock tree.
+
+7 Run 9: the fixes on run 6's clock tree
+========================================
+
+Run 9 ran the scripts of 1340555 stage by stage from run 6's clock-tree
+database (4_3), then fill, GDS and the sign-off command. The global-route
+stage moved 558 trunk cells and planned 3,606 stacks, none missing, and
+gave u_e2i.u_out.out_valid_reg one clock buffer (44.3 ps ahead of the
+mean on global routes). It ended at setup -24.2 ps, TNS -1,094 ps and
+hold +15.7 ps. The trunk pass routed 1,166 nets with 0 violations, the
+full pass ended at 0 violations (65 minutes, 30.9 GB peak), and the ECO
+swapped 36 cells (setup -3.0 to +0.6 ps on its own extraction). The rule
+counts on the routed database read 0 trunk segments below M6, 0 shapes on
+reserved tracks and 0 unrouted nets. The sign-off run's last line was
+this.
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M6: 1 in .../routing/violations.txt: clknet_3_4_0_g_bank[0].u_bank.g_slot[9].gclk and net9098 at 144.243 89.136 um
+   SIGNOFF FAIL ccp_slice (not signed off): 27 passed; failed: routing; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The DRC deck and the clocks now pass. The one routing marker lies between
+a held trunk wire and a signal net that the full pass routed past it: the
+router keeps its spacing to special wiring but does not check corner
+spacing against it. Its fix (a check of corner spacing between the full
+pass's wires and the held trunks, or a last repair pass) is not yet in
+the flow.
+
+==============================  ====================  ====================
+Sign-off                        Run 8                 Run 9
+==============================  ====================  ====================
+setup at SS                     +0.70 ps              +0.59 ps
+hold at FF                      +3.7 ps               +2.2 ps
+port-register spread at SS      48.0 ps (over)        37.7 ps
+clock-pin slew at TT            48.3 ps               50.1 ps
+worst slew                      0.312 ns              0.320 ns (limit)
+IR drop, VDD and VSS            0.91%, 1.12%          0.91%, 1.12%
+power                           88.7 mW               88.7 mW
+DRC, deck                       4 markers             pass
+routing check                   36 markers            1 marker
+trunk segments below M6         0                     0
+==============================  ====================  ====================
+
+The project's own checks (design figures, scan shift, four-state run)
+and the hand-off views were not run on run 9.

@@ -25,6 +25,7 @@ run5   4071d0d   GDS, sign-off       +0.6      0          +6.0  0         0    2
 run6   e9ef47d   GDS, sign-off       +0.4      0          +3.9  0         0    28,163     run6_leaf_drivers.rst
 run7   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run7_trunk_drops.rst
 run8   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run8_clean_checkout.rst
+run9   1340555   GDS, sign-off       +0.6      0          +2.2  0         0/F  28,166     run7_trunk_drops.rst
 =====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -40,7 +41,9 @@ by straight via stacks from run 6's clock tree (0 trunk segments below M6
 against 11,087); its sign-off DRC and routing checks fail (F) on 4 and 36
 markers, all on stacks, and the port-register spread misses by 0.9 ps.
 Run 8 is ``make signoff`` from a clean checkout of the same scripts and
-repeats run 7's figures exactly.
+repeats run 7's figures exactly. Run 9 carries the fixes that followed
+run 7, from run 6's clock tree: DRC and clocks pass, and one corner-spacing
+marker of the routing check is left.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

@@ -25,8 +25,12 @@ markers) and the routing check (36 markers), all on trunk stacks that
 stood too close, and the clk_core port-register spread (48.0 ps against
 47.1 ps). rtl stays open on its two 'tool:' rows, with the project's own
 comparison standing in. The three causes are fixed in the scripts since
-(93fe291, 951d736, 1340555, runs/run7_trunk_drops.rst, section 6) and
-have not yet been through a routed run. The RTL was frozen at 6b8cf61 and
+(93fe291, 951d736, 1340555, runs/run7_trunk_drops.rst, section 6). Run 9
+ran those scripts stage by stage from run 6's clock tree (section 7 of
+that record): its sign-off run passes the DRC deck, clocks (port spread
+37.7 ps), slack (setup +0.6 ps, hold +2.2 ps) and every other check but
+one corner-spacing marker of the routing check, between a held trunk wire
+and a signal net, and rtl. Run 9 is not a clean-checkout run. The RTL was frozen at 6b8cf61 and
 has changed once since (71fa4ab). The figures below come from run 8
 (scripts of dc89596, RTL of 71fa4ab) unless a row says otherwise.
 
@@ -185,7 +189,12 @@ Open:
   48.0 ps against 47.1 ps, because the trunk moves raised the register
   mean by 3 ps while u_e2i.u_out.out_valid_reg stayed 45 ps ahead. Run 6
   passed all three. The scripts carry a fix for each cause (section 6 of
-  runs/run7_trunk_drops.rst), not yet through a routed run.
+  runs/run7_trunk_drops.rst). With them, run 9 (not a clean checkout)
+  passes DRC and clocks and leaves one M6 corner-spacing marker in the
+  routing check, between a trunk wire held through the full pass and a
+  signal net: the router does not check corner spacing against the held
+  wiring. Its fix is not yet in the flow, and the closing commit has not
+  had its own clean-checkout `make signoff`.
 - The sign-off command's RTL-to-netlist check reports one output
   (ib_tx_desc_data[12]) unmatched and 662 registers as differing. The
   evidence points at the command's pairing of registers that synthesis
