@@ -26,6 +26,18 @@ foreach pass {5_2_trunks 5_2_detail} {
 }
 
 # ----------------------------------------------------------------------------
-# Masters back, stacks drawn
+# Masters back, stacks drawn, corners mended
 # ----------------------------------------------------------------------------
-trunk_drops_restore $build/5_2_detail.odb $build/5_2_route.odb
+trunk_drops_restore $build/5_2_detail.odb $build/5_2_restored.odb
+file delete $build/reports/5_2_corners_region.txt
+exec openroad -no_init -exit $flow_tcl/5_2_corners.tcl >@ stdout 2>@ stderr
+
+# The mended region is checked again on the written database.
+set handle [open $build/reports/5_2_corners_region.txt]
+set region [string trim [read $handle]]
+close $handle
+if {$region ne ""} {
+  set_thread_count $::env(THREADS)
+  read_db $build/5_2_route.odb
+  puts "route: [trunk_drops_corners_again $region $build/reports/5_2_corners_after.rpt] markers of the router's check in the mended region"
+}

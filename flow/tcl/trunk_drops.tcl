@@ -1073,3 +1073,270 @@ proc trunk_drops_write_stack {vias net x y bottom} {
   }
   $encoder end
 }
+
+# ----------------------------------------------------------------------------
+# Corner spacing to the trunk wires
+# ----------------------------------------------------------------------------
+# In the full pass the trunk wires are special wiring. The router keeps
+# side and end spacing to them, but not corner spacing: in run 9 an M6
+# line end of a regular net stood 18 nm across and 32 nm below the corner
+# of a trunk wire on the next track (Corner Spacing, 40 nm), and the
+# router counted 0 violations. On the restored database, where the trunk
+# nets are ordinary nets again, the router's own check finds each such
+# pair; the regular net's line end is then drawn on along its track until
+# it lies under the trunk shape, so that the two run side by side at the
+# track spacing and face each other corner to corner no more.
+
+# Markers of the router's check in a box, as {type {net ...} layer x1 y1
+# x2 y2} in database units. A line that is not understood stops the stage.
+proc trunk_drops_markers {box report} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  file delete $report
+  drt::check_drc -box $box -output_file $report -marker_name trunk_drops
+  set markers {}
+  set type    ""
+  set srcs    {}
+  set handle  [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set srcs {}
+    } elseif {[regexp {^\s+srcs: (.*)$} $line -> list]} {
+      set srcs {}
+      foreach src [split [string trim $list] " "] {
+        if {[regexp {^net:(.*)$} $src -> name]} {
+          lappend srcs $name
+        } else {
+          lappend srcs "other:$src"
+        }
+      }
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type $srcs $layer \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    } elseif {[string trim $line] ne ""} {
+      close $handle
+      error "trunk drops: line not understood in $report: $line"
+    }
+  }
+  close $handle
+  set category [$block findMarkerCategory trunk_drops]
+  if {$category ne "NULL" && [$category getMarkerCount] != [llength $markers]} {
+    error "trunk drops: $report lists [llength $markers] markers, the router [$category getMarkerCount]"
+  }
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  return $markers
+}
+
+# A net's shapes on one layer, wires and via pads, as {x1 y1 x2 y2}.
+proc trunk_drops_net_shapes {net layer} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $piece]
+        set via   [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+            lappend boxes [list [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+                                [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A net's wire points on one layer, as {junction x y}.
+proc trunk_drops_net_points {net layer} {
+  set points  {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set current ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set current [[$decoder getLayer] getName]
+    }
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] && $current eq $layer} {
+      lappend points [list [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
+    }
+  }
+  return $points
+}
+
+proc trunk_drops_nearest {boxes x y} {
+  set best {}
+  set distance 0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set d [expr {hypot(max($x1 - $x, 0, $x - $x2), max($y1 - $y, 0, $y - $y2))}]
+    if {$best eq "" || $d < $distance} {
+      set best $box
+      set distance $d
+    }
+  }
+  return $best
+}
+
+# The net's metal along one track, as the interval {a1 a2} that holds the
+# shape nearest to the point (x y): a wire and the via pads on it are one
+# piece. Boxes are given as {along1 across1 along2 across2}.
+proc trunk_drops_piece {boxes x y} {
+  set near [trunk_drops_nearest $boxes $x $y]
+  if {$near eq ""} {
+    return {}
+  }
+  lassign $near a1 c1 a2 c2
+  set track [expr {($c1 + $c2) / 2}]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach box $boxes {
+      lassign $box b1 d1 b2 d2
+      if {$d1 <= $track && $d2 >= $track && $b1 <= $a2 && $b2 >= $a1 && ($b1 < $a1 || $b2 > $a2)} {
+        set a1 [expr {min($a1, $b1)}]
+        set a2 [expr {max($a2, $b2)}]
+        set grown 1
+      }
+    }
+  }
+  return [list $a1 $a2 $track]
+}
+
+# Draws the regular net's line end on under the trunk shape. Returns 1 if
+# it did, 0 if the pair is not a line end beside a trunk corner.
+proc trunk_drops_corner_extend {regular trunk layer_name mx my} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [$layer getWidth]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  # a = along the layer's direction, c = across it
+  set flip {{boxes} {lmap box $boxes { lassign $box x1 y1 x2 y2; list $y1 $x1 $y2 $x2 }}}
+  set own   [trunk_drops_net_shapes $regular $layer_name]
+  set other [trunk_drops_net_shapes $trunk $layer_name]
+  if {$horizontal} {
+    set ma $mx
+    set mc $my
+  } else {
+    set own   [apply $flip $own]
+    set other [apply $flip $other]
+    set ma $my
+    set mc $mx
+  }
+  lassign [trunk_drops_piece $own $ma $mc] a1 a2 track
+  lassign [trunk_drops_piece $other $ma $mc] b1 b2
+  if {$a1 eq "" || $b1 eq ""} {
+    return 0
+  }
+  set ends  {}
+  foreach point [trunk_drops_net_points $regular $layer_name] {
+    lassign $point junction px py
+    if {!$horizontal} {
+      lassign [list $py $px] px py
+    }
+    if {abs($py - $track) <= $width / 2 && $px >= $a1 && $px <= $a2} {
+      lappend ends [list $px $junction]
+    }
+  }
+  if {[llength $ends] == 0} {
+    return 0
+  }
+  set ends [lsort -integer -index 0 $ends]
+  if {$a2 <= $b1 && $b2 - $b1 >= 2 * $width} {
+    # line end below the trunk corner: on to half a width past it
+    lassign [lindex $ends end] from junction
+    set to [expr {$b1 + $width / 2}]
+  } elseif {$a1 >= $b2 && $b2 - $b1 >= 2 * $width} {
+    lassign [lindex $ends 0] from junction
+    set to [expr {$b2 - $width / 2}]
+  } else {
+    return 0
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$regular getWire]
+  $encoder newPath $junction ROUTED
+  if {$horizontal} {
+    $encoder addPoint $to $track
+  } else {
+    $encoder addPoint $track $to
+  }
+  $encoder end
+  puts "trunk drops: [$regular getName] drawn on $layer_name from $from to $to on track $track, beside [$trunk getName]"
+  return 1
+}
+
+# Finds and mends the corner pairs; returns the number of markers that
+# were not mended and the region of those that were.
+proc trunk_drops_corners {report} {
+  set block  [ord::get_db_block]
+  set trunks {}
+  foreach net [trunk_drops_nets $block] {
+    dict set trunks [$net getName] $net
+  }
+  set die     [$block getDieArea]
+  set markers [trunk_drops_markers [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $report]
+  puts "trunk drops: [llength $markers] markers of the router's check on the restored database"
+  set region  {}
+  set fixed   0
+  set unmended {}
+  foreach marker $markers {
+    lassign $marker type srcs layer x1 y1 x2 y2
+    set own   {}
+    set other {}
+    foreach name $srcs {
+      if {[dict exists $trunks $name]} {
+        lappend other $name
+      } else {
+        lappend own $name
+      }
+    }
+    set mended 0
+    if {[llength $other] > 0} {
+      puts "trunk drops: marker $type on $layer at $x1 $y1 $x2 $y2: $srcs"
+    }
+    if {$type eq "Corner Spacing" && [llength $own] == 1 && [llength $other] == 1 \
+          && ![string match other:* [lindex $own 0]]} {
+      set mended [trunk_drops_corner_extend [$block findNet [lindex $own 0]] [dict get $trunks [lindex $other 0]] \
+                    $layer [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    }
+    if {!$mended} {
+      lappend unmended $marker
+      continue
+    }
+    incr fixed
+    set near [list [expr {$x1 - 2000}] [expr {$y1 - 2000}] [expr {$x2 + 2000}] [expr {$y2 + 2000}]]
+    if {$region eq ""} {
+      set region $near
+    } else {
+      set region [list [expr {min([lindex $region 0], [lindex $near 0])}] [expr {min([lindex $region 1], [lindex $near 1])}] \
+                       [expr {max([lindex $region 2], [lindex $near 2])}] [expr {max([lindex $region 3], [lindex $near 3])}]]
+    }
+  }
+  # The router's check keeps the design that it read first, so the mended
+  # region is checked again in a session of its own (5_2_route.tcl).
+  puts "trunk drops: $fixed of [llength $markers] markers mended"
+  return [list [llength $unmended] $region]
+}
+
+# Markers in the mended region, on the written database.
+proc trunk_drops_corners_again {region report} {
+  set again [trunk_drops_markers $region $report]
+  foreach marker $again {
+    puts "trunk drops: marker after the repair: $marker"
+  }
+  return [llength $again]
+}
