@@ -211,3 +211,54 @@ trunk segments below M6         0                     0
 
 The project's own checks (design figures, scan shift, four-state run)
 and the hand-off views were not run on run 9.
+
+8 Corner spacing to the held trunks (scripts 37d5ec2)
+=====================================================
+
+On run 9's routed database the marker's two shapes are these (database
+units of 1 nm, read from the wiring):
+
+.. code-block:: text
+
+   net9098, M6 track y 89104:   via pad VIA56  x 144181 to 144227, y 89088 to 89120
+   trunk,   M6 track y 89168:   via pad VIA67  x 144245 to 144299, y 89152 to 89184
+                                wire           x 144256 to 144544, y 89152 to 89184
+
+The regular net's line end stands 18 nm across and 32 nm below the
+trunk's corner, 36.7 nm apart, against the 40 nm of the M6 corner
+spacing. The router, during the full pass, saw the trunk as special
+wiring and counted 0 violations; its own check, run on the restored
+database, where the trunk nets are ordinary nets again, finds the pair.
+
+The route stage now has a fifth step (5_2_corners.tcl, in
+trunk_drops.tcl). On the restored database it runs the router's check
+over the die and, for each Corner Spacing marker between one trunk net
+and one regular net on a routing layer, draws the regular net's line end
+on along its track, as a branch of its wiring, to half a width past the
+trunk's corner, so that the two shapes run side by side at the track
+spacing. It mends only a pair where the trunk shape runs on for at least
+two widths past the corner. The mended region is then checked again in a
+session of its own, since the router's check keeps the design that it
+read first (a second check in the same session read 1 marker after the
+mend). The step prints every marker that involves a trunk net and the
+count that it left.
+
+On run 9's restored database the check read 913 markers in 4 minutes
+(36.2 GB peak), 4 of them involving a trunk net: the Corner Spacing pair
+above, two Metal Spacing markers on M1 of one trunk net each, and one
+Lef58EolKeepOut on M3 between net10105 and a trunk net. The step mended
+the first (net9098 drawn on M6 from x 144204 to 144261) and left the other
+912. The check of the mended region read 0 markers; on the database
+before the mend the same check read the 1 marker. The sign-off command's
+routing check reads the wires in tiles and counted 1 marker on run 9, not
+the 913 of a check over the whole die; the step does not judge those.
+
+With the same mend applied to run 9's final database, the sign-off
+command's routing check alone passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 505 s
+
+The DRC deck and the other checks were not run on that copy; run 10 runs
+the whole flow with this step from a clean checkout.
