@@ -90,8 +90,8 @@ repair. A 16 ps scan-in margin on global routes would save about 1,200
 buffers (10,760 to about 9,550). The remaining buffers on scan hops are
 needed by the change between the estimate and extraction.
 
-4 Proposed change, not yet run
-==============================
+4 Proposed change
+=================
 
 ``repair_timing`` takes one margin for every endpoint, so a margin by class
 needs two passes in 5_1: a first pass at 18 ps (the measured 16 ps and a
@@ -100,10 +100,45 @@ false path to the SI pins, removed again by ``unset_path_exceptions``
 before the stage times or writes anything. The exception commands were
 tried on run 6's 4_3 database: with the false path no hold path ends at
 the 11,745 SI pins, and after its removal all 11,745 are timed again at the
-same slack. ``repair_timing`` was not run this way, so neither the buffer
-count nor the sign-off hold with it is measured. It is not in the flow.
+same slack. Section 5 gives the buffer count on global routes with it;
+the sign-off hold with it is not measured. It is not in the flow.
 
-5 Weaknesses found
+5 The margin by class at global route (scripts outside the flow)
+================================================================
+
+The proposal of section 4 was run at global route on the clock-tree
+database of the clean-checkout run of 37d5ec2 (4_2 and 4_3 equal run 8's),
+with copies of the stage scripts outside the repository, 4 threads each.
+Run 9's global-route stage is the baseline; the figures are the stage's
+own lines on global routes, and none of these databases was routed.
+
+==============================  ==========  ==========  ==========
+Global-route stage (5_1)        Baseline    A           B
+==============================  ==========  ==========  ==========
+hold margin at 4_3              15 ps       15 ps       0 ps
+hold buffers after 4_3          9,047       9,047       2,708
+5_1 hold passes                 20 ps       18, then    18, then
+                                            20 not SI   20 not SI
+5_1 buffer cap                  5%          5%          5%, then 15%
+hold buffers after 5_1          10,734      10,297      10,316
+setup WNS, TNS                  -24.2,      -24.2,      -22.2,
+                                -1,094 ps   -1,109 ps   -856 ps
+hold WNS                        +15.7 ps    +15.7 ps    +13.4 ps
+==============================  ==========  ==========  ==========
+
+A saves 437 buffers (4%) at the same setup. B first ran with the 5%
+cap of the stage and stopped on it (RSZ-0060, 3,715 buffers inserted for
+7,687 endpoints under the margin); with a 15% cap it ended 19 buffers
+above A, with 238 ps less TNS, and took 59 minutes against 23. Moving
+the repair from the placement estimate to the global-route estimate
+therefore does not lower the count: about 10,300 buffers are what the
+change from global routes to extraction needs with this tree, scan
+order and estimator. Neither variant has been routed or signed off, and
+neither is in the flow. The count falls further only where fewer scan
+hops fail without a buffer (scan order within leaf clusters) or where
+the estimate follows extraction more closely, which has not been tried.
+
+6 Weaknesses found
 ==================
 
 - The ECO stage (5_3) reads its parasitics without ``-corner`` in a
