@@ -12,8 +12,15 @@ Kereru-CCP slice: specification
 ``ccp_slice`` is the congestion-control translation proxy of one
 400GbE/NDR port pair of an InfiniBand-to-Ethernet gateway. The chip top
 places eight of them. The slice is hardened flat as one level on ASAP7 at
-1.0625 GHz, with twelve single-port ``fakeram_256x128`` macros and about
-50,000 placed instances.
+1.0625 GHz, with twelve single-port ``fakeram_256x128`` macros. The first
+estimate was about 50,000 placed instances; the plan derived from the
+synthesis counts is about 82,500 (section 13).
+
+Release 1.0 of the slice is commit 37d5ec2, built and checked by ``make
+signoff`` and ``make handoff`` from a clean checkout in run 10 (the run
+record of release 1.0). Its sign-off run passes every check but rtl,
+which stays open on two rows that fault the sign-off command, so release
+1.0 is not signed off.
 
 Three paths share one store of 2,048 flows:
 
@@ -630,6 +637,9 @@ were first planned.
 The planned size of the slice is about 62,000 synthesized cells and about
 82,500 placed instances with taps, or about 76,200 without them. The
 design is neither padded nor cut to meet the first estimate.
+
+Release 1.0 (run 10) places 82,317 instances with taps, fill left out, of
+which 10,734 are hold buffers and 2,918 clock buffers and inverters.
 
 14 Floorplan
 ============

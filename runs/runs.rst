@@ -26,6 +26,7 @@ run6   e9ef47d   GDS, sign-off       +0.4      0          +3.9  0         0    2
 run7   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run7_trunk_drops.rst
 run8   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run8_clean_checkout.rst
 run9   1340555   GDS, sign-off       +0.6      0          +2.2  0         0/F  28,166     run7_trunk_drops.rst
+run10  37d5ec2   GDS, sign-off       +0.6      0          +2.2  0         0    28,166     run10_release.rst
 =====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -43,7 +44,10 @@ markers, all on stacks, and the port-register spread misses by 0.9 ps.
 Run 8 is ``make signoff`` from a clean checkout of the same scripts and
 repeats run 7's figures exactly. Run 9 carries the fixes that followed
 run 7, from run 6's clock tree: DRC and clocks pass, and one corner-spacing
-marker of the routing check is left.
+marker of the routing check is left. Run 10 is release 1.0: ``make signoff`` and
+``make handoff`` from a clean checkout of 37d5ec2, which adds the route
+stage's corner repair. It repeats run 9 up to that repair, and every
+sign-off check passes but rtl, which stays open on its two 'tool:' rows.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

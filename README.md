@@ -9,30 +9,26 @@ answers BECN-marked IB packets with RoCEv2 CNP headers. It holds 2,048
 flows in twelve `fakeram_256x128` macros and is built flat on ASAP7 at
 1.0625 GHz. The chip top places eight of them.
 
-<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, run 8">
+<img src="runs/routed.png" width="420" alt="ccp_slice after detailed routing, release 1.0 (run 10)">
 
-The picture shows run 8 after detailed routing, M2 to M7: the macro row
-along the north edge as six face-to-face pairs, the sender table at the
-west end, the banks' logic below their macros and E2I along the south band.
+The picture shows release 1.0 (run 10) after detailed routing, M2 to M7:
+the macro row along the north edge as six face-to-face pairs, the sender
+table at the west end, the banks' logic below their macros and E2I along
+the south band.
 
-**Status: not signed off, and release 1.0 is not built.** The flow now
-drops every clock trunk to its cells by straight via stacks from M6, so
-the rule report reads 0 trunk segments below M6 (11,087 in run 6). Run 8,
-`make signoff` from a clean checkout of dc89596, meets setup and hold in
-both modes at every corner and repeats run 7's figures exactly, but its
-sign-off run ends `SIGNOFF FAIL` on three checks: the DRC deck (4
-markers) and the routing check (36 markers), all on trunk stacks that
-stood too close, and the clk_core port-register spread (48.0 ps against
-47.1 ps). rtl stays open on its two 'tool:' rows, with the project's own
-comparison standing in. The three causes are fixed in the scripts since
-(93fe291, 951d736, 1340555, runs/run7_trunk_drops.rst, section 6). Run 9
-ran those scripts stage by stage from run 6's clock tree (section 7 of
-that record): its sign-off run passes the DRC deck, clocks (port spread
-37.7 ps), slack (setup +0.6 ps, hold +2.2 ps) and every other check but
-one corner-spacing marker of the routing check, between a held trunk wire
-and a signal net, and rtl. Run 9 is not a clean-checkout run. The RTL was frozen at 6b8cf61 and
-has changed once since (71fa4ab). The figures below come from run 8
-(scripts of dc89596, RTL of 71fa4ab) unless a row says otherwise.
+**Status: release 1.0 is commit 37d5ec2, and the block is not signed
+off.** `make signoff` from a clean checkout of 37d5ec2 (run 10,
+runs/run10_release.rst) ends `SIGNOFF OPEN`: every check of the sign-off
+command passes but rtl, which stays open on its two 'tool:' rows in
+signoff/pending, with the project's own random-simulation comparison of
+the RTL with the netlist standing in. Only `SIGNOFF PASS` counts as signed
+off. Every project check passes on the routed database, and the rule
+report reads 0 unpadded cells, 0 clock trunk segments below M6 (11,087 in
+run 6) and 0 shapes on reserved tracks. Setup at SS is met by +0.6 ps and
+hold by +2.2 ps at FF; the worst slew sits 0.2 ps under its limit. The
+RTL was frozen at 6b8cf61 and has changed once since (71fa4ab). The
+figures below come from run 10 (scripts of 37d5ec2, RTL of 71fa4ab)
+unless a row says otherwise.
 
 ## Targets and results
 
@@ -41,38 +37,38 @@ run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 8 sign-off |
-| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 8 sign-off |
-| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 8 sign-off |
+| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 10 sign-off |
+| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 10 sign-off |
+| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 10 sign-off |
 | One flow, BANKS = 2 | 750 per kcycle | 758 | bench `test=rates` |
 | Distinct flows of one macro | about 440 per kcycle | 461 | bench `test=rates` |
-| Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | `signoff run --only lock,design,bench,mutants,coverage` on commit 19de7d6 |
-| Gate-level runs, synthesized and final netlists | all | 24 of 24 | run 8 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | run 5 sign-off |
-| RTL coverage, all runs | 90% of lines and branches | 100% of lines, 100% of branches | run 5 sign-off |
-| Setup at SS, func, extracted | met | +0.7 ps | run 8 sign-off |
-| Hold at SS, TT and FF, func | met | +3.7 ps at FF | run 8 sign-off |
-| Hold, shift | met | +3.7 ps at FF, +9.2 ps at SS | run 8 sign-off |
-| Setup, shift | met | +363 ps at SS | run 6 sign-off |
-| Port registers' clock spread | 5% of the period | 48.0 ps against 47.1 at SS, 1 of 544 registers over (open; 45.1 in run 6) | run 8 sign-off |
-| Clock-pin slew at TT | 60 ps | 48.3 ps, 0 of 11,749 pins over | run 8 sign-off |
-| Slew, capacitance, fanout | Liberty's | worst slew 0.312 ns at FF against 0.32, 0 pins over | run 8 sign-off |
-| Static IR drop, each rail | at most 3% | 0.91% VDD, 1.12% VSS | run 8 sign-off |
-| DRC, LVS | clean | LVS pass; DRC 4 markers on trunk stacks (open; pass in run 6) | run 8 sign-off |
-| Router violations | 0 | 0 in detailed route; 36 markers on trunk stacks in the sign-off routing check (open; 0 in run 6) | run 8 |
-| Global route overflow | 0 | 0 on every layer | run 8 |
-| Power, workload | recorded | 88.7 mW | run 8 sign-off |
-| Placed instances | about 82,500 (specification, section 13; first estimate 50,000) | 82,298 (taps included, fill left out; 10,718 hold and 2,917 clock buffers) | run 8, design figures |
-| Utilization | 56% at floorplan | 55.7% planned in the fixed outline, 58.46% routed | run 5 floorplan stage, run 8 design figures |
+| Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | run 10 sign-off |
+| Gate-level runs, synthesized and final netlists | all | 24 of 24 | run 10 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | run 10 sign-off |
+| RTL coverage, all runs | 90% of lines and branches | 100% of lines, 100% of branches | run 10 sign-off |
+| Setup at SS, func, extracted | met | +0.6 ps | run 10 sign-off |
+| Hold at SS, TT and FF, func | met | +2.2 ps at FF, +7.8 ps at TT, +10.8 ps at SS | run 10 sign-off |
+| Hold, shift | met | +2.2 ps at FF, +10.8 ps at SS | run 10 sign-off |
+| Setup, shift | met | +358.5 ps at SS | run 10 sign-off |
+| Port registers' clock spread | 5% of the period | 37.7 ps against 47.1 at SS, 0 of 544 registers over (48.0 in run 8) | run 10 sign-off |
+| Clock-pin slew at TT | 60 ps | 50.1 ps, 0 of 11,749 pins over | run 10 sign-off |
+| Slew, capacitance, fanout | Liberty's | worst slew 0.3198 ns at FF against 0.32 (an ICG's SE pin), worst capacitance 17.9 fF against 23.04, 0 pins over | run 10 sign-off |
+| Static IR drop, each rail | at most 3% | 0.91% VDD, 1.12% VSS | run 10 sign-off |
+| DRC, LVS | clean | both pass (4 DRC markers in run 8) | run 10 sign-off |
+| Router violations | 0 | 0 in detailed route, 0 in the sign-off routing check (36 markers in run 8) | run 10 |
+| Global route overflow | 0 | 0 on every layer | run 10 |
+| Power, workload | recorded | 88.7 mW | run 10 sign-off |
+| Placed instances | about 82,500 (specification, section 13; first estimate 50,000) | 82,317 (taps included, fill left out; 10,734 hold and 2,918 clock buffers) | run 10, design figures |
+| Utilization | 56% at floorplan | 55.7% planned in the fixed outline, 58.47% routed | run 5 floorplan stage, run 10 design figures |
 | Outline | 3:2, long side horizontal | core 270.432 x 179.280 um, die 274.752 x 183.600 um, fixed since run 3 | run 3, floorplan stage |
-| SLVT share | at most 32% | 7.92% | run 8, design figures |
-| Unpadded flip-flops and pin-dense cells, routed | 0 | 0 | run 8, rule report |
-| Shapes on reserved tracks, power via landings included, routed | 0 | 0 | run 8, rule report |
-| Clock trunk segments below M6, routed | 0 | 0 (11,087 in run 6) | run 8, rule report |
-| Macro clock lead at FF | at least 30 ps | 36.9 to 60.1 ps | run 8, design figures |
-| Scan shift, eight chains | every chain shifts | 8 of 8 (seven clk_core chains of 1,665 flip-flops, one clk_axi chain of 90) | run 5, scan shift run |
-| Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown | four-state run with traffic on run 5's database |
-| `make signoff` from a clean checkout | runs end to end | every stage and check reached, 3 h 21 min to the end of the sign-off run on a shared machine | run 8 |
+| SLVT share | at most 32% | 7.88% | run 10, design figures |
+| Unpadded flip-flops and pin-dense cells, routed | 0 | 0 | run 10, rule report |
+| Shapes on reserved tracks, power via landings included, routed | 0 | 0 | run 10, rule report |
+| Clock trunk segments below M6, routed | 0 | 0 (11,087 in run 6) | run 10, rule report |
+| Macro clock lead at FF | at least 30 ps | 38.1 to 58.6 ps | run 10, design figures |
+| Scan shift, eight chains | every chain shifts | 8 of 8 (seven clk_core chains of 1,665 flip-flops, one clk_axi chain of 90) | run 10, scan shift run |
+| Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown in 721 samples | run 10, four-state run |
+| `make signoff` from a clean checkout | runs end to end | every stage and check reached, exit status 0 (`SIGNOFF OPEN` on rtl), 3 h 43 min | run 10 |
 
 BANKS is 2, chosen from the trial synthesis counts in runs/sizing.rst.
 
@@ -108,9 +104,12 @@ design figures (SLVT share, utilization, clock trees, macro clock lead,
 hold buffers) at SS and FF with the sign-off run's extracted parasitics,
 the scan shift simulation, the four-state run and the random-simulation
 comparison of the RTL with the synthesized netlist, each also against its
-bad inputs in tests/cases/. It took 3 h 40 min on the Makefile's 6
-threads from a clean checkout on a shared machine (run 8, without the RTL
-comparison, which joined it later) and runs outside CI. It fails while any check fails.
+bad inputs in tests/cases/. It took 3 h 43 min on the Makefile's 6
+threads from a clean checkout (run 10, release 1.0) and runs outside CI.
+It fails while any check fails. The sign-off command exits with status 0
+on `SIGNOFF OPEN`, where every remaining failure stands in
+signoff/pending, so a passing `make signoff` does not mean that the block
+is signed off: only the command's `SIGNOFF PASS` line does.
 `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The
 design is one level, so no flat timing across a hierarchy is needed.
 
@@ -173,52 +172,49 @@ and shift, and the flow from synthesis to GDS with clock trees, clock-gate
 balance, macro clocks, clk_axi balance, repair, routing, a
 threshold-voltage ECO on the routed database and fill, and the hand-off
 views. The bench's reset runs start from random states, and the four-state
-run carries traffic (test plan, sections 2 and 7); run 6's gate-level runs
-passed 24 of 24 with them. Clock trunks reach their cells by straight
-via stacks (specification, section 15), so no trunk wire runs below M6.
-`make signoff` ran end to end from a clean checkout of dc89596 in run 8
-(runs/run8_clean_checkout.rst), and every stage repeated run 7. The
-design is one level, so no flat timing across a hierarchy is needed.
+run carries traffic (test plan, sections 2 and 7). Clock trunks reach
+their cells by straight via stacks (specification, section 15), so no
+trunk wire runs below M6, and the route stage mends corner spacing between
+regular line ends and trunk wires, which the router does not keep against
+the held trunks (runs/run7_trunk_drops.rst, section 8). Release 1.0 is
+37d5ec2: in run 10, `make signoff` from a clean checkout passes every
+check of the sign-off command but rtl and every project check, and every
+manufacturability rule reads 0 on the routed database. The design is one
+level, so no flat timing across a hierarchy is needed.
 
 Open:
 
-- Run 8's sign-off DRC (4 markers) and routing check (36 markers) fail on
-  trunk stacks: two stacks of one net stood 24 to 54 nm apart, and pads on
-  neighbouring M6 tracks faced each other 38 nm apart diagonally, under
-  the kit's corner spacing. The clk_core port-register spread reads
-  48.0 ps against 47.1 ps, because the trunk moves raised the register
-  mean by 3 ps while u_e2i.u_out.out_valid_reg stayed 45 ps ahead. Run 6
-  passed all three. The scripts carry a fix for each cause (section 6 of
-  runs/run7_trunk_drops.rst). With them, run 9 (not a clean checkout)
-  passes DRC and clocks and leaves one M6 corner-spacing marker in the
-  routing check, between a trunk wire held through the full pass and a
-  signal net: the router does not check corner spacing against the held
-  wiring. Its fix is not yet in the flow, and the closing commit has not
-  had its own clean-checkout `make signoff`.
-- The sign-off command's RTL-to-netlist check reports one output
-  (ib_tx_desc_data[12]) unmatched and 662 registers as differing. The
-  evidence points at the command's pairing of registers that synthesis
-  merged (bits 12 and 14 carry the same CE flag) or packed (the event
-  increments), so both are 'tool:' rows, unchanged with signoff 1.6d.
-  `make rtl-sim-equiv`, the project's own random-simulation comparison of
-  the RTL with the synthesized netlist, stands in for them (verification
-  plan, section 9): 768 runs of 100,000 cycles from random start states
-  showed no difference on the netlists of runs 6 and 8, and the check rejects an
-  inverted output bit and an inverted register next state. It is random
-  simulation, not a proof.
-- The hold buffers (10,760 in run 6) sit mostly on scan hops whose skew
+- The block is not signed off: the sign-off run ends `SIGNOFF OPEN` on
+  rtl. The sign-off command's RTL-to-netlist check reports one output
+  (ib_tx_desc_data[12]) unmatched and 662 registers as differing, again
+  in run 10. The evidence points at the command's pairing of registers
+  that synthesis merged (bits 12 and 14 carry the same CE flag, and the
+  netlist drives both outputs from one flip-flop) or packed (the event
+  increments), so both are 'tool:' rows. `make rtl-sim-equiv`, the
+  project's own random-simulation comparison of the RTL with the
+  synthesized netlist, stands in for them (verification plan, section 9):
+  768 runs of 100,000 cycles from random start states showed no
+  difference on the netlists of runs 6, 8 and 10, and the check rejects
+  an inverted output bit and an inverted register next state. It is
+  random simulation, not a proof.
+- The margins are thin: setup +0.6 ps at SS, hold +2.2 ps at FF, and the
+  worst slew 0.3198 ns against 0.32 at an ICG's SE pin at FF.
+- The hold buffers (10,734 in run 10) sit mostly on scan hops whose skew
   is near zero (10,175 of 10,911 in run 5, runs/run5_clock_breakdown.rst).
-  The change of hold slack from the repair stages to sign-off was measured
-  by endpoint class on run 6 (runs/run6_hold_change.rst): scan hops need
-  16 ps on global routes against the 20 ps applied, which accounts for
-  about 1,200 buffers. A margin by class is proposed there and has not
-  been run.
+  A hold margin by endpoint class on global routes gave 10,297 buffers
+  (runs/run6_hold_change.rst, section 5); moving the repair from the
+  placement estimate to global routes gave 10,316. Neither was routed,
+  and neither is in the flow. About 10,300 buffers are what the change
+  from global routes to extraction needs with this tree and scan order.
 - An ECO that resizes cells or adds buffers on the routed database is not
   in the flow. The cause of run 5's router runaway was found
   (runs/eco_runaway.rst): extraction rewrites every wire of the session's
   database, so routing must not follow it in the same session. A
   three-session ECO routed clean on a small ASAP7 block but has not been
   run on the slice, so the ECO stage still only swaps threshold voltages.
+- The corner repair runs the router's check over the whole die, which
+  took 4 minutes and 36 GB at its peak on run 9's database, more than the
+  full routing pass (31 GB).
 - Three mutants survive the bench. The test plan (section 8) gives the
   reason that no port shows each of them.
 - CI stops at global placement, where the floorplan check cannot judge
