@@ -15,24 +15,30 @@ macros. The chip top places eight of them, one for each port pair. The
 ports and their behaviour are in the interface specification, and the plan
 behind the figures is in the specification.
 
-Every figure below comes from run 8, ``make signoff`` from a clean
-checkout of dc89596, unless its row or sentence names another run. The
-views were built by ``make handoff`` from run 8's routed and filled
-database and the parasitics that its sign-off run extracted. A few
-figures were not measured again on run 8, and those are run 5's, as each
-one says.
+Release 1.0 is commit 37d5ec2. Every figure below comes from run 10
+(release 1.0), ``make signoff`` and then ``make handoff`` from a clean
+checkout of that commit, unless its row or sentence names another run. The views were
+built by ``make handoff`` from run 10's routed and filled database and
+the parasitics that its sign-off run extracted. A few figures were not
+measured on run 10, and those are run 5's, as each one says.
 
-Run 8 is not signed off. Its sign-off run ends ``SIGNOFF FAIL`` on three
-checks, with the comparison of the netlist against the RTL left open.
-The three are the DRC deck (4 markers in the 107 of 532 windows that it
-ran on) and the routing check (36 markers), all on clock trunk via stacks
-that stand too close together, and the clk_core port-register spread
-(48.0 ps against 47.1 ps). The run 7 record, sections 5 and 6, gives the
-causes and the script changes that followed. Release 1.0 has not been
-built, because the commit that closes those checks has not yet had a
-clean-checkout run of its own. The figures will be measured again on the
-release database. ``make handoff`` builds every view named here from the
-routed database.
+Release 1.0 is not signed off. Its sign-off run ends ``SIGNOFF OPEN``
+with 26 checks passed and one open. The open check is the comparison of
+the netlist against the RTL, which stays open on two rows that are listed
+as faults of the sign-off command. It reports one output and 662
+registers as differing from the RTL or without a partner in it. The
+project's own RTL comparison, 768 random runs of 100,000 clk_core cycles
+on the synthesized netlist, stands in for it and found no difference.
+Every other check of the sign-off command passes, the DRC deck, the
+routing check and the clocks among them, and so does every check of the
+project. The run 10 record gives the sign-off figures.
+
+Run 8, the previous clean-checkout run, failed the DRC deck and the
+routing check on clock trunk via stacks and missed the clk_core
+port-register spread (48.0 ps against 47.1 ps). The run 7 record,
+sections 5, 6 and 8, gives the causes and the script changes that closed
+them before release 1.0. ``make handoff`` builds every view named here
+from the routed database.
 
 2 Placement
 ===========
@@ -41,7 +47,9 @@ routed database.
 -----------
 
 The slice is a hard block whose outline is the die. The following table
-gives its sizes, read from run 8's routed database and DEF.
+gives its sizes, read from run 10's DEF and abstract. They are the same
+as run 8's, since the die area, rows and pins of the two DEF files are
+identical and the abstract is the same file.
 
 ==========================  ==================================
 Item                        Value
@@ -78,7 +86,7 @@ slices above each other at least 190.080 um apart in y.
 Every signal pin lies on the outline, 0.084 um deep and 0.024 um wide, on
 the layer of its edge. No pin lies on the north edge or on M6 or M7. The
 pins of each edge are given below, with the span of their centres, as run
-8's abstract places them.
+10's abstract places them.
 
 ======  =====  ====  =================  ======================================
 Edge    Layer  Pins  Span               Interfaces
@@ -118,7 +126,7 @@ or M5 at their own pitch.
 The grid of the slice has rails on M1 and M2, vertical straps on M5 and a
 mesh on M8 and M9. The M9 straps are its supply pins, and the top feeds
 them from above. The mesh is given in the following table, read from the
-supply pins of run 8's abstract.
+supply pins of run 10's abstract.
 
 =====  ==========  ===  ======  ===========  ======  ======================
 Layer  Direction   Net  Straps  First strap  Pitch   Extent
@@ -137,25 +145,25 @@ The vias from M5 to M8 land between the reserved tracks of M6 and M7.
 ------------------------------
 
 The specification allows 3% of static drop on each rail, and the drops of
-the top and the slice add. The sign-off run of run 8 found the following
+the top and the slice add. The sign-off run of run 10 found the following
 drop inside the slice, at 0.70 V, with the 88.7 mW of the sustained
 workload at TT and an ideal supply along every M9 strap.
 
 ====  ============  ==========  ========================  ===================
 Rail  Slice's drop  In mV       Worst point               Left for the top
 ====  ============  ==========  ========================  ===================
-VDD   0.912%        6.39        (174.088, 139.344) um     2.088%, 14.6 mV
-VSS   1.116%        7.81        (155.736, 129.060) um     1.884%, 13.2 mV
+VDD   0.913%        6.39        (174.088, 139.344) um     2.087%, 14.6 mV
+VSS   1.123%        7.86        (156.006, 122.040) um     1.877%, 13.1 mV
 ====  ============  ==========  ========================  ===================
 
 The top must hold its own drop at the slice's M9 straps, at the worst
 point along each strap, to the share that is left. A top that feeds the
 straps at a few points must count the drop along them as its own, because
 the slice's analysis took every strap as ideal over its whole length. The
-worst VDD point lies on a flow-state macro. The macro power comes from
-the typical-only macro view, 66.0 mW of the 88.7 mW or 5.5 mW for each
-macro against the 2.5 mW that the specification assumes, so the drop is
-an estimate (section 10).
+worst VDD point lies on a flow-state macro and the worst VSS point on a
+clk_core leaf buffer. The macro power comes from the typical-only macro
+view, 66.0 mW of the 88.7 mW or 5.5 mW for each macro against the 2.5 mW
+that the specification assumes, so the drop is an estimate (section 10).
 
 4 Clocks
 ========
@@ -167,22 +175,24 @@ Both clocks are plain inputs with rising-edge registers behind them. The
 following table gives the arrival of the rising edge at the slice's clock
 pins of flip-flops and macros, from an ideal edge at the slice pin, without
 derates and with extracted parasitics. ``make timing-model`` prints it,
-and the figures are those of its logs on run 8.
+and the figures are those of its logs on run 10.
 
 =========  ======  =========================  =====================  ===========
 Clock      Corner  Flip-flops min/mean/max    Macros min/max         Sinks
 =========  ======  =========================  =====================  ===========
-clk_core   SS      332.5 / 386.8 / 494.4 ps   252.4 / 302.0 ps       11,657 + 12
-clk_core   TT      249.7 / 287.8 / 366.3 ps   188.2 / 225.0 ps       11,657 + 12
-clk_core   FF      203.1 / 231.8 / 294.8 ps   152.2 / 181.8 ps       11,657 + 12
-clk_axi    SS      401.4 / 411.5 / 421.3 ps   none                   92
-clk_axi    TT      294.6 / 301.5 / 308.3 ps   none                   92
-clk_axi    FF      231.8 / 236.8 / 241.8 ps   none                   92
+clk_core   SS      343.3 / 389.2 / 500.5 ps   258.3 / 304.3 ps       11,657 + 12
+clk_core   TT      256.2 / 289.5 / 370.4 ps   192.9 / 226.4 ps       11,657 + 12
+clk_core   FF      206.0 / 233.1 / 297.7 ps   155.9 / 182.9 ps       11,657 + 12
+clk_axi    SS      402.0 / 412.3 / 422.3 ps   none                   92
+clk_axi    TT      294.8 / 302.0 / 309.0 ps   none                   92
+clk_axi    FF      231.8 / 237.1 / 242.2 ps   none                   92
 =========  ======  =========================  =====================  ===========
 
 The macro clocks lead their flip-flops on purpose (the specification,
 section 15). The Liberty views carry the earliest and latest sink of each
-clock as their clock tree arcs.
+clock as their clock tree arcs. The clk_core clocks of the 544 port
+registers lie within 37.7 ps of each other at SS, against the
+specification's 47.1 ps, as run 10's sign-off run measured them.
 
 The port budgets of section 6 count from the mean flip-flop arrival. The
 top must clock the registers at the other end of each port at that time,
@@ -197,7 +207,7 @@ clocks inside the slice is timed as a synchronous path. A misalignment at
 the pins adds to one side of the crossing paths and takes from the other.
 The following table gives the limits that run 5 leaves, read from the
 crossing paths' slack with the sign-off derates and uncertainty. These
-were not read again on run 8.
+were not read again on run 8 or on run 10.
 
 ==================================  ========  ========  ===========================
 clk_axi at its pin                  SS        FF        Binding paths
@@ -208,10 +218,10 @@ later than clk_core, at most        64.8 ps   32.7 ps   hold, clk_core to clk_ax
 
 The top must therefore deliver the two rising edges within 27 ps of each
 other, the FF limit, at every corner. TT was not measured. At FF the
-mean clk_axi flip-flop arrival of run 8 is 6.6 ps later than run 5's
-(236.8 against 230.2 ps) and the clk_core mean 0.8 ps earlier (231.8
-against 232.6 ps), so the limits can have moved by a few picoseconds and
-must be read again on the release database.
+mean clk_axi flip-flop arrival of run 10 is 6.9 ps later than run 5's
+(237.1 against 230.2 ps) and the clk_core mean 0.5 ps later (233.1
+against 232.6 ps). The limits can therefore have moved by a few
+picoseconds, and they have not been read on the release database.
 
 5 Resets
 ========
@@ -236,9 +246,9 @@ cycles after the core reset is released.
 The Liberty views give the reset pins no arc, because their timing
 inside the slice is not a clocked check. The slice bounds its own wire from
 each pin to the first synchronizer flip-flop to 941 ps, and run 5 reads
-221 ps at SS and 114 ps at FF. Run 8 did not read this wire. In test mode
-the synchronizers are bypassed and each reset pin becomes a synchronous
-input of its own clock (section 7).
+221 ps at SS and 114 ps at FF. Runs 8 and 10 did not read this wire. In
+test mode the synchronizers are bypassed and each reset pin becomes a
+synchronous input of its own clock (section 7).
 
 6 Port budgets
 ==============
@@ -262,51 +272,53 @@ the same budgets at the slice's pins. Each adds the late arrival of the
 clock at a reference register inside the slice to its ``-max`` input
 delays and the early arrival to its ``-min`` input delays, and takes them
 from its output delays, so the west and scan outputs get a negative
-``-max`` output delay at SS. The following table gives the arrivals of
-run 8, as ``make handoff`` printed them.
+``-max`` output delay at SS (-48.6 ps in run 10). The
+following table gives the arrivals of run 10, as ``make handoff`` printed
+them.
 
 ======  ======  ====================  ====================
 Mode    Corner  clk_core late/early   clk_axi late/early
 ======  ======  ====================  ====================
-func    SS      421.8 / 361.5 ps      449.2 / 389.2 ps
-func    TT      312.3 / 269.7 ps      328.2 / 285.5 ps
-func    FF      249.9 / 218.1 ps      256.6 / 224.4 ps
-shift   SS      410.7 / 356.0 ps      449.2 / 389.2 ps
-shift   TT      306.9 / 265.9 ps      328.2 / 285.5 ps
-shift   FF      247.4 / 216.0 ps      256.6 / 224.4 ps
+func    SS      423.7 / 364.4 ps      450.5 / 390.3 ps
+func    TT      314.2 / 271.1 ps      328.9 / 286.2 ps
+func    FF      252.1 / 218.6 ps      257.1 / 224.8 ps
+shift   SS      410.3 / 355.8 ps      450.5 / 390.3 ps
+shift   TT      306.4 / 266.1 ps      328.9 / 286.2 ps
+shift   FF      247.3 / 216.0 ps      257.1 / 224.8 ps
 ======  ======  ====================  ====================
 
 The Liberty views give the same ports as windows at the pins, counted from
 the clock edge at the slice's own clock pin, with the slice's OCV and
 without uncertainty. The following table gives the worst port of each
-edge in the views of run 8 in ps, with outputs at 10 fF. The scan ports
+edge in the views of run 10 in ps, with outputs at 10 fF. The scan ports
 lie on the south edge, and ``scan_in[3]`` and ``scan_out[3]`` belong to
 clk_axi.
 
 ============================  =========  =========  =========  =========
 Window at the pin             West       East       South      Scan
 ============================  =========  =========  =========  =========
-input setup, SS               63.0       -42.4      113.4      -74.1
-input hold, SS                303.2      341.3      326.5      340.9
-input hold, FF                191.4      201.1      195.0      200.9
-clock-to-output late, SS      830.5      787.6      703.7      630.9
-clock-to-output early, SS     486.3      465.3      503.7      454.2
-clock-to-output early, FF     281.0      273.8      284.2      266.2
+input setup, SS               64.3       -45.1      125.5      -77.2
+input hold, SS                302.8      341.6      325.9      341.7
+input hold, FF                191.2      200.9      196.0      201.3
+clock-to-output late, SS      839.2      791.6      707.0      634.7
+clock-to-output early, SS     489.3      467.2      504.0      456.4
+clock-to-output early, FF     282.8      274.7      284.4      266.4
 ============================  =========  =========  =========  =========
 
 A west input, for example, may change from 303 ps after the clk_core edge
-at the pin at SS and must settle 63 ps before the next one, each widened
+at the pin at SS and must settle 64 ps before the next one, each widened
 by the top's uncertainty. The specification's budget of 375 ps after the
-mean of 387 ps asks the input to settle 179 ps before the next edge, so
-88 ps are left with 28 ps of uncertainty.
+mean of 389 ps asks the input to settle 177 ps before the next edge, so
+85 ps are left with 28 ps of uncertainty.
 
 7 Scan
 ======
 
 Scan is full, with eight chains stitched after placement. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``, and a chain never mixes the two
-clocks. Run 8 stitched the same chains as run 5, since its chain list is
-the same file byte for byte, and its scan shift run shifted all eight.
+clocks. Run 10 stitched the same chains as runs 5 and 8, since its chain
+list is the same file as run 5's byte for byte, and its scan shift run
+shifted all eight without a wrong bit.
 The chains are given in the following table.
 
 =========================  ========  ==========  ======================
@@ -322,8 +334,8 @@ Shift runs at 200 MHz on both clocks, with ``scan_en`` and ``test_mode``
 held high. In test mode the reset pins act as synchronous inputs of their
 own clocks. Every port in shift mode has a budget of 2000 ps for input and
 output delay from the mean flip-flop arrival (the slice's shift
-constraints). Run 8's sign-off run met shift mode with 365 ps of setup
-slack at SS and 3.7 ps of hold slack at FF.
+constraints). Run 10's sign-off run met shift mode with 358.5 ps of setup
+slack at SS and 2.2 ps of hold slack at FF.
 
 The Liberty views hold func mode only. ``scan_in`` and ``scan_out`` have
 arcs there, because the path from ``scan_in`` to the first flip-flop and
@@ -336,9 +348,9 @@ top times shift mode with the budgets above.
 
 Every fifth M6 and M7 track over the slice belongs to the top, counted
 from the first track of the kit's grid at the slice's origin. The slice
-keeps every shape off them, its power vias included, and run 8's rule
+keeps every shape off them, its power vias included, and run 10's rule
 report counts zero shapes on them. The following table gives the tracks
-in outline coordinates, as run 8's abstract check counted them.
+in outline coordinates, as run 10's abstract check counted them.
 
 =====  ==========  =====  ===========  ===========  ===========  =====
 Layer  Direction   Width  First track  Track pitch  Reserved     Count
@@ -354,14 +366,14 @@ can route a legal M6 or M7 wire along any of them, and must use no other
 track over the slice.
 
 Since run 7 the clock trunks reach their buffers and clock gates by
-straight via stacks from M6, so no trunk wire runs below M6 (run 8's
+straight via stacks from M6, so no trunk wire runs below M6 (run 10's
 rule report counts none). Each stack's M6 pad lies on a free track. The
-abstract and the reserved tracks are unchanged by this. Run 8's abstract
-is the same file as run 5's byte for byte, with 2,847 obstructions, and
-run 8's abstract check found no obstruction or pin on a reserved track,
-no shape of the GDS on one (0 of 43,271 M6 and 0 of 21,412 M7 shapes,
-against 27,460 and 10,111 in run 5) and no shape of the GDS outside the
-abstract.
+abstract and the reserved tracks are unchanged by this. Run 10's abstract
+is the same file as those of runs 5 and 8 byte for byte, with 2,847
+obstructions. Run 10's abstract check found no obstruction or pin on a
+reserved track, no shape of the GDS on one (0 of 43,887 M6 and 0 of
+21,751 M7 shapes, against 43,271 and 21,412 in run 8) and no shape of the
+GDS outside the abstract.
 
 9 Timing model
 ==============
@@ -370,17 +382,17 @@ abstract.
 ---------
 
 The slice is timed at the top from Liberty views in func mode. The
-following table lists them with their sizes and arcs for run 8.
+following table lists them with their sizes and arcs for run 10.
 
 =========================  ======  ===================  ============  ============================
 View                       Corner  Clock-to-output      Size          Arcs
 =========================  ======  ===================  ============  ============================
-ccp_slice_ss.lib           SS      late, for setup      507,615 B     247 setup, 247 hold,
+ccp_slice_ss.lib           SS      late, for setup      507,614 B     247 setup, 247 hold,
                                                                       299 clock-to-output,
                                                                       4 clock tree
 ccp_slice_ss_early.lib     SS      early, for hold      507,617 B     as above
-ccp_slice_tt.lib           TT      late                 507,008 B     as above
-ccp_slice_ff.lib           FF      early, for hold      506,415 B     as above
+ccp_slice_tt.lib           TT      late                 507,009 B     as above
+ccp_slice_ff.lib           FF      early, for hold      506,413 B     as above
 =========================  ======  ===================  ============  ============================
 
 Each view holds one cell, ``ccp_slice``, with 347 inputs and 487 outputs
@@ -414,9 +426,9 @@ arcs, and the script then corrects them as follows.
 
 At SS the late view is read for max and the early view for min in one
 corner (``read_liberty -max`` and ``read_liberty -min``, which was tried in
-sta on the views of run 5 and not again on those of run 8). At FF the FF
-view serves hold, and setup is not judged there. The TT view serves
-typical estimates.
+sta on the views of run 5 and not again on those of runs 8 and 10). At FF
+the FF view serves hold, and setup is not judged there. The TT view
+serves typical estimates.
 
 Because the views include the slice's OCV, the top sets the slice
 instances' cell derate to 1.0 (``set_timing_derate`` on the instances)
@@ -438,32 +450,32 @@ its clock. The sample holds every one-bit port and four bits of every bus,
 spread along the edge as the database places them.
 
 An arc passes when its slack or arrival is within 5 ps of flat timing.
-The following table gives the results of run 8, which passed at every
+The following table gives the results of run 10, which passed at every
 corner.
 
 ======  =================  ======================  ==========  ===================================
 Corner  Views              Arcs of 86 ports        Worst       At
 ======  =================  ======================  ==========  ===================================
 SS      late and early     216 each                +4.8 ps     eth_verdict_ready, setup, falling
-TT      late               216                     +3.0 ps     s_axil_wstrb[3], setup, rising
-FF      early              216                     +2.0 ps     s_axil_wstrb[3], setup, rising
+TT      late               216                     +3.0 ps     s_axil_wstrb[0], setup, rising
+FF      early              216                     +2.0 ps     s_axil_wdata[31], setup, rising
 ======  =================  ======================  ==========  ===================================
 
 A positive difference is optimistic. The input checks are characterized
 from an ideal edge at the pin, while flat timing has the driver's slew and
 the pin net's wire. The model therefore reads the input data up to about
 5 ps early at SS, which makes its setup slightly optimistic and its hold
-slightly pessimistic. Clock-to-output agrees within 1 ps at 10 fF (at
-most 0.82 ps in run 8's reports). The input checks are single values, so
-the top's input slew does not change them, and the clock-to-output tables
-cover loads of 2.88 to 184 fF.
+slightly pessimistic. Clock-to-output agrees within about 1 ps at 10 fF
+(at most 1.00 ps in run 10's reports, at ``s_axil_wready`` at SS). The
+input checks are single values, so the top's input slew does not change
+them, and the clock-to-output tables cover loads of 2.88 to 184 fF.
 
 ``make timing-model-cases`` runs the check on two bad inputs in
 tests/cases/, and the check must reject both. One scales the late
 clock-to-output of ``eth_verdict_valid`` by 1.05, the other reads the FF
-view in place of the SS view. On run 8 the check rejected both, with the
-scaled arc 40.4 ps off flat timing and 212 of the 216 arcs beyond 5 ps
-in the FF view.
+view in place of the SS view. On run 10 the check rejected both, with
+the scaled arc 40.9 ps off flat timing and 211 of the 216 arcs beyond
+5 ps in the FF view.
 
 9.5 What the views leave out
 ----------------------------
@@ -488,37 +500,40 @@ that rest on it are estimates.
 11 What was run
 ===============
 
-``make handoff`` ran once in run 8's build folder after its ``make
-signoff``. It built every view, ran the abstract check and its two bad
-inputs, wrote the timing model and ran its check at SS, TT and FF, and
-ended with exit status 0 after 18 min 29 s. ``make timing-model-cases``
-followed and rejected both bad inputs. The hand-off record of run 8 gives
-the lines of each. The following table gives the source of the figures in
-each section.
+``make handoff`` ran once in run 10's build folder after its ``make
+signoff`` had ended. It built every view, ran the abstract check and its
+two bad inputs, wrote the timing model and ran its check at SS, TT and
+FF, and ended with exit status 0 after 14 min 10 s. ``make
+timing-model-cases`` followed and rejected both bad inputs. The hand-off
+record of run 10 gives the lines of each. The following table gives the
+source of the figures in each section.
 
 =======  ==============================  ==========================================
 Section  Figures                         Source
 =======  ==============================  ==========================================
-2        outline, pins                   run 8, routed database, DEF and abstract
-3.1      power mesh                      run 8, abstract
-3.2      IR drop, power                  run 8, sign-off run
-4.1      insertion delay                 run 8, ``make timing-model``
+2        outline, pins                   run 10, DEF and abstract
+3.1      power mesh                      run 10, abstract
+3.2      IR drop, power                  run 10, sign-off run
+4.1      insertion delay                 run 10, ``make timing-model``
+4.1      port-register spread            run 10, sign-off run
 4.2      clk_axi alignment limits        run 5, read once in openroad with the
                                          functional SDC
 5        reset wire                      run 5, in the same session
-6        arrivals in the hand-off SDCs   run 8, ``make handoff``
-6        windows at the pins             run 8, read from its Liberty views
-7        chains, shift slack             run 8, chain list, scan shift run and
+6        arrivals in the hand-off SDCs   run 10, ``make handoff``
+6        windows at the pins             run 10, read from its Liberty views
+7        chains, shift slack             run 10, chain list, scan shift run and
                                          sign-off run
-8        tracks, abstract                run 8, abstract check and rule report
-9        views, arcs, check              run 8, ``make timing-model``,
+8        tracks, abstract                run 10, abstract check and rule report
+9        views, arcs, check              run 10, ``make timing-model``,
                                          ``make timing-model-check`` and
                                          ``make timing-model-cases``
 =======  ==============================  ==========================================
 
 No target of the repository repeats the readings of run 5, and the use of
-the views in sta (section 9.3) was tried on run 5's views only. Run 8 is
-not signed off (section 1), so the views were handed over from it as the
-best routed database. No chip top with eight slices has been timed or
+the views in sta (section 9.3) was tried on run 5's views only. The views
+of release 1.0 are handed over although it is not signed off (section 1),
+because its one open check stays open on rows that are listed as faults
+of the sign-off command, while every check of the layout and its timing
+passes. No chip top with eight slices has been timed or
 analysed for IR drop, so every limit above is the slice's side of its
 budget only.

@@ -125,10 +125,11 @@ run. Each stage reruns when the hash of its inputs changes.
 `make handoff` builds what chip integration takes from the routed
 database into build/ccp_slice/handoff/, once `make signoff` has built the
 database, the GDS and the sign-off parasitics. The integration notes
-(doc/integration.rst) say how each view is used. The views were last
-built from run 8, the clean-checkout run of dc89596
-(runs/handoff_run8.rst). Run 8 is not signed off and release 1.0 has not
-been built, so these views are not a release.
+(doc/integration.rst) say how each view is used. The views of release 1.0
+were built from run 10, the clean-checkout run of 37d5ec2
+(runs/handoff_run10.rst). Release 1.0 is not signed off, because rtl
+stays open on two rows that fault the sign-off command, and the views
+are handed over with that check open.
 
 | View | File |
 |---|---|
@@ -141,13 +142,15 @@ been built, so these views are not a release.
 | Rule report | rule_report.txt |
 | Manifest with sizes, counts and sums | manifest.txt |
 
-On run 8 the abstract check (`make handoff-check`) passed, with no shape
-on a reserved M6 or M7 track in the abstract or in the GDS. The abstract
-is the same file as run 5's, since the trunks' via stacks stay off the
-reserved tracks. The timing model's check against flat timing
-(`make timing-model-check`, 5 ps) passed at SS, TT and FF, with worst
-differences of +4.8, +3.0 and +2.0 ps. Each check rejected both of its bad
-inputs in tests/cases/. `make handoff` took 18 min 29 s.
+On run 10 the abstract check (`make handoff-check`) passed, with no shape
+on a reserved M6 or M7 track in the abstract or in the GDS (0 of 43,887
+M6 and 0 of 21,751 M7 shapes). The abstract is the same file as those of
+runs 5 and 8, and the outline and pins are unchanged. The timing model's
+check against flat timing (`make timing-model-check`, 5 ps) passed at SS,
+TT and FF, with worst differences of +4.8, +3.0 and +2.0 ps. Each check
+rejected both of its bad inputs in tests/cases/, and the rule report
+meets every rule. `make handoff` took 14 min 10 s and
+`make timing-model-cases` 96 s.
 
 ## Layout of the repository
 
