@@ -2,9 +2,9 @@
 .. run6_hold_change.rst : hold slack from repair stages to sign-off
 .. ==========================================================================
 
-=============================================
+====================================================
 Run 6: hold slack from the repair stages to sign-off
-=============================================
+====================================================
 
 1 Measurement
 =============

@@ -2,9 +2,9 @@
 .. run7_trunk_drops.rst : clock trunks dropped by straight via stacks
 .. ==========================================================================
 
-================================================
+==================================================
 Run 7: clock trunks dropped by straight via stacks
-================================================
+==================================================
 
 1 Cause
 =======
