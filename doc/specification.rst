@@ -473,6 +473,12 @@ and written to the output queue at stage 3. The intake accepts only while
 the output queue has room for every descriptor in the pipeline and while
 every bank has room for a CUT.
 
+After the edit, bits 12 and 14 of a descriptor both carry CE. Stages 2 and
+3, the output queue and the output register therefore hold a word of 127
+bits without bit 12, and bit 12 of ``ib_tx_desc_data`` is wired from the
+register of bit 14. No E2I register holds a copy of another, so the
+synthesized netlist keeps every E2I register under its RTL name.
+
 10 CNP generator
 ================
 

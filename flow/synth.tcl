@@ -7,10 +7,26 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # ----------------------------------------------------------------------------
+# Register arrays
+# ----------------------------------------------------------------------------
+# Arrays of registers are mapped to flip-flops word by word before the coarse
+# passes, which would otherwise merge, widen and share them as memories, so
+# that every flip-flop keeps the name and the entry of its RTL register. The
+# words are split into bits at once, because later passes narrow a word
+# whose upper bits are constant and would drop its bit index.
+yosys proc
+memory_collect
+memory_map
+splitnets
+opt_clean
+
+# ----------------------------------------------------------------------------
 # Coarse synthesis by module
 # ----------------------------------------------------------------------------
-# ABC runs once, after flip-flop mapping, so the coarse passes skip it.
-synth -top $::env(DESIGN_NAME) -run :fine -booth -noabc \
+# ABC runs once, after flip-flop mapping, so the coarse passes skip it. State
+# machines keep their RTL encoding (-nofsm), so that each state register can
+# be compared bit by bit with the RTL.
+synth -top $::env(DESIGN_NAME) -run :fine -booth -noabc -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Count the cells of each unit below the top with a quick mapping of a copy.
@@ -31,7 +47,7 @@ design -load coarse
 # Flat gate-level synthesis
 # ----------------------------------------------------------------------------
 flatten
-synth -top $::env(DESIGN_NAME) -run fine: -booth -noabc \
+synth -top $::env(DESIGN_NAME) -run fine: -booth -noabc -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 chformal -remove

@@ -31,6 +31,7 @@ module ccp_e2i
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int WORD_W      = 127;
   localparam int COUNT_W     = $clog2(QUEUE_DEPTH + 1);
 
   // A CUT needs room for itself while one SWEEP and one TABLE op stay possible
@@ -83,6 +84,7 @@ module ccp_e2i
   logic              s1_pass;
   logic [FLOW_W-1:0] s1_flow;
   logic [127:0]      s1_edit;
+  logic [WORD_W-1:0] s1_word;
 
   assign s1_flow    = s1_data[FLOW_W-1:0];
   assign s1_limited = s1_data[11];
@@ -99,8 +101,11 @@ module ccp_e2i
 
   assign cut_flow = s1_flow;
 
-  // CE becomes FECN in bit 14
+  // CE becomes FECN in bit 14. Bit 12 still carries CE on the way out, but
+  // the stages behind S1 hold it once, in bit 14, and copy it back at the
+  // output, so that no register holds a twin of another.
   assign s1_edit = {s1_data[127:16], 1'b0, s1_ce, s1_data[13:0]};
+  assign s1_word = {s1_edit[127:13], s1_edit[11:0]};
 
   assign ev_accepted     = s1_valid;
   assign ev_ce_marked    = s1_valid & s1_ce;
@@ -111,12 +116,12 @@ module ccp_e2i
   // Stages 2 and 3
   // --------------------------------------------------------------------------
 
-  logic         s2_valid;
-  logic [127:0] s2_data;
-  logic         s2_clk;
-  logic         s3_valid;
-  logic [127:0] s3_data;
-  logic         s3_clk;
+  logic              s2_valid;
+  logic [WORD_W-1:0] s2_data;
+  logic              s2_clk;
+  logic              s3_valid;
+  logic [WORD_W-1:0] s3_data;
+  logic              s3_clk;
 
   ccp_clock_gate u_s2_gate (
     .clk         (clk),
@@ -133,7 +138,7 @@ module ccp_e2i
   );
 
   always_ff @(posedge s2_clk) begin
-    s2_data <= s1_edit;
+    s2_data <= s1_word;
   end
 
   always_ff @(posedge s3_clk) begin
@@ -154,16 +159,17 @@ module ccp_e2i
   // Output queue and register
   // --------------------------------------------------------------------------
 
-  logic         queue_empty;
-  logic         queue_pop;
-  logic [127:0] queue_head;
-  logic         out_in_ready;
-  logic         out_valid;
+  logic              queue_empty;
+  logic              queue_pop;
+  logic [WORD_W-1:0] queue_head;
+  logic [WORD_W-1:0] out_word;
+  logic              out_in_ready;
+  logic              out_valid;
 
   assign queue_pop = ~queue_empty & out_in_ready;
 
   ccp_fifo #(
-    .WIDTH (128),
+    .WIDTH (WORD_W),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
@@ -179,7 +185,7 @@ module ccp_e2i
   );
 
   ccp_skid #(
-    .WIDTH (128)
+    .WIDTH (WORD_W)
   ) u_out (
     .clk       (clk),
     .rst       (rst),
@@ -189,8 +195,10 @@ module ccp_e2i
     .in_data   (queue_head),
     .out_valid (out_valid),
     .out_ready (ib_tx_desc_ready & ~rst),
-    .out_data  (ib_tx_desc_data)
+    .out_data  (out_word)
   );
+
+  assign ib_tx_desc_data = {out_word[WORD_W-1:12], out_word[13], out_word[11:0]};
 
   assign ib_tx_desc_valid = out_valid & ~rst;
 

@@ -423,6 +423,15 @@ module ccp_regs
     end
   end
 
+  // The counter read port is addressed by four bits and holds fourteen
+  // entries. Every other read of the counters and their increments uses a
+  // loop index below COUNTERS.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!hit_counter || counter_index < 4'(COUNTERS));
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Access state and response
   // --------------------------------------------------------------------------

@@ -1,7 +1,8 @@
 # ============================================================================
 # rtl_sim_equiv_output_inverted.py : ib_tx_desc_data[12] inverted at its driver
 # ============================================================================
-# Bit 12 is the output that the sign-off command's RTL check cannot match.
+# Bit 12 is wired from the E2I output register of bit 14, so it has no
+# register of its own.
 
 port   = module.wire(ys.IdString("\\ib_tx_desc_data"))
 target = ys.SigSpec(port, 12, 1)
