@@ -272,3 +272,51 @@ The following table lists every finding.
      - Buffers in front of each early gate bring its branch to the mean
        of the ungated registers (specification, section 15).
      - run 5
+   * - DW-11
+     - Synthesis took the event increments (``u_regs.increment_q``) for a
+       memory, dropped their constant bits and widened eight entries
+       into one word, so the flip-flop named ``increment_q[1][0]`` held
+       entry 8 and the sign-off RTL check failed 418 counter registers.
+     - serious
+     - Register arrays are mapped to flip-flops word by word before the
+       coarse synthesis passes, and split into bits at once.
+     - run 11 (runs/run11_release.rst, sections 2 and 4)
+   * - DW-12
+     - State-machine recoding turned ``u_regs.state`` into other
+       flip-flops, six of them unnamed, so the RTL check could not pair
+       the register port's state, ack and busy.
+     - serious
+     - Synthesis keeps every state machine in its RTL encoding (no FSM
+       extraction).
+     - run 11 (runs/run11_release.rst, sections 2 and 4)
+   * - DW-13
+     - E2I stored CE in bits 12 and 14 of every stage from S2 to the
+       output, in registers without reset that are equal only once
+       written. Synthesis kept one flip-flop for both, and the RTL check
+       could not match ``ib_tx_desc_data[12]`` from a random start state.
+     - serious
+     - The stages behind S1 hold a 127-bit word without bit 12, and bit
+       12 is wired from bit 14 at the output (specification, section 9).
+     - every bench run, run 11 (runs/run11_release.rst, sections 3 and 4)
+   * - DW-14
+     - The counters and their increments are arrays of fourteen entries
+       read through four-bit addresses, so the RTL models hold 2,080 read
+       bits past the last entry.
+     - minor
+     - The one variable read, ``counter[counter_index]``, is selected only
+       under ``hit_counter``, which an assertion ties to an index below
+       14. The other 56 read ports use loop indices below 14.
+     - the counter index assertion in every bench run, run 11
+   * - DW-15
+     - The router's own check over the routed database reported 912
+       markers that the detailed router's last pass did not count, and
+       it needed 36 GB.
+     - serious
+     - The route stage runs the check in tiles on the check's own window
+       grid (7.3 GB) and writes a table of its markers by class. All but
+       one lay within 42 nm of a window edge of the check, where the GDS
+       has metal and the DRC deck reads nothing (runs/router_markers.rst).
+       The one real pair, a line end facing a held trunk's corner on M6,
+       is mended by the stage.
+     - run 10 database (runs/router_markers.rst), run 11
+       (runs/run11_release.rst, section 5)

@@ -1088,7 +1088,8 @@ proc trunk_drops_write_stack {vias net x y bottom} {
 # track spacing and face each other corner to corner no more.
 
 # Markers of the router's check in a box, as {type {net ...} layer x1 y1
-# x2 y2} in database units. A line that is not understood stops the stage.
+# x2 y2 text} in database units, where text is the marker's own lines of
+# the report. A line that is not understood stops the stage.
 proc trunk_drops_markers {box report} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -1097,11 +1098,14 @@ proc trunk_drops_markers {box report} {
   set markers {}
   set type    ""
   set srcs    {}
+  set text    {}
   set handle  [open $report]
   while {[gets $handle line] >= 0} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set srcs {}
+      set text [list $line]
     } elseif {[regexp {^\s+srcs: (.*)$} $line -> list]} {
+      lappend text $line
       set srcs {}
       foreach src [split [string trim $list] " "] {
         if {[regexp {^net:(.*)$} $src -> name]} {
@@ -1112,9 +1116,10 @@ proc trunk_drops_markers {box report} {
       }
     } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
                  $line -> x1 y1 x2 y2 layer]} {
+      lappend text $line
       lappend markers [list $type $srcs $layer \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] [join $text "\n"]]
     } elseif {[string trim $line] ne ""} {
       close $handle
       error "trunk drops: line not understood in $report: $line"
@@ -1279,16 +1284,232 @@ proc trunk_drops_corner_extend {regular trunk layer_name mx my} {
   return 1
 }
 
+# ----------------------------------------------------------------------------
+# Router's check in tiles
+# ----------------------------------------------------------------------------
+# The router's check builds its work for the whole box at once: on run 10's
+# restored database a 30 um square of logic peaked at 6.2 GB, a 60 um
+# square at 13.8 GB and the whole die at 36 GB. The die is therefore
+# checked in tiles of 6 by 6 check windows, each grown by one window on
+# every side, so that a box is at most 8 windows (31.9 um) across and the
+# session peaks at about 7.3 GB.
+#
+# The check works in windows of 7 by 7 gcells, counted from the gcell of
+# the box's lower-left corner, and the markers it reports near a window
+# edge depend on where the edges lie: on run 10's restored database 912 of
+# 913 markers lay within 42 nm of an edge, and a box whose windows started
+# two gcells higher found 45 of the 109 markers that the check over the
+# die finds in it. Tiles and halos are therefore whole windows counted
+# from the gcell grid's origin, so that the tiles together report what a
+# check over the die reports. A marker belongs to the tile that holds its
+# lower-left corner and is dropped from every other.
+set trunk_drops_window       7
+set trunk_drops_tile_windows 6
+set trunk_drops_edge_reach   50
+
+# Peak resident memory of this session, in MB.
+proc trunk_drops_peak {} {
+  set handle [open /proc/self/status]
+  set status [read $handle]
+  close $handle
+  if {![regexp {VmHWM:\s+(\d+) kB} $status -> peak]} {
+    error "trunk drops: no VmHWM in /proc/self/status"
+  }
+  return [expr {$peak / 1024}]
+}
+
+# Origin and size of the check's windows along one axis, from the gcell
+# grid lines.
+proc trunk_drops_window_grid {lines} {
+  if {[llength $lines] < 2} {
+    error "trunk drops: no gcell grid for the router's check"
+  }
+  set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  return [list [lindex $lines 0] [expr {$step * $::trunk_drops_window}]]
+}
+
+# Tile edges along one axis, whole tiles of windows from the grid's
+# origin, the last one cut at the die edge.
+proc trunk_drops_edges {low high origin window} {
+  set size  [expr {$window * $::trunk_drops_tile_windows}]
+  set edges [list $low]
+  for {set edge [expr {$origin + $size}]} {$edge < $high} {incr edge $size} {
+    if {$edge > $low} {
+      lappend edges $edge
+    }
+  }
+  lappend edges $high
+  return $edges
+}
+
+# Distance from a marker to the nearest window edge, in database units.
+proc trunk_drops_edge_distance {marker grid} {
+  lassign $marker type srcs layer x1 y1 x2 y2
+  lassign $grid xo xw yo yw
+  set nearest {}
+  foreach {a1 a2 origin window} [list $x1 $x2 $xo $xw $y1 $y2 $yo $yw] {
+    set below [expr {$origin + ($a1 - $origin) / $window * $window}]
+    foreach edge [list $below [expr {$below + $window}]] {
+      if {$edge >= $a1 && $edge <= $a2} {
+        lappend nearest 0
+      } else {
+        lappend nearest [expr {min(abs($a1 - $edge), abs($a2 - $edge))}]
+      }
+    }
+  }
+  return [tcl::mathfunc::min {*}$nearest]
+}
+
+# Markers of the die, tile by tile, written to one report in the router's
+# format. Returns the markers and the window grid {x0 width y0 height}.
+proc trunk_drops_tiles {report} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set cells [$block getGCellGrid]
+  if {$cells eq "NULL"} {
+    error "trunk drops: no gcell grid for the router's check"
+  }
+  set grid  [concat [trunk_drops_window_grid [$cells getGridX]] [trunk_drops_window_grid [$cells getGridY]]]
+  lassign $grid xo xw yo yw
+  set xs    [trunk_drops_edges [$die xMin] [$die xMax] $xo $xw]
+  set ys    [trunk_drops_edges [$die yMin] [$die yMax] $yo $yw]
+  set tiles [expr {([llength $xs] - 1) * ([llength $ys] - 1)}]
+  set found {}
+  set index 0
+  set start [clock seconds]
+  foreach {y1} [lrange $ys 0 end-1] {y2} [lrange $ys 1 end] {
+    foreach {x1} [lrange $xs 0 end-1] {x2} [lrange $xs 1 end] {
+      incr index
+      set box [list [expr {max($x1 - $xw, [$die xMin])}] [expr {max($y1 - $yw, [$die yMin])}] \
+                    [expr {min($x2 + $xw, [$die xMax])}] [expr {min($y2 + $yw, [$die yMax])}]]
+      set begin [clock seconds]
+      set markers [trunk_drops_markers $box $report.tile]
+      set kept 0
+      foreach marker $markers {
+        lassign $marker type srcs layer mx1 my1
+        set mx1 [expr {min(max($mx1, [$die xMin]), [$die xMax])}]
+        set my1 [expr {min(max($my1, [$die yMin]), [$die yMax])}]
+        if {$mx1 >= $x1 && ($mx1 < $x2 || $x2 == [$die xMax]) && $my1 >= $y1 && ($my1 < $y2 || $y2 == [$die yMax])} {
+          lappend found $marker
+          incr kept
+        }
+      }
+      puts [format "trunk drops: tile %2d of %d (%s): %4d markers, %4d its own, %3d s, peak %5d MB" \
+              $index $tiles $box [llength $markers] $kept [expr {[clock seconds] - $begin}] [trunk_drops_peak]]
+    }
+  }
+  file delete $report.tile
+
+  set handle [open $report w]
+  foreach marker $found {
+    puts $handle [lindex $marker 7]
+  }
+  close $handle
+  puts "trunk drops: router's check in $tiles tiles, [llength $found] markers, [expr {[clock seconds] - $start}] s, peak [trunk_drops_peak] MB"
+  return [list $found $grid]
+}
+
+# ----------------------------------------------------------------------------
+# Marker classes
+# ----------------------------------------------------------------------------
+# Kind of one source of a marker. The router names a net by net:, and any
+# other owner by its own prefix.
+proc trunk_drops_kind {block trunks src} {
+  if {[dict exists $trunks $src]} {
+    return trunk
+  }
+  if {![string match other:* $src]} {
+    set net [$block findNet $src]
+    if {$net eq "NULL"} {
+      error "trunk drops: marker source $src is no net of the design"
+    }
+    switch [$net getSigType] {
+      CLOCK   { return clock }
+      POWER   -
+      GROUND  { return supply }
+      default { return [expr {[$net isSpecial] ? "supply" : "signal"}] }
+    }
+  }
+  if {![regexp {^other:(inst|iterm|bterm|obstruction):(.*)$} $src -> prefix name]} {
+    error "trunk drops: marker source not understood: $src"
+  }
+  switch $prefix {
+    inst {
+      set inst [$block findInst $name]
+      return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    }
+    iterm {
+      set iterm [$block findITerm $name]
+      return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] ? "macro pin" : "cell pin"}]
+    }
+    bterm       { return port }
+    obstruction { return obstruction }
+  }
+}
+
+# One row per rule, layer, kinds of source and place, with up to three
+# marker centres in um. A marker with one source is between shapes of one
+# net, or between a net and a shape that the router gives no owner. The
+# place is "edge" for a marker within the reach of a window edge of the
+# check, and "inside" for any other.
+proc trunk_drops_classes {markers grid trunks report} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {$::trunk_drops_edge_reach * $dbu / 1000}]
+  set rows  {}
+  foreach marker $markers {
+    lassign $marker type srcs layer x1 y1 x2 y2
+    set kinds [lsort [lmap src $srcs {trunk_drops_kind $block $trunks $src}]]
+    if {[llength $kinds] == 0} {
+      set kinds {none}
+    }
+    set place [expr {[trunk_drops_edge_distance $marker $grid] <= $reach ? "edge" : "inside"}]
+    set key [list $type $layer [join $kinds ", "] $place]
+    dict lappend rows $key [format "%.3f,%.3f" [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  }
+
+  set handle [open $report w]
+  set line   [format "%-22s %-5s %-22s %-6s %5s  %s" Rule Layer Sources Place Count "Sample centres (um)"]
+  puts $handle $line
+  puts $handle [string repeat - [string length $line]]
+  set total 0
+  set places {edge 0 inside 0}
+  foreach key [lsort -index 0 [lsort -index 1 [lsort -index 2 [lsort -index 3 [dict keys $rows]]]]] {
+    set centres [dict get $rows $key]
+    incr total [llength $centres]
+    dict incr places [lindex $key 3] [llength $centres]
+    puts $handle [format "%-22s %-5s %-22s %-6s %5d  %s" {*}$key [llength $centres] [lrange $centres 0 2]]
+  }
+  puts $handle [string repeat - [string length $line]]
+  puts $handle [format "%-59s %5d" Total $total]
+  close $handle
+  if {$total != [llength $markers]} {
+    error "trunk drops: $report counts $total markers of [llength $markers]"
+  }
+
+  set rules {}
+  dict for {key centres} $rows {
+    lassign $key type layer kinds place
+    dict incr rules "$type $layer" [llength $centres]
+  }
+  foreach key [lsort [dict keys $rules]] {
+    puts [format "trunk drops: class %-28s %4d" $key [dict get $rules $key]]
+  }
+  puts "trunk drops: [dict size $rows] classes of [llength $markers] markers in $report,\
+        [dict get $places edge] at a window edge of the check, [dict get $places inside] inside"
+  return [dict size $rows]
+}
+
 # Finds and mends the corner pairs; returns the number of markers that
 # were not mended and the region of those that were.
-proc trunk_drops_corners {report} {
+proc trunk_drops_corners {report classes} {
   set block  [ord::get_db_block]
   set trunks {}
   foreach net [trunk_drops_nets $block] {
     dict set trunks [$net getName] $net
   }
-  set die     [$block getDieArea]
-  set markers [trunk_drops_markers [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $report]
+  lassign [trunk_drops_tiles $report] markers grid
+  trunk_drops_classes $markers $grid $trunks $classes
   puts "trunk drops: [llength $markers] markers of the router's check on the restored database"
   set region  {}
   set fixed   0
@@ -1336,7 +1557,7 @@ proc trunk_drops_corners {report} {
 proc trunk_drops_corners_again {region report} {
   set again [trunk_drops_markers $region $report]
   foreach marker $again {
-    puts "trunk drops: marker after the repair: $marker"
+    puts "trunk drops: marker after the repair: [lrange $marker 0 6]"
   }
   return [llength $again]
 }
