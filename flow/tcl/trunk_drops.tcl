@@ -1223,8 +1223,68 @@ proc trunk_drops_piece {boxes x y} {
   return [list $a1 $a2 $track]
 }
 
+# Reach of a layer's end-of-line keep-out, forward and to the side, in
+# database units. The end-to-end spacing counts forward as well.
+proc trunk_drops_keepout {layer} {
+  set forward 0
+  set side    0
+  foreach rule [$layer getTechLayerEolKeepOutRules] {
+    set forward [expr {max($forward, [$rule getForwardExt])}]
+    set side    [expr {max($side, [$rule getSideExt])}]
+  }
+  foreach rule [$layer getTechLayerSpacingEolRules] {
+    if {[$rule isEndToEndValid]} {
+      set forward [expr {max($forward, [$rule getEndToEndSpace])}]
+    }
+  }
+  return [list $forward $side]
+}
+
+# Corners of other nets' shapes on one layer, as positions along it, that
+# lie inside the band {c1 c2} across it and strictly between a1 and a2
+# along it. The regular net and the trunk are left out.
+proc trunk_drops_corners_ahead {regular trunk layer horizontal band a1 a2} {
+  set block [ord::get_db_block]
+  lassign $band c1 c2
+  if {$horizontal} {
+    lassign [list $a1 $c1 $a2 $c2] zx1 zy1 zx2 zy2
+  } else {
+    lassign [list $c1 $a1 $c2 $a2] zx1 zy1 zx2 zy2
+  }
+  set corners {}
+  foreach net [$block getNets] {
+    if {$net eq $regular || $net eq $trunk} {
+      continue
+    }
+    set boxes {}
+    if {[$net getWire] ne "NULL"} {
+      set boxes [trunk_drops_net_shapes $net [$layer getName]]
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox getTechLayer] eq $layer} {
+          lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x1 >= $zx2 || $x2 <= $zx1 || $y1 >= $zy2 || $y2 <= $zy1} {
+        continue
+      }
+      foreach position [expr {$horizontal ? [list $x1 $x2] : [list $y1 $y2]}] {
+        if {$position > $a1 && $position < $a2} {
+          lappend corners $position
+        }
+      }
+    }
+  }
+  return $corners
+}
+
 # Draws the regular net's line end on under the trunk shape. Returns 1 if
-# it did, 0 if the pair is not a line end beside a trunk corner.
+# it did, 0 if the pair is not a line end beside a trunk corner or another
+# net's corner ahead leaves no room.
 proc trunk_drops_corner_extend {regular trunk layer_name mx my} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set width [$layer getWidth]
@@ -1261,13 +1321,34 @@ proc trunk_drops_corner_extend {regular trunk layer_name mx my} {
     return 0
   }
   set ends [lsort -integer -index 0 $ends]
+  lassign [trunk_drops_keepout $layer] keep side
+  set band  [list [expr {$track - $width / 2 - $side}] [expr {$track + $width / 2 + $side}]]
   if {$a2 <= $b1 && $b2 - $b1 >= 2 * $width} {
-    # line end below the trunk corner: on to half a width past it
+    # line end below the trunk corner: on to half a width past it, but
+    # short of the keep-out of any other net's corner ahead
     lassign [lindex $ends end] from junction
-    set to [expr {$b1 + $width / 2}]
+    set to    [expr {$b1 + $width / 2}]
+    set least [expr {$b1 - $width / 2 + 1}]
+    set ahead [trunk_drops_corners_ahead $regular $trunk $layer $horizontal $band $a2 [expr {$to + $width / 2 + $keep}]]
+    if {$ahead ne ""} {
+      set to [expr {min($to, [tcl::mathfunc::min {*}$ahead] - $keep - $width / 2)}]
+    }
+    if {$to < $least} {
+      puts "trunk drops: [$regular getName] not drawn on $layer_name: another net's corner at [lsort -integer $ahead] on track $track"
+      return 0
+    }
   } elseif {$a1 >= $b2 && $b2 - $b1 >= 2 * $width} {
     lassign [lindex $ends 0] from junction
-    set to [expr {$b2 - $width / 2}]
+    set to    [expr {$b2 - $width / 2}]
+    set least [expr {$b2 + $width / 2 - 1}]
+    set ahead [trunk_drops_corners_ahead $regular $trunk $layer $horizontal $band [expr {$to - $width / 2 - $keep}] $a1]
+    if {$ahead ne ""} {
+      set to [expr {max($to, [tcl::mathfunc::max {*}$ahead] + $keep + $width / 2)}]
+    }
+    if {$to > $least} {
+      puts "trunk drops: [$regular getName] not drawn on $layer_name: another net's corner at [lsort -integer $ahead] on track $track"
+      return 0
+    }
   } else {
     return 0
   }
@@ -1553,11 +1634,30 @@ proc trunk_drops_corners {report classes} {
   return [list [llength $unmended] $region]
 }
 
-# Markers in the mended region, on the written database.
+# Markers in the mended region, on the written database. There must be
+# none.
 proc trunk_drops_corners_again {region report} {
+  # grown to whole windows of the check, as the tiles are
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set cells [$block getGCellGrid]
+  if {$cells eq "NULL"} {
+    error "trunk drops: no gcell grid for the router's check"
+  }
+  lassign [concat [trunk_drops_window_grid [$cells getGridX]] [trunk_drops_window_grid [$cells getGridY]]] xo xw yo yw
+  lassign $region x1 y1 x2 y2
+  set region [list [expr {max($xo + ($x1 - $xo) / $xw * $xw, [$die xMin])}] \
+                   [expr {max($yo + ($y1 - $yo) / $yw * $yw, [$die yMin])}] \
+                   [expr {min($xo + ($x2 - $xo + $xw - 1) / $xw * $xw, [$die xMax])}] \
+                   [expr {min($yo + ($y2 - $yo + $yw - 1) / $yw * $yw, [$die yMax])}]]
   set again [trunk_drops_markers $region $report]
   foreach marker $again {
     puts "trunk drops: marker after the repair: [lrange $marker 0 6]"
   }
-  return [llength $again]
+  # A repair that leaves a marker stops the stage. In run 11 a drawn line
+  # end met another net's 32 nm ahead, and sign-off failed on it.
+  if {[llength $again] > 0} {
+    error "trunk drops: the corner repair left [llength $again] markers in $report"
+  }
+  return 0
 }
