@@ -39,6 +39,138 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Clock gates with distant registers
+# ----------------------------------------------------------------------------
+# In run 11 the placer pulled two of the E2I intake registers 90 um east of
+# the other 124 behind their clock gate, toward the logic they feed. The
+# tree builder hung them on a leaf of that gate's branch, whose 90 um wire
+# then needed two repair buffers, and they were clocked 51 ps after the
+# mean of the port registers (at most 47.1 ps). Where at most four of a
+# gate's registers lie more than 50 um from the centroid of them all, they
+# move to a copy of the gate at their own centroid, which drives them
+# directly and is clocked from the net in front of the nearest ungated
+# leaf buffer, one buffer ahead of the registers around it. The clock
+# stage then balances the copy like any other gate. The copy is made
+# after the trees are built, so that the builder's clusters stay as they
+# were. Wider spreads, as in the banks' slot gates, are left to the tree.
+source $flow_tcl/clock.tcl
+set dbu             [$block getDbUnitsPerMicron]
+set gate_reach      50.0
+set gate_stragglers 4
+
+set leaf_drivers {}
+foreach net [clock_ungated_nets clk_core] {
+  foreach iterm [$net getITerms] {
+    set load [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$load isSequential] && ![string match ICG* [$load getName]]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          lappend leaf_drivers [$driver getInst]
+        }
+      }
+      break
+    }
+  }
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || [string match *_far [$inst getName]]} {
+    continue
+  }
+  set sinks {}
+  set tree  {}
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend tree $load
+        lappend queue [[$load findITerm Y] getNet]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks])}]
+  set far {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    if {hypot($x - $cx, $y - $cy) / $dbu > $gate_reach} {
+      lappend far $sink
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] > $gate_stragglers} {
+    continue
+  }
+
+  set fx [expr {int([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far])}]
+  set fy [expr {int([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far])}]
+  set nearest ""
+  set distance 0
+  foreach leaf $leaf_drivers {
+    lassign [$leaf getLocation] lx ly
+    set d [expr {abs($lx - $fx) + abs($ly - $fy)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest  $leaf
+      set distance $d
+    }
+  }
+  if {$nearest eq ""} {
+    continue
+  }
+
+  set copy [odb::dbInst_create $block $master "[$inst getName]_far"]
+  $copy setLocation [expr {$fx - [$master getWidth] / 2}] [expr {$fy - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin ni {CLK GCLK} && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm CLK] connect [[$nearest findITerm A] getNet]
+  set branch [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_far"]
+  $branch setSigType CLOCK
+  [$copy findITerm GCLK] connect $branch
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+
+  # tree buffers left without loads
+  set removed 0
+  foreach buffer [lreverse $tree] {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+  incr gate_copies
+  puts [format "cts: %s copied for %d of %d registers beyond %.0f um, clocked from the input of %s, %d tree buffers taken out" \
+          [$inst getName] [llength $far] [llength $sinks] $gate_reach [$nearest getName] $removed]
+}
+puts "cts: $gate_copies clock gates copied"
+
+# ----------------------------------------------------------------------------
 # Leaf drivers
 # ----------------------------------------------------------------------------
 # In run 5 the leaf buffers of the clock gates' branches stood at one end of
@@ -48,7 +180,6 @@ clock_tree_synthesis \
 # detailed placement of the repair stage legalizes it.
 set leaf_moves 0
 set leaf_distance 0.0
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ni {PLACED}} {
