@@ -320,3 +320,26 @@ The following table lists every finding.
        is mended by the stage.
      - run 10 database (runs/router_markers.rst), run 11
        (runs/run11_release.rst, section 5)
+   * - DW-16
+     - The corner repair draws a line end on past a trunk's corner without
+       looking ahead, so it can end 32 nm before another net's line end on
+       the same M6 track, inside the 40 nm end-to-end spacing and the 48
+       nm keep-out.
+     - serious
+     - The repair reads the keep-out and end-to-end spacing of the layer,
+       stops short of any other net's corner ahead, and draws nothing when
+       no room is left. The mended region is checked on whole windows.
+     - run 11 (runs/run11_release.rst, section 5); the corrected repair on
+       run 11's restored database
+   * - DW-17
+     - The placer pulls a few registers of a clock gate far from the rest
+       toward the logic they feed. The tree builder hangs them on a leaf of
+       the gate's branch across the gap, and two E2I intake registers were
+       clocked 51 ps after the port registers' mean, against 47.1 ps.
+     - serious
+     - Where at most four of a gate's registers lie over 50 um from the
+       centroid of them all, they get a copy of the gate at their own
+       centroid, driven without tree buffers, and the clock stage delays
+       the copy's branch to the mean like any early gate.
+     - run 11 (runs/run11_release.rst, section 7); the copy tried on run
+       11's placement up to global route

@@ -482,13 +482,15 @@ during reset                           head, tail and count are 0, so the entry 
 =====================================
 
 The sign-off command's RTL check pairs the registers of the RTL and the
-netlist by name, so it cannot pair registers that synthesis merged or
-packed: the one register that carries CE to bits 12 and 14 of
-``ib_tx_desc_data``, and the event increments of ``ccp_regs``. Its two
-items therefore stay in the pending list as faults of the command, and
-``make rtl-sim-equiv`` stands in for them. It compares the RTL with the
-synthesized netlist (``synth.v`` of the build folder) by random simulation
-of a miter. This is evidence of equivalence, not a proof.
+netlist by name. Up to release 1.0 synthesis packed the event increments
+of ``ccp_regs`` into widened memory words, recoded the register port's
+state machine and kept one register for the two CE bits of E2I, so the
+check failed on 662 registers and one output. Synthesis now keeps every
+register under its RTL name and encoding, and E2I holds CE once, and the
+check passed in run 11. ``make rtl-sim-equiv`` remains as the project's
+own comparison of the RTL with the synthesized netlist (``synth.v`` of the
+build folder), by random simulation of a miter. This is evidence of
+equivalence, not a proof.
 
 9.1 Miter
 ---------

@@ -27,6 +27,7 @@ run7   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  2
 run8   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run8_clean_checkout.rst
 run9   1340555   GDS, sign-off       +0.6      0          +2.2  0         0/F  28,166     run7_trunk_drops.rst
 run10  37d5ec2   GDS, sign-off       +0.6      0          +2.2  0         0    28,166     run10_release.rst
+run11  7fe2557   GDS, sign-off       +5.1      0          +0.1  0         0/F  28,197     run11_release.rst
 =====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -48,6 +49,11 @@ marker of the routing check is left. Run 10 is release 1.0: ``make signoff`` and
 ``make handoff`` from a clean checkout of 37d5ec2, which adds the route
 stage's corner repair. It repeats run 9 up to that repair, and every
 sign-off check passes but rtl, which stays open on its two 'tool:' rows.
+Run 11 is ``make signoff`` from a clean checkout of 7fe2557, with the
+netlist that keeps every RTL register's name and encoding and the router's
+check in tiles: rtl passes, but routing and the DRC deck fail (F) on one
+line end that the corner repair drew, and the clock check on two E2I port
+registers, so no release came from it.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

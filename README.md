@@ -17,18 +17,22 @@ table at the west end, the banks' logic below their macros and E2I along
 the south band.
 
 **Status: release 1.0 is commit 37d5ec2, and the block is not signed
-off.** `make signoff` from a clean checkout of 37d5ec2 (run 10,
-runs/run10_release.rst) ends `SIGNOFF OPEN`: every check of the sign-off
-command passes but rtl, which stays open on its two 'tool:' rows in
-signoff/pending, with the project's own random-simulation comparison of
-the RTL with the netlist standing in. Only `SIGNOFF PASS` counts as signed
-off. Every project check passes on the routed database, and the rule
-report reads 0 unpadded cells, 0 clock trunk segments below M6 (11,087 in
-run 6) and 0 shapes on reserved tracks. Setup at SS is met by +0.6 ps and
-hold by +2.2 ps at FF; the worst slew sits 0.2 ps under its limit. The
-RTL was frozen at 6b8cf61 and has changed once since (71fa4ab). The
-figures below come from run 10 (scripts of 37d5ec2, RTL of 71fa4ab)
-unless a row says otherwise.
+off.** Release 1.0 (run 10, runs/run10_release.rst) ends `SIGNOFF OPEN`
+on rtl. Since then the synthesized netlist keeps every flip-flop under its
+RTL register's name and encoding, E2I holds CE once (specification,
+section 9), and the route stage runs the router's check in tiles at 7.2
+GB and classes its markers (runs/router_markers.rst). Run 11, `make
+signoff` from a clean checkout of 7fe2557 (runs/run11_release.rst), is
+the first run in which rtl passes, but it ends `SIGNOFF FAIL` on three
+checks, so no release 1.1 came from it. Routing and the DRC deck failed on
+one M6 line end that the corner repair drew 32 nm before another net's,
+and the clock check on two E2I intake registers clocked 51.2 ps after the
+port registers' mean (47.1 allowed). Both causes are fixed in the scripts
+after run 11 and tried on its databases, but no full run has checked the
+fixes yet. Only `SIGNOFF PASS` counts as signed off. The RTL was frozen at
+6b8cf61 and has changed twice since (71fa4ab, 9ec861f). The table below
+gives release 1.0's figures from run 10 (scripts of 37d5ec2, RTL of
+71fa4ab) unless a row says otherwise, and run 11 section 6 gives its own.
 
 ## Targets and results
 
@@ -128,8 +132,10 @@ database, the GDS and the sign-off parasitics. The integration notes
 (doc/integration.rst) say how each view is used. The views of release 1.0
 were built from run 10, the clean-checkout run of 37d5ec2
 (runs/handoff_run10.rst). Release 1.0 is not signed off, because rtl
-stays open on two rows that fault the sign-off command, and the views
-are handed over with that check open.
+stays open on two rows whose cause lay in its netlist (runs/run11_release.rst,
+section 2), and the views are handed over with that check open. Run 11
+built the views again, but no release came from it and they are not
+handed over.
 
 | View | File |
 |---|---|
@@ -169,39 +175,45 @@ meets every rule. `make handoff` took 14 min 10 s and
 ## Closed and open
 
 Closed: specification and interface, review table, reference model, RTL
-(frozen at 6b8cf61, one change since at 71fa4ab), testbench with full line
-and branch coverage, scan shift and four-state runs, constraints for func
-and shift, and the flow from synthesis to GDS with clock trees, clock-gate
-balance, macro clocks, clk_axi balance, repair, routing, a
+(frozen at 6b8cf61, changed at 71fa4ab and 9ec861f), testbench with full
+line and branch coverage, scan shift and four-state runs, constraints for
+func and shift, and the flow from synthesis to GDS with clock trees,
+clock-gate balance, macro clocks, clk_axi balance, repair, routing, a
 threshold-voltage ECO on the routed database and fill, and the hand-off
 views. The bench's reset runs start from random states, and the four-state
 run carries traffic (test plan, sections 2 and 7). Clock trunks reach
 their cells by straight via stacks (specification, section 15), so no
 trunk wire runs below M6, and the route stage mends corner spacing between
 regular line ends and trunk wires, which the router does not keep against
-the held trunks (runs/run7_trunk_drops.rst, section 8). Release 1.0 is
-37d5ec2: in run 10, `make signoff` from a clean checkout passes every
-check of the sign-off command but rtl and every project check, and every
-manufacturability rule reads 0 on the routed database. The design is one
-level, so no flat timing across a hierarchy is needed.
+the held trunks (runs/run7_trunk_drops.rst, section 8). The synthesized
+netlist carries every RTL register under its own name, and the sign-off
+command's rtl check passed in run 11 (runs/run11_release.rst, sections 2
+to 4). The router's check over the routed database runs in tiles within
+7.2 GB, and all of its markers but the mended pair lie on the edges of its
+own windows, where the layout has metal (runs/router_markers.rst).
+Release 1.0 is 37d5ec2. The design is one level, so no flat timing across
+a hierarchy is needed.
 
 Open:
 
-- The block is not signed off: the sign-off run ends `SIGNOFF OPEN` on
-  rtl. The sign-off command's RTL-to-netlist check reports one output
-  (ib_tx_desc_data[12]) unmatched and 662 registers as differing, again
-  in run 10. The evidence points at the command's pairing of registers
-  that synthesis merged (bits 12 and 14 carry the same CE flag, and the
-  netlist drives both outputs from one flip-flop) or packed (the event
-  increments), so both are 'tool:' rows. `make rtl-sim-equiv`, the
-  project's own random-simulation comparison of the RTL with the
-  synthesized netlist, stands in for them (verification plan, section 9):
-  768 runs of 100,000 cycles from random start states showed no
-  difference on the netlists of runs 6, 8 and 10, and the check rejects
-  an inverted output bit and an inverted register next state. It is
-  random simulation, not a proof.
-- The margins are thin: setup +0.6 ps at SS, hold +2.2 ps at FF, and the
-  worst slew 0.3198 ns against 0.32 at an ICG's SE pin at FF.
+- The block is not signed off. Release 1.0 ends `SIGNOFF OPEN` on rtl,
+  whose two 'tool:' rows came from a netlist that did not carry the RTL's
+  register names and encodings; they are removed, since rtl passes on
+  the new netlist. Run 11 ends `SIGNOFF FAIL` on routing, drc and clocks
+  (section 6 of its record). The corrected corner repair and the copied
+  clock gates were tried on run 11's databases only, and the next
+  clean-checkout run must show them in sign-off.
+- The synthesized netlist depends on the checkout's folder and on Yosys's
+  log level: one commit gave 61,933, 62,066 and 61,587 cells, with the
+  same flip-flops (runs/run11_release.rst, section 2). A run repeats
+  exactly only in the same folder.
+- Hold at FF was met by only 0.06 ps in run 11 (+2.2 ps in run 10).
+- In run 11 the timing model's check at SS missed its 5 ps limit by 2.2
+  ps on ib_rx_desc_data[42] (runs/run11_release.rst, section 9), so
+  `make handoff` failed there; the cause was not looked into.
+- The margins of release 1.0 are thin: setup +0.6 ps at SS, hold +2.2
+  ps at FF, and the worst slew 0.3198 ns against 0.32 at an ICG's SE pin
+  at FF.
 - The hold buffers (10,734 in run 10) sit mostly on scan hops whose skew
   is near zero (10,175 of 10,911 in run 5, runs/run5_clock_breakdown.rst).
   A hold margin by endpoint class on global routes gave 10,297 buffers
@@ -215,9 +227,10 @@ Open:
   database, so routing must not follow it in the same session. A
   three-session ECO routed clean on a small ASAP7 block but has not been
   run on the slice, so the ECO stage still only swaps threshold voltages.
-- The corner repair runs the router's check over the whole die, which
-  took 4 minutes and 36 GB at its peak on run 9's database, more than the
-  full routing pass (31 GB).
+- The router's check in tiles takes 13 minutes at 6 threads, against 4
+  minutes for one box over the die, and why the check misses metal at
+  its window edges was not found, since the router's source is not on
+  the machine.
 - Three mutants survive the bench. The test plan (section 8) gives the
   reason that no port shows each of them.
 - CI stops at global placement, where the floorplan check cannot judge
