@@ -39,5 +39,8 @@ close $handle
 if {$region ne ""} {
   set_thread_count $::env(THREADS)
   read_db $build/5_2_route.odb
-  puts "route: [trunk_drops_corners_again $region $build/reports/5_2_corners_after.rpt] markers of the router's check in the mended region"
+  if {[info exists ::env(CORNERS_PATCH)]} {
+    source $::env(CORNERS_PATCH)
+  }
+  puts "route: [trunk_drops_corners_again $region $build/reports/5_2_corners_before.rpt $build/reports/5_2_corners_after.rpt] markers of the router's check in the mended region"
 }

@@ -1092,9 +1092,23 @@ proc trunk_drops_write_stack {vias net x y bottom} {
 # the report. A line that is not understood stops the stage.
 proc trunk_drops_markers {box report} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
   file delete $report
   drt::check_drc -box $box -output_file $report -marker_name trunk_drops
+  set markers [trunk_drops_read_markers $report]
+  set category [$block findMarkerCategory trunk_drops]
+  if {$category ne "NULL" && [$category getMarkerCount] != [llength $markers]} {
+    error "trunk drops: $report lists [llength $markers] markers, the router [$category getMarkerCount]"
+  }
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  return $markers
+}
+
+# Markers of a report in the router's format, as
+# {type sources layer x1 y1 x2 y2 text}.
+proc trunk_drops_read_markers {report} {
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
   set markers {}
   set type    ""
   set srcs    {}
@@ -1126,13 +1140,6 @@ proc trunk_drops_markers {box report} {
     }
   }
   close $handle
-  set category [$block findMarkerCategory trunk_drops]
-  if {$category ne "NULL" && [$category getMarkerCount] != [llength $markers]} {
-    error "trunk drops: $report lists [llength $markers] markers, the router [$category getMarkerCount]"
-  }
-  if {$category ne "NULL"} {
-    odb::dbMarkerCategory_destroy $category
-  }
   return $markers
 }
 
@@ -1592,11 +1599,13 @@ proc trunk_drops_corners {report classes} {
   lassign [trunk_drops_tiles $report] markers grid
   trunk_drops_classes $markers $grid $trunks $classes
   puts "trunk drops: [llength $markers] markers of the router's check on the restored database"
+  set reach   [expr {$::trunk_drops_edge_reach * [$block getDbUnitsPerMicron] / 1000}]
   set region  {}
   set fixed   0
   set unmended {}
   foreach marker $markers {
     lassign $marker type srcs layer x1 y1 x2 y2
+    set inside [expr {[trunk_drops_edge_distance $marker $grid] > $reach}]
     set own   {}
     set other {}
     foreach name $srcs {
@@ -1608,9 +1617,13 @@ proc trunk_drops_corners {report classes} {
     }
     set mended 0
     if {[llength $other] > 0} {
-      puts "trunk drops: marker $type on $layer at $x1 $y1 $x2 $y2: $srcs"
+      puts "trunk drops: marker $type on $layer at $x1 $y1 $x2 $y2 [expr {$inside ? "inside" : "at a window edge"}]: $srcs"
     }
-    if {$type eq "Corner Spacing" && [llength $own] == 1 && [llength $other] == 1 \
+
+    # Only a pair inside a window is mended. A marker at a window edge is
+    # the check's own (the class table), and in run 12 one on M3 stood
+    # unchanged after its line end had been drawn past the trunk's corner.
+    if {$inside && $type eq "Corner Spacing" && [llength $own] == 1 && [llength $other] == 1 \
           && ![string match other:* [lindex $own 0]]} {
       set mended [trunk_drops_corner_extend [$block findNet [lindex $own 0]] [dict get $trunks [lindex $other 0]] \
                     $layer [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
@@ -1634,9 +1647,9 @@ proc trunk_drops_corners {report classes} {
   return [list [llength $unmended] $region]
 }
 
-# Markers in the mended region, on the written database. There must be
-# none.
-proc trunk_drops_corners_again {region report} {
+# Markers in the mended region, on the written database. Only markers that
+# the check found there before the repair, at a window edge, may stand.
+proc trunk_drops_corners_again {region before report} {
   # grown to whole windows of the check, as the tiles are
   set block [ord::get_db_block]
   set die   [$block getDieArea]
@@ -1650,14 +1663,27 @@ proc trunk_drops_corners_again {region report} {
                    [expr {max($yo + ($y1 - $yo) / $yw * $yw, [$die yMin])}] \
                    [expr {min($xo + ($x2 - $xo + $xw - 1) / $xw * $xw, [$die xMax])}] \
                    [expr {min($yo + ($y2 - $yo + $yw - 1) / $yw * $yw, [$die yMax])}]]
-  set again [trunk_drops_markers $region $report]
-  foreach marker $again {
-    puts "trunk drops: marker after the repair: [lrange $marker 0 6]"
+  set known {}
+  foreach marker [trunk_drops_read_markers $before] {
+    dict set known [lrange $marker 0 6] 1
   }
+  set reach [expr {$::trunk_drops_edge_reach * [$block getDbUnitsPerMicron] / 1000}]
+  set grid  [list $xo $xw $yo $yw]
+  set left  0
+  foreach marker [trunk_drops_markers $region $report] {
+    set inside [expr {[trunk_drops_edge_distance $marker $grid] > $reach}]
+    if {$inside || ![dict exists $known [lrange $marker 0 6]]} {
+      puts "trunk drops: marker after the repair: [lrange $marker 0 6]"
+      incr left
+    } else {
+      puts "trunk drops: window-edge marker as before the repair: [lrange $marker 0 6]"
+    }
+  }
+
   # A repair that leaves a marker stops the stage. In run 11 a drawn line
   # end met another net's 32 nm ahead, and sign-off failed on it.
-  if {[llength $again] > 0} {
-    error "trunk drops: the corner repair left [llength $again] markers in $report"
+  if {$left > 0} {
+    error "trunk drops: the corner repair left $left markers in $report"
   }
   return 0
 }
