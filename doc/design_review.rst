@@ -342,4 +342,18 @@ The following table lists every finding.
        centroid, driven without tree buffers, and the clock stage delays
        the copy's branch to the mean like any early gate.
      - run 11 (runs/run11_release.rst, section 7); the copy tried on run
-       11's placement up to global route
+       11's placement up to global route; run 12
+       (runs/run12_release.rst, sections 2 and 5)
+   * - DW-18
+     - The corner repair drew a line end for a Corner Spacing marker that
+       lay on a window edge of the router's check. The marker stood
+       unchanged afterwards, since the check does not see all the metal
+       there, and the region check stopped the route stage on it and on
+       another edge marker that the check of the die had found too.
+     - serious
+     - Only pairs inside a window are mended, and the region check stops
+       only on a marker inside a window or one that the check of the die
+       did not find.
+     - run 12 (runs/run12_release.rst, section 4); the corrected stage on
+       run 12's restored database;
+       tests/cases/corners_again_new_marker.tcl

@@ -275,7 +275,11 @@ A case is run as ``BUILD=<folder with 5_2_restored.odb> THREADS=4
 CORNERS_PATCH=tests/cases/<case>.tcl openroad -no_init -exit
 flow/tcl/5_2_corners.tcl``. The first version of the second case changed
 only the first marker of the tile's report, which lay in the halo and was
-dropped, so the stage passed; the case now changes every marker.
+dropped, so the stage passed; the case now changes every marker. A
+third case, corners_again_new_marker.tcl, belongs to the check of the
+mended region that 5_2_route.tcl runs after the repair. It drops one
+marker from the list of the check of the die, so that the region check
+finds it anew and stops (runs/run12_release.rst, section 4).
 
 6 Not run or not settled
 ========================
@@ -291,5 +295,7 @@ dropped, so the stage passed; the case now changes every marker.
 - The five one-source markers that do not lie on metal in the GDS (two
   M1 Metal Spacing, two Corner Spacing and one EolKeepOut on M2) were not
   looked at one by one. All five lie at a window edge.
-- The check of the mended region in 5_2_route.tcl still runs in a box
-  that is not on the window grid. It read 0 markers in run 10 and here.
+- The check of the mended region in 5_2_route.tcl ran in a box that was
+  not on the window grid up to run 11. It read 0 markers in run 10 and
+  here. It now runs on whole windows (2a221e1) and lets stand only the
+  window-edge markers that the check of the die found (713bcb3).

@@ -14,21 +14,23 @@ both modes at SS, TT and FF. Overflow is the global router's, DRC the
 detailed router's count and the sign-off DRC deck's verdict. Area is the
 instance area (cells, taps and the twelve macros).
 
-=====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
-Run    Commit    Stage reached       WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area um2   Record
-=====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
-run1   16cf862   global placement    -274      -111,862   --    --        --   25,445     run1_first_placement.rst
-run2   7b00d86   detailed placement  +0.97     0          --    --        --   26,712     run2_placed.rst
-run3   4ba2e50   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
-run4   23265d6   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run4_clean_checkout.rst
-run5   4071d0d   GDS, sign-off       +0.6      0          +6.0  0         0    28,178     run5_timing_closure.rst
-run6   e9ef47d   GDS, sign-off       +0.4      0          +3.9  0         0    28,163     run6_leaf_drivers.rst
-run7   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run7_trunk_drops.rst
-run8   dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run8_clean_checkout.rst
-run9   1340555   GDS, sign-off       +0.6      0          +2.2  0         0/F  28,166     run7_trunk_drops.rst
-run10  37d5ec2   GDS, sign-off       +0.6      0          +2.2  0         0    28,166     run10_release.rst
-run11  7fe2557   GDS, sign-off       +5.1      0          +0.1  0         0/F  28,197     run11_release.rst
-=====  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
+======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
+Run     Commit    Stage reached       WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area um2   Record
+======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
+run1    16cf862   global placement    -274      -111,862   --    --        --   25,445     run1_first_placement.rst
+run2    7b00d86   detailed placement  +0.97     0          --    --        --   26,712     run2_placed.rst
+run3    4ba2e50   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run3_first_full_pass.rst
+run4    23265d6   GDS, sign-off       -170      -140,800   -76   0         0    27,834     run4_clean_checkout.rst
+run5    4071d0d   GDS, sign-off       +0.6      0          +6.0  0         0    28,178     run5_timing_closure.rst
+run6    e9ef47d   GDS, sign-off       +0.4      0          +3.9  0         0    28,163     run6_leaf_drivers.rst
+run7    dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run7_trunk_drops.rst
+run8    dc89596   GDS, sign-off       +0.7      0          +3.7  0         0/F  28,163     run8_clean_checkout.rst
+run9    1340555   GDS, sign-off       +0.6      0          +2.2  0         0/F  28,166     run7_trunk_drops.rst
+run10   37d5ec2   GDS, sign-off       +0.6      0          +2.2  0         0    28,166     run10_release.rst
+run11   7fe2557   GDS, sign-off       +5.1      0          +0.1  0         0/F  28,197     run11_release.rst
+run12   16ad2f8   detailed route      -5.3      -8.7       --    0         0    --         run12_release.rst
+run12c  713bcb3   GDS, sign-off       +1.0      0          -1.2  0         0    28,200     run12_release.rst
+======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
 3 is the first to reach GDS and the whole sign-off run. Its area is
@@ -53,7 +55,14 @@ Run 11 is ``make signoff`` from a clean checkout of 7fe2557, with the
 netlist that keeps every RTL register's name and encoding and the router's
 check in tiles: rtl passes, but routing and the DRC deck fail (F) on one
 line end that the corner repair drew, and the clock check on two E2I port
-registers, so no release came from it.
+registers, so no release came from it. Run 12 is ``make signoff`` from a
+clean checkout of 16ad2f8, which carries the fixes for both. It stopped in
+the route stage's corner repair, after the detailed router's 0 violations,
+and its WNS and TNS are those of global route. Run 12c is the same folder
+checked out at 713bcb3, which corrects the corner repair, and continued
+from run 12's detailed route through sign-off. It is not a clean-checkout
+run. Its sign-off run fails only on hold at FF (one scan hop) and on the
+slew limit at FF on one net.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

@@ -20,19 +20,26 @@ the south band.
 off.** Release 1.0 (run 10, runs/run10_release.rst) ends `SIGNOFF OPEN`
 on rtl. Since then the synthesized netlist keeps every flip-flop under its
 RTL register's name and encoding, E2I holds CE once (specification,
-section 9), and the route stage runs the router's check in tiles at 7.2
-GB and classes its markers (runs/router_markers.rst). Run 11, `make
-signoff` from a clean checkout of 7fe2557 (runs/run11_release.rst), is
-the first run in which rtl passes, but it ends `SIGNOFF FAIL` on three
-checks, so no release 1.1 came from it. Routing and the DRC deck failed on
-one M6 line end that the corner repair drew 32 nm before another net's,
-and the clock check on two E2I intake registers clocked 51.2 ps after the
-port registers' mean (47.1 allowed). Both causes are fixed in the scripts
-after run 11 and tried on its databases, but no full run has checked the
-fixes yet. Only `SIGNOFF PASS` counts as signed off. The RTL was frozen at
-6b8cf61 and has changed twice since (71fa4ab, 9ec861f). The table below
-gives release 1.0's figures from run 10 (scripts of 37d5ec2, RTL of
-71fa4ab) unless a row says otherwise, and run 11 section 6 gives its own.
+section 9), and the route stage runs the router's check in tiles at 7.6
+GB and classes its markers (runs/router_markers.rst). Run 11, from a
+clean checkout of 7fe2557 (runs/run11_release.rst), is the first in which
+rtl passes, and it failed on a line end drawn by the corner repair and on
+two E2I registers far from their clock gate. Run 12, `make signoff` from a
+clean checkout of 16ad2f8 with fixes for both (runs/run12_release.rst),
+stopped in the route stage, because the corner repair drew a line end for
+a marker on a window edge of the router's check, where the check does not
+see all the metal, and its region check then stopped on that marker. The
+repair now mends only pairs inside a window (713bcb3). Run 12's folder
+went on at 713bcb3 from its own detailed route, which is not a
+clean-checkout run: its sign-off run ends `SIGNOFF FAIL` on slack and
+electrical only, hold at FF by 1.2 ps at one scan hop and the slew limit
+at FF on one net of 80 loads (0.3299 ns against 0.32), while rtl,
+routing, DRC and the clock check (37.7 ps against 47.1) pass. So no
+release 1.1 came from it either. Only `SIGNOFF PASS` counts as signed
+off. The RTL was frozen at 6b8cf61 and has changed twice since (71fa4ab,
+9ec861f). The table below gives release 1.0's figures from run 10
+(scripts of 37d5ec2, RTL of 71fa4ab) unless a row says otherwise, and
+run 12 section 5 gives the figures of the continued run.
 
 ## Targets and results
 
@@ -133,9 +140,10 @@ database, the GDS and the sign-off parasitics. The integration notes
 were built from run 10, the clean-checkout run of 37d5ec2
 (runs/handoff_run10.rst). Release 1.0 is not signed off, because rtl
 stays open on two rows whose cause lay in its netlist (runs/run11_release.rst,
-section 2), and the views are handed over with that check open. Run 11
-built the views again, but no release came from it and they are not
-handed over.
+section 2), and the views are handed over with that check open. Runs 11
+and 12c built the views again, but no release came from them and they are
+not handed over. In both, the timing model's check failed at SS on one
+input (runs/run12_release.rst, section 5).
 
 | View | File |
 |---|---|
@@ -187,10 +195,13 @@ trunk wire runs below M6, and the route stage mends corner spacing between
 regular line ends and trunk wires, which the router does not keep against
 the held trunks (runs/run7_trunk_drops.rst, section 8). The synthesized
 netlist carries every RTL register under its own name, and the sign-off
-command's rtl check passed in run 11 (runs/run11_release.rst, sections 2
-to 4). The router's check over the routed database runs in tiles within
-7.2 GB, and all of its markers but the mended pair lie on the edges of its
-own windows, where the layout has metal (runs/router_markers.rst).
+command's rtl check passed in runs 11 and 12 (runs/run11_release.rst,
+sections 2 to 4). The router's check over the routed database runs in
+tiles within 7.6 GB, and all of its markers but run 11's mended pair lie
+on the edges of its own windows, where the layout has metal
+(runs/router_markers.rst; 916 of 916 in run 12). Registers far from the
+rest of their clock gate's get a copy of the gate, which brought the
+port-register spread from 51.2 ps to 37.7 ps (run 12).
 Release 1.0 is 37d5ec2. The design is one level, so no flat timing across
 a hierarchy is needed.
 
@@ -199,18 +210,26 @@ Open:
 - The block is not signed off. Release 1.0 ends `SIGNOFF OPEN` on rtl,
   whose two 'tool:' rows came from a netlist that did not carry the RTL's
   register names and encodings; they are removed, since rtl passes on
-  the new netlist. Run 11 ends `SIGNOFF FAIL` on routing, drc and clocks
-  (section 6 of its record). The corrected corner repair and the copied
-  clock gates were tried on run 11's databases only, and the next
-  clean-checkout run must show them in sign-off.
-- The synthesized netlist depends on the checkout's folder and on Yosys's
-  log level: one commit gave 61,933, 62,066 and 61,587 cells, with the
-  same flip-flops (runs/run11_release.rst, section 2). A run repeats
-  exactly only in the same folder.
-- Hold at FF was met by only 0.06 ps in run 11 (+2.2 ps in run 10).
-- In run 11 the timing model's check at SS missed its 5 ps limit by 2.2
-  ps on ib_rx_desc_data[42] (runs/run11_release.rst, section 9), so
-  `make handoff` failed there; the cause was not looked into.
+  the new netlist. Run 12 stopped in the route stage, and its folder,
+  continued at 713bcb3 from its detailed route, ends `SIGNOFF FAIL` on
+  two new misses at FF (runs/run12_release.rst, section 5). Hold misses
+  by 1.2 ps on the scan hop `g_bank[0].u_bank.g_slot[9].row[48]` to
+  `g_slot[2].row[48]`, and the 80 counter inputs on `net10563`, driven
+  by the placement repair's BUFx8 `place10565`, read up to 0.3299 ns of
+  slew against 0.32 at FF (0.3194 ns at SS). Neither is fixed, and the
+  corner stage of 713bcb3 has not run in a clean checkout.
+- The synthesized netlist depends on the checkout's folder: three
+  checkouts whose folder paths have the same length gave 61,587 cells,
+  one 10 characters shorter 61,776, and with every source path cut to
+  `rtl/` the netlists still differed before ABC, in the order of their
+  wires (runs/run12_release.rst, section 3). No pass was found to be the
+  cause. A run repeats exactly only in a folder path of the same length.
+- The timing model's check at SS misses its 5 ps limit on
+  ib_rx_desc_data[42], by 2.2 ps in run 11 and 2.1 ps in run 12c, with
+  setup optimistic and hold pessimistic by about the same amount
+  (runs/run12_release.rst, section 5), so `make handoff` fails there. The
+  views are written one corner to a session and without input drivers;
+  the cause was not found.
 - The margins of release 1.0 are thin: setup +0.6 ps at SS, hold +2.2
   ps at FF, and the worst slew 0.3198 ns against 0.32 at an ICG's SE pin
   at FF.
