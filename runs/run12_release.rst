@@ -89,8 +89,8 @@ The order of objects in Yosys's passes therefore follows more than the
 text that it reads, apparently the lengths of strings that the session
 holds, such as its paths and environment. Three checkouts whose folder
 paths have the same length gave the same netlist. No pass was found to
-be the cause, and the flow is unchanged, so a run repeats exactly only in
-a folder path of the same length.
+be the cause, and the flow is unchanged, so a run in a folder path of
+another length cannot be expected to repeat another's netlist.
 
 4 The route stage's stop
 ========================

@@ -201,7 +201,7 @@ tiles within 7.6 GB, and all of its markers but run 11's mended pair lie
 on the edges of its own windows, where the layout has metal
 (runs/router_markers.rst; 916 of 916 in run 12). Registers far from the
 rest of their clock gate's get a copy of the gate, which brought the
-port-register spread from 51.2 ps to 37.7 ps (run 12).
+port-register spread from 51.2 ps to 37.7 ps (run 12c).
 Release 1.0 is 37d5ec2. The design is one level, so no flat timing across
 a hierarchy is needed.
 
@@ -223,7 +223,8 @@ Open:
   one 10 characters shorter 61,776, and with every source path cut to
   `rtl/` the netlists still differed before ABC, in the order of their
   wires (runs/run12_release.rst, section 3). No pass was found to be the
-  cause. A run repeats exactly only in a folder path of the same length.
+  cause, so a run in a folder path of another length cannot be expected
+  to repeat another's netlist.
 - The timing model's check at SS misses its 5 ps limit on
   ib_rx_desc_data[42], by 2.2 ps in run 11 and 2.1 ps in run 12c, with
   setup optimistic and hold pessimistic by about the same amount
