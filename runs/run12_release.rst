@@ -251,7 +251,10 @@ passed at TT (worst +4.1 ps) and FF (+2.5 ps) and failed at SS, as in run
 Setup reads optimistic and hold pessimistic by about the same amount, so
 the view puts this input's data about 6 to 7 ps earlier than flat timing
 does. The port lies on the east edge at y 63.0 um, and its net runs to a
-single repair buffer (``wire556``, BUFx6f) at x 271.6 um, y 44.8 um. Why
+single repair buffer (``wire556``, BUFx6f) at x 271.6 um, y 44.8 um. The
+view gives the pin 5.02 fF, against 0.95 fF for ``ib_rx_desc_data[0]``,
+which reads +4.3 ps on its setup rise arc, so the error grows with the
+port's wire. Why
 the view misses it was not looked into further in this session. The views
 are written one corner to a session, and from an SDC without the input
 drivers, so neither of those is the cause. No views of this run are
