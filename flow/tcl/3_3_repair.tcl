@@ -20,6 +20,49 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# An input whose net already ends on one buffer gets no port buffer, and
+# global placement has put that buffer where its loads pull it: in run 12
+# ib_rx_desc_data[42] ran 18 um from the east edge to such a buffer, and
+# its timing view read setup 7.1 ps off flat timing at SS, where the
+# check's tolerance is 5 ps; 19 input loads lay over 5 um from their port
+# after legalization, the farthest 127 um. Every input net that ends on a
+# single buffer, port buffers included, has that buffer moved next to its
+# port, for the detailed placement of the next stage to legalize. On run
+# 12's scan netlist that moved 251 buffers, left no input load over 5 um
+# from its port, and left placed setup at SS unchanged (-4.6 ps).
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
 # ----------------------------------------------------------------------------
 # Reset delay
 # ----------------------------------------------------------------------------
@@ -76,6 +119,7 @@ foreach tie [$block getInsts] {
   }
 }
 puts "placed: $ties tie cells added, one for each constant load"
+puts "placed: [place_port_buffers] input port buffers moved next to their ports"
 
 # ----------------------------------------------------------------------------
 # Repair

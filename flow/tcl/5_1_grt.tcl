@@ -128,6 +128,14 @@ puts [format "grt: %d port registers of %d delayed, clk_core mean %.1f ps at SS"
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 50
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+# Timing repair resizes and swaps the loads of nets that design repair has
+# already judged, and keeps no slew margin of its own. In run 12 the BUFx8
+# net of 80 loads in the register port's counters read 273 ps here after
+# both repairs, past the 224 ps that the margin above allows, and 330 ps
+# against 320 extracted at FF. Design repair then runs once more; on run 12's global routes it
+# found 3 slew misses on 2 nets, that net among them (75 ps after), and
+# left setup and hold unchanged.
+repair_design -slew_margin 30 -cap_margin 10
 puts "grt: [trunk_drops_place] trunk pins without a stack after repair"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
 
