@@ -357,3 +357,36 @@ The following table lists every finding.
      - run 12 (runs/run12_release.rst, section 4); the corrected stage on
        run 12's restored database;
        tests/cases/corners_again_new_marker.tcl
+   * - DW-19
+     - One scan hop between two bank slots had 20 ps of hold on global
+       routes and -1.2 ps at FF sign-off (run 12c): the routed clock of the
+       capturing slot's branch came 19 ps later than its estimate. Nothing
+       in the flow mended hold after routing.
+     - serious
+     - The routed ECO moves the cells of each path under 3 ps of hold at
+       FF, the launching register included, one threshold voltage slower,
+       keeping a swap only where setup and hold stay; no wire moves.
+     - the ECO on run 12c's routed database (6 swaps, hold -2.5 to
+       +3.1 ps in the stage, sign-off of that database in
+       runs/run12_release.rst, section 7); the release run (pending)
+   * - DW-20
+     - A BUFx8 net of 80 loads in the register port's counters read
+       273 ps of slew on global routes after timing repair, which keeps no
+       slew margin, and 330 ps against 320 at FF sign-off (run 12c).
+     - serious
+     - Design repair runs again after setup and hold repair on global
+       routes.
+     - the second repair on run 12's global routes (net at 75 ps,
+       runs/run12_release.rst, section 7); the release run (pending)
+   * - DW-21
+     - An input whose net ended on one buffer before the port buffers were
+       added got none, and its buffer stood where placement pulled it: 19
+       input loads over 5 um from their port, up to 127 um. The SS timing
+       view of ib_rx_desc_data[42] missed flat timing by 7.1 ps (tolerance
+       5 ps).
+     - moderate
+     - Every input net that ends on a single buffer has it moved next to
+       its port before legalization.
+     - the placement stages on run 12's scan netlist (no load over 5 um,
+       runs/run12_release.rst, section 7); the release run's timing
+       views (pending)

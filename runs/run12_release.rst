@@ -254,27 +254,75 @@ does. The port lies on the east edge at y 63.0 um, and its net runs to a
 single repair buffer (``wire556``, BUFx6f) at x 271.6 um, y 44.8 um. The
 view gives the pin 5.02 fF, against 0.95 fF for ``ib_rx_desc_data[0]``,
 which reads +4.3 ps on its setup rise arc, so the error grows with the
-port's wire. Why
-the view misses it was not looked into further in this session. The views
+port's wire. Section 7 gives why that wire is long. The views
 are written one corner to a session, and from an SDC without the input
 drivers, so neither of those is the cause. No views of this run are
 handed over.
 
-6 What is open
+7 Causes of the three misses, and their fixes
+=============================================
+
+Each miss of section 5 was traced on run 12's databases, and each fix
+was tried on them before the next clean-checkout run (commit c036eba).
+
+**Hold at FF.** On global routes the scan hop from
+``g_bank[0].u_bank.g_slot[9].row[48]_reg`` to
+``g_slot[2].row[48]_reg/SI`` read +20.4 ps at FF (5_1_grt.odb, the
+stage's own timer). Launch arrival is the same on routed wires (203.5 ps
+estimated, 204.0 ps at sign-off), while the capture clock arrives 19 ps
+later (260.3 against 279.2 ps): the routed clock of that slot's branch,
+behind a repair buffer on the gated clock (``wire12897``), is slower than
+the estimate. The routed ECO now moves the cells of every path under 3 ps
+of hold at FF one threshold voltage slower. Run on run 12c's routed
+database with the scripts of c036eba, the stage swapped 62 cells faster
+for setup (-7.8 to +3.0 ps, 2 ps margin) and 6 slower for hold (four
+launching flip-flops to RVT and two inverters), and read hold -2.5 to
++3.1 ps, in 4 min 30 s. The sign-off command's slack and electrical checks
+(``--only slack,electrical``) on that database read
+``PASS slack 36 of 36``, setup +3.014 ps at SS, hold +5.429 ps.
+
+**Slew at FF.** ``net10563`` read 273 ps at its far loads on run 12's
+global routes after both timing repairs, past the 224 ps that design
+repair's 30% margin allows; design repair runs before timing repair, and
+timing repair keeps no slew margin. Run once more on those global routes,
+design repair found 3 slew misses on 2 nets, took the far loads of that
+net to 75 ps, and left setup (-4.8 ps) and hold (+19.9 ps) unchanged. The
+route stage now runs it after timing repair. The ECO's own slew step does
+not see this net: the stage's extraction, one model for both corners,
+read no pin over the limit, and the same sign-off run above still failed
+``electrical`` on these 17 pins at FF (0.3299 ns), since the database was
+routed before the fix. A stronger driver alone does not suffice either:
+in a trial on sign-off's FF parasitics, BUFx8 in SLVT (same footprint)
+left the worst pin at 327 ps, and BUFx12f in SLVT, a wider cell, at
+319 ps.
+
+**Timing view at SS.** ``ib_rx_desc_data[42]`` and 18 other input loads
+lay over 5 um from their port after legalization, the farthest 127 um
+(``ib_rx_desc_data[34]``). Their nets already ended on one buffer when
+the port buffers were added (``wire556`` existed at scan stitching), so
+they got no port buffer, and placement had put that buffer near its
+loads. The placement repair stage now moves every input net's single
+buffer next to its port. On run 12's scan netlist it moved 251 buffers;
+after legalization no input load with up to four loads lay over 5 um
+from its port (the farthest 4.0 um, ``rst_core_n``), the maximum
+displacement stayed 17.7 um, and placed setup at SS was unchanged
+(-4.6 ps, TNS -43.8 ps).
+
+8 What is open
 ==============
 
 * The block is not signed off, and release 1.1 was not made. The
   corrected corner stage has run only on run 12's restored database, and
   the next ``make signoff`` from a clean checkout must show it.
-* Hold at FF misses by 1.2 ps on one scan hop (section 5). The ECO stage
-  read -2.5 ps there before extraction and changes only threshold
-  voltages for setup, so nothing in the flow mends a hold miss after
-  routing.
-* The slew limit at FF is missed on the 80 loads of ``net10563``
-  (section 5). The repair on global routes keeps a 30% slew margin, and
-  the routed net still came out 3% over at FF.
+* Hold at FF misses by 1.2 ps on one scan hop, and the slew limit at FF
+  on the 80 loads of ``net10563`` (section 5). Section 7 gives the fixes;
+  the hold fix passed sign-off's slack check on this run's database, the
+  slew fix was tried only on global routes.
+* The ECO's slew step reads the stage's own extraction, which saw no pin
+  over the limit where sign-off at FF saw 17.
 * Setup at SS is met by 0.96 ps, against +5.1 ps in run 11.
 * The netlist depends on the checkout's folder (section 3), and no pass
   was found to be the cause.
 * The timing model's check at SS misses its 5 ps limit by 2.1 ps on
-  ``ib_rx_desc_data[42]`` (section 5), so ``make handoff`` fails.
+  ``ib_rx_desc_data[42]`` (section 5), so ``make handoff`` fails. The fix
+  of section 7 was tried only up to placement.
