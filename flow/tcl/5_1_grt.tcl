@@ -137,10 +137,10 @@ repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 # left setup and hold unchanged. The scan_en and test_mode nets are
 # constants under case analysis, which design repair skips, and only the
 # placement repair had judged them, on placement parasitics: in run 13 a
-# BUFx24 net of 64 SE pins read 290 ps here and 323 ps against 320
-# extracted at FF. This repair runs with the case analysis lifted; on run
-# 13's global routes it found 20 slew misses on 19 nets and took those
-# pins to 130 ps, with setup and hold unchanged.
+# BUFx24 net of 64 loads, 63 of them SE pins, read 290 ps here and 323 ps
+# against 320 extracted at FF. This repair runs with the case analysis
+# lifted; on run 13's global routes it found 20 slew misses on 19 nets and
+# took those pins to 130 ps, with setup and hold unchanged.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
