@@ -368,7 +368,8 @@ The following table lists every finding.
        keeping a swap only where setup and hold stay; no wire moves.
      - the ECO on run 12c's routed database (6 swaps, hold -2.5 to
        +3.1 ps in the stage, sign-off of that database in
-       runs/run12_release.rst, section 7); the release run (pending)
+       runs/run12_release.rst, section 7); run 13 (12 swaps, hold
+       +4.3 ps at FF, runs/run13_release.rst, sections 2 and 3)
    * - DW-20
      - A BUFx8 net of 80 loads in the register port's counters read
        273 ps of slew on global routes after timing repair, which keeps no
@@ -377,7 +378,9 @@ The following table lists every finding.
      - Design repair runs again after setup and hold repair on global
        routes.
      - the second repair on run 12's global routes (net at 75 ps,
-       runs/run12_release.rst, section 7); the release run (pending)
+       runs/run12_release.rst, section 7); run 13 (its only slew miss
+       lies on the scan enable's tree, DW-22; runs/run13_release.rst,
+       sections 3 and 4)
    * - DW-21
      - An input whose net ended on one buffer before the port buffers were
        added got none, and its buffer stood where placement pulled it: 19
@@ -390,3 +393,15 @@ The following table lists every finding.
      - the placement stages on run 12's scan netlist (no load over 5 um,
        runs/run12_release.rst, section 7); the release run's timing
        views (pending)
+   * - DW-22
+     - The scan enable's tree is constant under case analysis, so only the
+       placement repair judged its slew, on placement parasitics. In run
+       13 a BUFx24 net of 63 SE pins read 290 ps on global routes and
+       0.3231 ns against 0.32 at FF sign-off; release 1.0's worst slew
+       (0.3198 ns at an ICG's SE pin) lay on the same tree.
+     - serious
+     - The last design repair on global routes runs with scan_en and
+       test_mode free of their case analysis.
+     - that repair on run 13's global routes (20 misses on 19 nets, the
+       pins at 130 ps, runs/run13_release.rst, section 4); not yet
+       routed

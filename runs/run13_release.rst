@@ -70,14 +70,27 @@ the first clean-checkout run in which the corrected corner stage ran.
 
 The routed ECO read setup -12.6 ps (TNS -136.0 ps) and hold -2.4 ps on
 its extraction, swapped 132 cells faster for setup (29 endpoints) and 12
-slower for hold (10 endpoints: 8 launching flip-flops, 4 logic cells),
+slower for hold (10 endpoints: 7 launching flip-flops, 5 logic cells),
 and ended at setup +2.4 ps and hold +3.1 ps. Its slew step read no pin
 over the limit.
+
+On the routed database every load of a data or reset input with up to
+four loads lies within 7 um of its port (the farthest 6.8 um, a reset
+delay buffer; hold buffers on the AXI write data at 5 to 6.5 um); the
+clock inputs' first buffers lie up to 43.9 um away, as the clock tree
+places them. Run 12 had 19 loads over 5 um, up to 127 um.
 
 3 Sign-off
 ==========
 
-Every check but electrical passed. The following table gives the
+Every check but electrical passed. The project's own checks that
+``make signoff`` runs after the command all passed: the rule report (0
+unpadded cells, 0 low trunk segments, 0 shapes on reserved tracks, 0
+unrouted nets), the design figures at SS and FF (every target met), scan
+shift, the four-state run, and the RTL comparison (768 random runs of
+100,000 clk_core cycles, no difference, 563 s); each of their bad inputs
+was rejected. ``make signoff`` ended with exit status 2 after 14,383 s,
+for the sign-off command's verdict alone. The following table gives the
 figures of the sign-off run (build/ccp_slice/signoff/report.json), and
 the instance count from the project's design figures at SS.
 
@@ -120,7 +133,15 @@ past the 224 ps that the 30% margin allows. Design repair there with
 the case analysis lifted found 20 slew misses on 19 nets, took these
 pins to 130 ps, and left setup (-5.0 ps) and hold (+19.9 ps) on the
 stage's timer unchanged. Commit 60dd0d9 runs the last design repair on
-global routes that way. It has not run through routing.
+global routes that way. The whole global-route stage of 60dd0d9, run
+again on this run's clock-tree database (4_3_repair.odb) in a scratch
+folder, had its last repair find 21 slew misses and add 21 buffers in 20
+nets, and ended at setup -5.5 ps (TNS -9.5 ps, against -14.5 ps in run
+13) and hold +19.9 ps. On its global routes, with the case analysis
+lifted, the four pins read 130 to 131 ps, and two pins stay over 224 ps:
+a hold buffer's output (HB4xp67, ``hold22525``) and the scan input that
+it drives, at 272 ps, which design repair leaves since the buffer's
+delay is what hold needs. The stage has not run through routing.
 
 The ECO's slew step did not see these pins, as in run 12: the stage's
 extraction, one model for both corners, read no pin over the limit.

@@ -30,6 +30,7 @@ run10   37d5ec2   GDS, sign-off       +0.6      0          +2.2  0         0    
 run11   7fe2557   GDS, sign-off       +5.1      0          +0.1  0         0/F  28,197     run11_release.rst
 run12   16ad2f8   detailed route      -5.3      -8.7       --    0         0    --         run12_release.rst
 run12c  713bcb3   GDS, sign-off       +1.0      0          -1.2  0         0    28,200     run12_release.rst
+run13   c036eba   GDS, sign-off       +2.4      0          +4.3  0         0    28,200     run13_release.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -62,7 +63,11 @@ and its WNS and TNS are those of global route. Run 12c is the same folder
 checked out at 713bcb3, which corrects the corner repair, and continued
 from run 12's detailed route through sign-off. It is not a clean-checkout
 run. Its sign-off run fails only on hold at FF (one scan hop) and on the
-slew limit at FF on one net.
+slew limit at FF on one net. Run 13 is ``make signoff`` and ``make
+handoff`` from a clean checkout of c036eba, which adds input port buffers
+at their ports, design repair after timing repair on global routes and
+hold swaps in the ECO. Its sign-off run fails only on the slew limit at
+FF, on 4 SE pins of one scan-enable net (0.3231 ns against 0.32).
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

@@ -21,25 +21,21 @@ off.** Release 1.0 (run 10, runs/run10_release.rst) ends `SIGNOFF OPEN`
 on rtl. Since then the synthesized netlist keeps every flip-flop under its
 RTL register's name and encoding, E2I holds CE once (specification,
 section 9), and the route stage runs the router's check in tiles at 7.6
-GB and classes its markers (runs/router_markers.rst). Run 11, from a
-clean checkout of 7fe2557 (runs/run11_release.rst), is the first in which
-rtl passes, and it failed on a line end drawn by the corner repair and on
-two E2I registers far from their clock gate. Run 12, `make signoff` from a
-clean checkout of 16ad2f8 with fixes for both (runs/run12_release.rst),
-stopped in the route stage, because the corner repair drew a line end for
-a marker on a window edge of the router's check, where the check does not
-see all the metal, and its region check then stopped on that marker. The
-repair now mends only pairs inside a window (713bcb3). Run 12's folder
-went on at 713bcb3 from its own detailed route, which is not a
-clean-checkout run: its sign-off run ends `SIGNOFF FAIL` on slack and
-electrical only, hold at FF by 1.2 ps at one scan hop and the slew limit
-at FF on one net of 80 loads (0.3299 ns against 0.32), while rtl,
-routing, DRC and the clock check (37.7 ps against 47.1) pass. So no
-release 1.1 came from it either. Only `SIGNOFF PASS` counts as signed
-off. The RTL was frozen at 6b8cf61 and has changed twice since (71fa4ab,
-9ec861f). The table below gives release 1.0's figures from run 10
-(scripts of 37d5ec2, RTL of 71fa4ab) unless a row says otherwise, and
-run 12 section 5 gives the figures of the continued run.
+GB and classes its markers (runs/router_markers.rst). Run 11 (clean
+checkout of 7fe2557) was the first in which rtl passes; runs 11 and 12
+then failed on the corner repair, two distant port registers, and hold
+and slew at FF (runs/run11_release.rst, runs/run12_release.rst). Run 13,
+`make signoff` from a clean checkout of c036eba (runs/run13_release.rst),
+reached every check and ends `SIGNOFF FAIL` on electrical only: four SE
+pins of one scan-enable net read 0.3231 ns of slew at FF against 0.32.
+Every other check passes, rtl, DRC, routing and slack among them (setup
++2.4 ps at SS, hold +4.3 ps at FF). The fix, a design repair of the scan
+enable's tree on global routes (60dd0d9), has run only on run 13's global
+routes, so no release 1.1 came from run 13 either. Only `SIGNOFF PASS`
+counts as signed off. The RTL was frozen at 6b8cf61 and has changed twice
+since (71fa4ab, 9ec861f). The table below gives release 1.0's figures
+from run 10 (scripts of 37d5ec2, RTL of 71fa4ab) unless a row says
+otherwise, and run 13 section 3 gives the figures of the latest run.
 
 ## Targets and results
 
@@ -187,21 +183,26 @@ Closed: specification and interface, review table, reference model, RTL
 line and branch coverage, scan shift and four-state runs, constraints for
 func and shift, and the flow from synthesis to GDS with clock trees,
 clock-gate balance, macro clocks, clk_axi balance, repair, routing, a
-threshold-voltage ECO on the routed database and fill, and the hand-off
-views. The bench's reset runs start from random states, and the four-state
+threshold-voltage ECO on the routed database for setup and hold, and
+fill, and the hand-off views. The bench's reset runs start from random states, and the four-state
 run carries traffic (test plan, sections 2 and 7). Clock trunks reach
 their cells by straight via stacks (specification, section 15), so no
 trunk wire runs below M6, and the route stage mends corner spacing between
 regular line ends and trunk wires, which the router does not keep against
 the held trunks (runs/run7_trunk_drops.rst, section 8). The synthesized
 netlist carries every RTL register under its own name, and the sign-off
-command's rtl check passed in runs 11 and 12 (runs/run11_release.rst,
+command's rtl check passed in runs 11, 12c and 13 (runs/run11_release.rst,
 sections 2 to 4). The router's check over the routed database runs in
 tiles within 7.6 GB, and all of its markers but run 11's mended pair lie
 on the edges of its own windows, where the layout has metal
-(runs/router_markers.rst; 916 of 916 in run 12). Registers far from the
+(runs/router_markers.rst; 916 of 916 in run 12, 873 of 873 in run 13). Registers far from the
 rest of their clock gate's get a copy of the gate, which brought the
-port-register spread from 51.2 ps to 37.7 ps (run 12c).
+port-register spread from 51.2 ps to 37.7 ps (run 12c; 37.2 ps in run
+13). The routed ECO mends small setup and hold misses by threshold-voltage
+swaps (runs/run12_release.rst, section 7), and each input's single
+buffer is placed next to its port: on run 13's routed database every
+load of a data or reset input lies within 7 um of its port (19 loads
+over 5 um, up to 127 um, in run 12).
 Release 1.0 is 37d5ec2. The design is one level, so no flat timing across
 a hierarchy is needed.
 
@@ -210,14 +211,17 @@ Open:
 - The block is not signed off. Release 1.0 ends `SIGNOFF OPEN` on rtl,
   whose two 'tool:' rows came from a netlist that did not carry the RTL's
   register names and encodings; they are removed, since rtl passes on
-  the new netlist. Run 12 stopped in the route stage, and its folder,
-  continued at 713bcb3 from its detailed route, ends `SIGNOFF FAIL` on
-  two new misses at FF (runs/run12_release.rst, section 5). Hold misses
-  by 1.2 ps on the scan hop `g_bank[0].u_bank.g_slot[9].row[48]` to
-  `g_slot[2].row[48]`, and the 80 counter inputs on `net10563`, driven
-  by the placement repair's BUFx8 `place10565`, read up to 0.3299 ns of
-  slew against 0.32 at FF (0.3194 ns at SS). Neither is fixed, and the
-  corner stage of 713bcb3 has not run in a clean checkout.
+  the new netlist. Run 13 ends `SIGNOFF FAIL` on electrical: the SE pins
+  of `g_bank[0].u_bank.s3_row[30]_reg`, `u_regs.g_param[0].value[0]_reg`,
+  `g_param[2].value[9]_reg` and `value[1]_reg`, on one BUFx24 net of the
+  scan enable's tree, read up to 0.3231 ns at FF against 0.32 (0.3083 ns
+  at SS). No design repair after placement judged that tree, since it is
+  constant under case analysis (runs/run13_release.rst, section 4). The
+  fix (60dd0d9) has not run through routing.
+- The routed ECO's slew step reads the stage's own extraction, one model
+  for both corners, which saw no pin over the limit in runs 12c and 13,
+  where sign-off at FF saw 17 and 4. Slew misses at FF are caught only on
+  global routes, with a 30% margin.
 - The synthesized netlist depends on the checkout's folder: three
   checkouts whose folder paths have the same length gave 61,587 cells,
   one 10 characters shorter 61,776, and with every source path cut to
@@ -231,9 +235,10 @@ Open:
   (runs/run12_release.rst, section 5), so `make handoff` fails there. The
   views are written one corner to a session and without input drivers;
   the cause was not found.
-- The margins of release 1.0 are thin: setup +0.6 ps at SS, hold +2.2
+- The margins are thin: release 1.0 had setup +0.6 ps at SS, hold +2.2
   ps at FF, and the worst slew 0.3198 ns against 0.32 at an ICG's SE pin
-  at FF.
+  at FF; run 13 has setup +2.4 ps and hold +4.3 ps, which the routed ECO
+  sets with margins of 2 and 3 ps.
 - The hold buffers (10,734 in run 10) sit mostly on scan hops whose skew
   is near zero (10,175 of 10,911 in run 5, runs/run5_clock_breakdown.rst).
   A hold margin by endpoint class on global routes gave 10,297 buffers
