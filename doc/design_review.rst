@@ -391,8 +391,10 @@ The following table lists every finding.
      - Every input net that ends on a single buffer has it moved next to
        its port before legalization.
      - the placement stages on run 12's scan netlist (no load over 5 um,
-       runs/run12_release.rst, section 7); the release run's timing
-       views (pending)
+       runs/run12_release.rst, section 7); run 13 (every data input's
+       load within 7 um; the SS view of ib_rx_desc_data[42] at +5.2 ps,
+       still over the tolerance, runs/run13_release.rst, sections 2
+       and 5)
    * - DW-22
      - The scan enable's tree is constant under case analysis, so only the
        placement repair judged its slew, on placement parasitics. In run

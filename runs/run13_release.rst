@@ -146,8 +146,47 @@ delay is what hold needs. The stage has not run through routing.
 The ECO's slew step did not see these pins, as in run 12: the stage's
 extraction, one model for both corners, read no pin over the limit.
 
-5 What is open
+5 Hand-off views
+================
+
+``make handoff`` followed in the same folder and ended with exit status 2
+after 984 s, on the timing model's check at SS. The abstract check passed
+(every reserved M6 and M7 track open in the abstract and empty in the
+GDS, 0 GDS shapes outside the abstract), and both its bad inputs were
+rejected. The views were written one corner to a session, from an SDC
+without input drivers. The check against flat timing (5 ps tolerance)
+read:
+
+=======  ===============================================  ======
+Corner   Worst arc                                        Verdict
+=======  ===============================================  ======
+SS       +5.2 ps, ib_rx_desc_data[42] setup fall           FAIL
+TT       +3.5 ps, ib_rx_desc_data[42] setup fall           pass
+FF       +2.5 ps, ib_rx_desc_data[42] setup fall           pass
+=======  ===============================================  ======
+
+At SS the input's four setup arcs miss (+5.1 and +5.2 ps in the late and
+early views); its hold arcs read -3.9 and -4.1 ps. In run 12c the same
+port read +7.1 ps setup and -5.9 ps hold. Its buffer (``wire556``,
+BUFx6f) now stands at the port (271.9, 62.9 um, against 271.6, 44.8 um),
+and the view gives the pin 1.33 fF, against 5.02 fF in run 12c; the
+buffer drives about 70 um to its next load. ``ib_rx_desc_data[0]``,
+whose hold buffer and port buffer stand at the port, reads +4.3 ps. So
+the port's wire made about 2 ps of the error, and the cause of the rest
+was not found. No views of this run are handed over.
+
+runs/routed_run13.png is this run's routed database, M2 to M7, drawn by
+scripts/layout_picture.tcl (``make picture`` with PICTURE_DB set to this
+run's final database and PICTURE_PNG to that file).
+
+6 What is open
 ==============
 
 * The block is not signed off, and release 1.1 was not made. The fix of
   section 4 needs a clean-checkout run to show it.
+* The timing model's check at SS misses its tolerance by 0.2 ps on
+  ``ib_rx_desc_data[42]`` (section 5), so ``make handoff`` fails.
+* The routed ECO's slew step reads the stage's own extraction, which saw
+  none of the four pins over the limit that sign-off at FF saw.
+* Setup at SS is met by 2.4 ps and hold at FF by 4.3 ps, both set by the
+  ECO's margins of 2 and 3 ps.

@@ -136,10 +136,11 @@ database, the GDS and the sign-off parasitics. The integration notes
 were built from run 10, the clean-checkout run of 37d5ec2
 (runs/handoff_run10.rst). Release 1.0 is not signed off, because rtl
 stays open on two rows whose cause lay in its netlist (runs/run11_release.rst,
-section 2), and the views are handed over with that check open. Runs 11
-and 12c built the views again, but no release came from them and they are
-not handed over. In both, the timing model's check failed at SS on one
-input (runs/run12_release.rst, section 5).
+section 2), and the views are handed over with that check open. Runs 11,
+12c and 13 built the views again, but no release came from them and they
+are not handed over. In each, the timing model's check failed at SS on
+one input, ib_rx_desc_data[42], by +7.1 ps in run 12c and +5.2 ps in run
+13 against 5 ps (runs/run13_release.rst, section 5).
 
 | View | File |
 |---|---|
@@ -230,11 +231,11 @@ Open:
   cause, so a run in a folder path of another length cannot be expected
   to repeat another's netlist.
 - The timing model's check at SS misses its 5 ps limit on
-  ib_rx_desc_data[42], by 2.2 ps in run 11 and 2.1 ps in run 12c, with
-  setup optimistic and hold pessimistic by about the same amount
-  (runs/run12_release.rst, section 5), so `make handoff` fails there. The
-  views are written one corner to a session and without input drivers;
-  the cause was not found.
+  ib_rx_desc_data[42]: by 2.2 ps in run 11, 2.1 ps in run 12c and 0.2 ps
+  in run 13 (+5.2 ps on a setup arc), so `make handoff` fails there. Run
+  13 has the port's buffer at the port (1.33 fF on the pin, from 5.02),
+  which took about 2 ps of the error; the cause of the rest was not found
+  (runs/run13_release.rst, section 5).
 - The margins are thin: release 1.0 had setup +0.6 ps at SS, hold +2.2
   ps at FF, and the worst slew 0.3198 ns against 0.32 at an ICG's SE pin
   at FF; run 13 has setup +2.4 ps and hold +4.3 ps, which the routed ECO
