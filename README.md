@@ -22,16 +22,17 @@ on rtl. Since then the synthesized netlist keeps every flip-flop under its
 RTL register's name and encoding, E2I holds CE once (specification,
 section 9), and the route stage runs the router's check in tiles at 7.6
 GB and classes its markers (runs/router_markers.rst). Run 11 (clean
-checkout of 7fe2557) was the first in which rtl passes; runs 11 and 12
-then failed on the corner repair, two distant port registers, and hold
-and slew at FF (runs/run11_release.rst, runs/run12_release.rst). Run 13,
+checkout of 7fe2557) was the first in which rtl passes; runs 11, 12 and
+12c then failed on the corner repair, two distant port registers, and
+hold and slew at FF (runs/run11_release.rst, runs/run12_release.rst). Run 13,
 `make signoff` from a clean checkout of c036eba (runs/run13_release.rst),
 reached every check and ends `SIGNOFF FAIL` on electrical only: four SE
 pins of one scan-enable net read 0.3231 ns of slew at FF against 0.32.
 Every other check passes, rtl, DRC, routing and slack among them (setup
 +2.4 ps at SS, hold +4.3 ps at FF). The fix, a design repair of the scan
 enable's tree on global routes (60dd0d9), has run only on run 13's global
-routes, so no release 1.1 came from run 13 either. Only `SIGNOFF PASS`
+routes, so no release 1.1 came from run 13 either. Its `make handoff`
+failed on the timing model's check at SS, by 0.2 ps on one input. Only `SIGNOFF PASS`
 counts as signed off. The RTL was frozen at 6b8cf61 and has changed twice
 since (71fa4ab, 9ec861f). The table below gives release 1.0's figures
 from run 10 (scripts of 37d5ec2, RTL of 71fa4ab) unless a row says
