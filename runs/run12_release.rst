@@ -173,7 +173,7 @@ counters in ``u_regs``. The same pin reads 0.3194 ns at SS and 0.3161 ns
 at TT, so this net is worst at FF, and the repair on global routes
 (``repair_design -slew_margin 30``) did not see it. The hold miss is a
 scan hop between two slots of bank 0, and the same endpoint is the worst
-at TT (+10.7 ps). Neither was looked into further in this session.
+at TT (+10.7 ps). Section 7 gives the causes of both.
 
 The following table gives the main figures against run 11.
 
