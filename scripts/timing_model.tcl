@@ -56,20 +56,37 @@ puts "model: corner $corner, database $database, parasitics $spef"
 # into every arc, so the top would count them twice. The functional SDC is
 # read without them, and without its port budgets, which count from a
 # register inside the slice. Each port is timed from an ideal edge at its
-# clock pin instead.
-rename set_driving_cell sdc_set_driving_cell
-rename set_load         sdc_set_load
-rename set_input_delay  sdc_set_input_delay
-rename set_output_delay sdc_set_output_delay
-foreach command {set_driving_cell set_load set_input_delay set_output_delay} {
+# clock pin instead. The driving cells and the derates are recorded, so
+# that the driver's slew can be put back into the input arcs below.
+set sdc_drives  {}
+set sdc_derates {}
+rename set_driving_cell  sdc_set_driving_cell
+rename set_load          sdc_set_load
+rename set_input_delay   sdc_set_input_delay
+rename set_output_delay  sdc_set_output_delay
+rename set_timing_derate sdc_set_timing_derate
+foreach command {set_load set_input_delay set_output_delay} {
   proc $command {args} {}
+}
+proc set_driving_cell {args} {
+  lappend ::sdc_drives $args
+}
+proc set_timing_derate {args} {
+  lappend ::sdc_derates $args
+  sdc_set_timing_derate {*}$args
 }
 set ::clock_tree_built 1
 source $sdc
-foreach command {set_driving_cell set_load set_input_delay set_output_delay} {
+foreach command {set_driving_cell set_load set_input_delay set_output_delay set_timing_derate} {
   rename $command {}
   rename sdc_$command $command
 }
+if {[llength $sdc_drives] == 0} {
+  puts "model: FAIL, $sdc sets no driving cell, so the input arcs have no driver's slew"
+  exit 1
+}
+set first_drive [lindex $sdc_drives 0]
+set model_driver [lindex $first_drive [expr {[lsearch -exact $first_drive -lib_cell] + 1}]]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 
@@ -155,11 +172,104 @@ proc measure_ports {label} {
   }
 }
 
+# Latest and earliest arrival, in ps, at the loads of each input port with
+# a check arc, by edge. The port's own vertex carries no drive delay: the
+# timer puts the driving cell's delay on the arcs to the loads.
+proc load_arrivals {label} {
+  global arcs loads block
+  foreach arc $arcs {
+    lassign $arc pin clock kind
+    if {$kind eq "output" || [dict exists $loads $label $pin]} {
+      continue
+    }
+    set bterm [$block findBTerm $pin]
+    set pins  {}
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      set pins [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
+    }
+    if {[llength $pins] == 0} {
+      puts "model: FAIL, input $pin has a check arc but no load"
+      exit 1
+    }
+    foreach edge {rise fall} {
+      foreach {side pick} {max end min 0} {
+        set values {}
+        foreach load $pins {
+          foreach vertex [$load vertices] {
+            set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+            if {$path ne "NULL" && $path ne ""} {
+              lappend values [sta::time_sta_ui [$path arrival]]
+            }
+          }
+        }
+        if {[llength $values] == 0} {
+          puts "model: FAIL, no $side $edge arrival at the loads of $pin"
+          exit 1
+        }
+        dict set loads $label $pin $side $edge [lindex [lsort -real $values] $pick]
+      }
+    }
+  }
+}
+
 set times {}
+set loads {}
 measure_ports derated
+load_arrivals derated
 unset_timing_derate
 measure_ports nominal
-puts "model: [llength $arcs] arcs timed with and without derates"
+
+# The model's check arcs are single values, so the input slew at which they
+# hold is fixed here: the slew that the SDC's driving cell gives at each
+# input, as the chip top drives it. The derates go back on, the driving
+# cells too (not on the clock ports, which the chip top's tree drives), and
+# each input's slack is read again. The driver's own delay, the change in
+# arrival at the port's loads, is taken out again, since the top counts it.
+foreach arguments $sdc_derates {
+  set_timing_derate {*}$arguments
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach arguments $sdc_drives {
+  set ports {}
+  foreach port [lindex $arguments end] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ports $port
+    }
+  }
+  set_driving_cell {*}[lrange $arguments 0 end-1] $ports
+}
+measure_ports driven
+load_arrivals driven
+foreach arc $arcs {
+  lassign $arc pin clock kind
+  if {$kind eq "output"} {
+    continue
+  }
+  foreach edge {rise fall} {
+    set side  [expr {$kind eq "setup" ? "max" : "min"}]
+    set drive [expr {[dict get $loads driven $pin $side $edge] - [dict get $loads derated $pin $side $edge]}]
+    set slack [dict get $times driven $pin $kind $edge]
+    dict set times driven $pin $kind $edge [expr {$kind eq "setup" ? $slack + $drive : $slack - $drive}]
+    dict set times slew_change $pin $kind $edge [expr {[dict get $times driven $pin $kind $edge] - [dict get $times derated $pin $kind $edge]}]
+  }
+}
+set worst {0 ""}
+dict for {pin kinds} [dict get $times slew_change] {
+  dict for {kind edges} $kinds {
+    dict for {edge change} $edges {
+      if {abs($change) > abs([lindex $worst 0])} {
+        set worst [list $change "$pin $kind $edge"]
+      }
+    }
+  }
+}
+puts "model: [llength $arcs] arcs timed with and without derates, and with the SDC's driving cells"
+puts [format "model: largest change of an input's slack by the driver's slew %+.2f ps at %s" {*}$worst]
 
 # ----------------------------------------------------------------------------
 # Clock insertion
@@ -266,7 +376,8 @@ puts "model: [dict size $on_macros] arcs rest on the typical-only macro views: [
 # ----------------------------------------------------------------------------
 # Corrected views
 # ----------------------------------------------------------------------------
-# Each check arc gets the change that the derates make in its port's slack.
+# Each check arc gets the change that the derates and the driver's slew
+# make in its port's slack.
 # The clock-to-output arc takes the derated late or early arrival at no
 # load, and keeps the tool's load dependence, scaled as the path is scaled.
 # OpenSTA keeps only one of two parallel arcs of one type, so the late and
@@ -274,7 +385,7 @@ puts "model: [dict size $on_macros] arcs rest on the typical-only macro views: [
 proc check_values {line pin kind edge} {
   global times
   regexp {values\("([^"]+)"\)} $line -> value
-  set change [expr {[dict get $times nominal $pin $kind $edge] - [dict get $times derated $pin $kind $edge]}]
+  set change [expr {[dict get $times nominal $pin $kind $edge] - [dict get $times driven $pin $kind $edge]}]
   regsub {values\("[^"]+"\)} $line [format {values("%.5f")} [expr {$value + $change}]] line
   return $line
 }
@@ -336,7 +447,9 @@ dict for {sense liberty} $views {
     " * ccp_slice, $kit_corner corner, func mode, view for [dict get $role $sense]." \
     " * Written by scripts/timing_model.tcl with write_timing_model from" \
     " * [file tail $database] and the parasitics [file tail $spef], then corrected for the" \
-    " * derates of the functional SDC (5% on cells and nets, 10% on the macros)." \
+    " * derates of the functional SDC (5% on cells and nets, 10% on the macros)" \
+    " * and for the slew of its driving cell ($model_driver) at each input." \
+    " * Setup and hold are single values, valid at that driver's slew." \
     " *" \
     " * Arcs include the slice's own OCV, so this cell gets no derate at the top." \
     " * Clock uncertainty is not included. The arcs count from the clock pins" \
