@@ -245,7 +245,7 @@ The following table lists every finding.
      - serious
      - Every AXI output is a clk_axi register. The core's up, busy and ack
        are captured on clk_axi first.
-     - run 1 (runs/run1_first_placement.rst), test=reset_min
+     - run 1 ("Run 1: first placement"), test=reset_min
    * - DW-8
      - A core reset that begins on an edge shared by both clocks is seen by
        the register port only one clk_axi edge later.
@@ -262,7 +262,7 @@ The following table lists every finding.
      - Every S1 compare, the write buffer's compares with S2 to S4 and the
        op's macro number are registered a cycle ahead (specification,
        section 7.2).
-     - run 3 (runs/run3_first_full_pass.rst), run 5; assertions in every
+     - run 3 ("Run 3: first full pass"), run 5; assertions in every
        bench run
    * - DW-10
      - The tree builder leaves the clock gates' branches 85 ps apart and
@@ -280,7 +280,7 @@ The following table lists every finding.
      - serious
      - Register arrays are mapped to flip-flops word by word before the
        coarse synthesis passes, and split into bits at once.
-     - run 11 (runs/run11_release.rst, sections 2 and 4)
+     - run 11 (the run 11 record, sections 2 and 4)
    * - DW-12
      - State-machine recoding turned ``u_regs.state`` into other
        flip-flops, six of them unnamed, so the RTL check could not pair
@@ -288,7 +288,7 @@ The following table lists every finding.
      - serious
      - Synthesis keeps every state machine in its RTL encoding (no FSM
        extraction).
-     - run 11 (runs/run11_release.rst, sections 2 and 4)
+     - run 11 (the run 11 record, sections 2 and 4)
    * - DW-13
      - E2I stored CE in bits 12 and 14 of every stage from S2 to the
        output, in registers without reset that are equal only once
@@ -297,7 +297,7 @@ The following table lists every finding.
      - serious
      - The stages behind S1 hold a 127-bit word without bit 12, and bit
        12 is wired from bit 14 at the output (specification, section 9).
-     - every bench run, run 11 (runs/run11_release.rst, sections 3 and 4)
+     - every bench run, run 11 (the run 11 record, sections 3 and 4)
    * - DW-14
      - The counters and their increments are arrays of fourteen entries
        read through four-bit addresses, so the RTL models hold 2,080 read
@@ -315,11 +315,11 @@ The following table lists every finding.
      - The route stage runs the check in tiles on the check's own window
        grid (7.3 GB) and writes a table of its markers by class. All but
        one lay within 42 nm of a window edge of the check, where the GDS
-       has metal and the DRC deck reads nothing (runs/router_markers.rst).
+       has metal and the DRC deck reads nothing ("Router's check on the routed database").
        The one real pair, a line end facing a held trunk's corner on M6,
        is mended by the stage.
-     - run 10 database (runs/router_markers.rst), run 11
-       (runs/run11_release.rst, section 5)
+     - run 10 database ("Router's check on the routed database"), run 11
+       (the run 11 record, section 5)
    * - DW-16
      - The corner repair draws a line end on past a trunk's corner without
        looking ahead, so it can end 32 nm before another net's line end on
@@ -329,7 +329,7 @@ The following table lists every finding.
      - The repair reads the keep-out and end-to-end spacing of the layer,
        stops short of any other net's corner ahead, and draws nothing when
        no room is left. The mended region is checked on whole windows.
-     - run 11 (runs/run11_release.rst, section 5); the corrected repair on
+     - run 11 (the run 11 record, section 5); the corrected repair on
        run 11's restored database
    * - DW-17
      - The placer pulls a few registers of a clock gate far from the rest
@@ -341,9 +341,9 @@ The following table lists every finding.
        centroid of them all, they get a copy of the gate at their own
        centroid, driven without tree buffers, and the clock stage delays
        the copy's branch to the mean like any early gate.
-     - run 11 (runs/run11_release.rst, section 7); the copy tried on run
+     - run 11 (the run 11 record, section 7); the copy tried on run
        11's placement up to global route; run 12
-       (runs/run12_release.rst, sections 2 and 5)
+       (the run 12 record, sections 2 and 5)
    * - DW-18
      - The corner repair drew a line end for a Corner Spacing marker that
        lay on a window edge of the router's check. The marker stood
@@ -354,7 +354,7 @@ The following table lists every finding.
      - Only pairs inside a window are mended, and the region check stops
        only on a marker inside a window or one that the check of the die
        did not find.
-     - run 12 (runs/run12_release.rst, section 4); the corrected stage on
+     - run 12 (the run 12 record, section 4); the corrected stage on
        run 12's restored database;
        tests/cases/corners_again_new_marker.tcl
    * - DW-19
@@ -368,8 +368,8 @@ The following table lists every finding.
        keeping a swap only where setup and hold stay; no wire moves.
      - the ECO on run 12c's routed database (6 swaps, hold -2.5 to
        +3.1 ps in the stage, sign-off of that database in
-       runs/run12_release.rst, section 7); run 13 (12 swaps, hold
-       +4.3 ps at FF, runs/run13_release.rst, sections 2 and 3)
+       the run 12 record, section 7); run 13 (12 swaps, hold
+       +4.3 ps at FF, the run 13 record, sections 2 and 3)
    * - DW-20
      - A BUFx8 net of 80 loads in the register port's counters read
        273 ps of slew on global routes after timing repair, which keeps no
@@ -378,8 +378,8 @@ The following table lists every finding.
      - Design repair runs again after setup and hold repair on global
        routes.
      - the second repair on run 12's global routes (net at 75 ps,
-       runs/run12_release.rst, section 7); run 13 (its only slew miss
-       lies on the scan enable's tree, DW-22; runs/run13_release.rst,
+       the run 12 record, section 7); run 13 (its only slew miss
+       lies on the scan enable's tree, DW-22; the run 13 record,
        sections 3 and 4)
    * - DW-21
      - An input whose net ended on one buffer before the port buffers were
@@ -391,9 +391,9 @@ The following table lists every finding.
      - Every input net that ends on a single buffer has it moved next to
        its port before legalization.
      - the placement stages on run 12's scan netlist (no load over 5 um,
-       runs/run12_release.rst, section 7); run 13 (every data input's
+       the run 12 record, section 7); run 13 (every data input's
        load within 7 um; the SS view of ib_rx_desc_data[42] at +5.2 ps,
-       still over the tolerance, runs/run13_release.rst, sections 2
+       still over the tolerance, the run 13 record, sections 2
        and 5)
    * - DW-22
      - The scan enable's tree is constant under case analysis, so only the
@@ -405,5 +405,16 @@ The following table lists every finding.
      - The last design repair on global routes runs with scan_en and
        test_mode free of their case analysis.
      - that repair on run 13's global routes (20 misses on 19 nets, the
-       pins at 130 ps, runs/run13_release.rst, section 4); not yet
+       pins at 130 ps, the run 13 record, section 4); not yet
        routed
+   * - DW-23
+     - The timing views' setup and hold arcs are single values, and they
+       were written at zero input slew, while the chip top drives the
+       inputs with the SDC's BUFx4 (13.2 ps at SS): every input's setup
+       read 3.3 to 5.2 ps optimistic at SS, ib_rx_desc_data[42] +5.2 ps
+       in run 13 against a tolerance of 5 ps.
+     - moderate
+     - The check arcs are written at the slew of the SDC's driving cell at
+       each input, without its delay (15a32ae).
+     - the timing model and its check on run 13's database (every input
+       arc within 0.44 ps at SS, the run 13 record, section 5)

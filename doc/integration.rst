@@ -415,6 +415,12 @@ arcs, and the script then corrects them as follows.
 * The tool leaves out every timing derate. Each check arc gets the change
   that the functional SDC's derates (5% on cells and nets, 10% on the
   macros) make in its port's slack, so the views include the slice's OCV.
+* The tool writes setup and hold as single values, which hold at the
+  input slew of the session, zero without a driving cell. Each input's
+  slack is therefore read again with the SDC's driving cell (BUFx4) on
+  every input but the clocks, less the driver's own delay (the change in
+  arrival at the port's loads), and the check arcs take that change too.
+  The arcs so hold at the slew that a BUFx4 gives at the pin.
 * The tool writes one clock-to-output arc, the latest, and OpenSTA keeps
   only one of two parallel arcs. The late views take the derated latest
   arrival and the early views the derated earliest, each with the tool's
@@ -461,11 +467,14 @@ TT      late               216                     +3.0 ps     s_axil_wstrb[0], 
 FF      early              216                     +2.0 ps     s_axil_wdata[31], setup, rising
 ======  =================  ======================  ==========  ===================================
 
-A positive difference is optimistic. The input checks are characterized
-from an ideal edge at the pin, while flat timing has the driver's slew and
-the pin net's wire. The model therefore reads the input data up to about
-5 ps early at SS, which makes its setup slightly optimistic and its hold
-slightly pessimistic. Clock-to-output agrees within about 1 ps at 10 fF
+A positive difference is optimistic. Up to run 13 the input checks were
+characterized at zero input slew, while flat timing has the driver's
+slew, so every input's setup read 3 to 5 ps optimistic at SS and its hold
+as much pessimistic (+5.2 ps in run 13, over the tolerance). Since
+15a32ae they are characterized at the driver's slew (section 9.2); on run
+13's database every input arc then lay within 0.44 ps of flat timing at
+SS. An input driven with a slower slew than a BUFx4's is read
+optimistically by the views. Clock-to-output agrees within about 1 ps at 10 fF
 (at most 1.00 ps in run 10's reports, at ``s_axil_wready`` at SS). The
 input checks are single values, so the top's input slew does not change
 them, and the clock-to-output tables cover loads of 2.88 to 184 fF.

@@ -279,7 +279,7 @@ dropped, so the stage passed; the case now changes every marker. A
 third case, corners_again_new_marker.tcl, belongs to the check of the
 mended region that 5_2_route.tcl runs after the repair. It drops one
 marker from the list of the check of the die, so that the region check
-finds it anew and stops (runs/run12_release.rst, section 4).
+finds it anew and stops (the run 12 record, section 4).
 
 6 Not run or not settled
 ========================

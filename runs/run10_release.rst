@@ -16,7 +16,7 @@ Makefile's 6 threads. It rebuilt every stage from synthesis to GDS, ran
 the sign-off command with every check in both modes, then the project's
 own checks. ``make handoff`` then built the hand-off views in the same
 build folder. 37d5ec2 carries the scripts of run 9 (1340555) and the
-corner repair of the route stage (runs/run7_trunk_drops.rst, section 8).
+corner repair of the route stage ("Run 7: clock trunks dropped by straight via stacks", section 8).
 The following table gives each stage's wall time in seconds.
 
 =================  =======  =================  =======
@@ -138,7 +138,7 @@ rows stay, with the project's RTL comparison standing in (section 3).
 2,918 clock buffers and inverters; utilization 58.47%. The specification
 (section 13) derives about 82,500 from the synthesis counts by unit. The
 hold margin by class was measured at global route on this run's
-clock-tree database (runs/run6_hold_change.rst, section 5): 10,297
+clock-tree database ("Run 6: hold slack from the repair stages to sign-off", section 5): 10,297
 buffers with it, against 10,734, and it is not in the flow.
 
 6 Hand-off

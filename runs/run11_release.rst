@@ -193,7 +193,7 @@ The route stage checked the restored database in 96 tiles in 783 s, at a
 peak of 7.2 GB (run 10's check over the die peaked at about 36 GB). It
 found 926 markers in 45 classes (reports/5_2_corners_classes.txt), 925 of
 them within 50 nm of a window edge of the check, the kind that
-runs/router_markers.rst shows is not in the layout. The sign-off routing
+"Router's check on the routed database" shows is not in the layout. The sign-off routing
 check, which reads the final database, reported none of them. The one
 marker inside a window was a Corner Spacing pair on M6 of a trunk net and
 the signal net ``_005103_``, and the stage mended it:
@@ -427,4 +427,4 @@ this session. No views of this run are handed over.
   level (section 2), so two clean checkouts in different folders do not
   repeat each other exactly.
 * Why the router's check misses metal at its window edges is not known
-  (runs/router_markers.rst, section 3).
+  ("Router's check on the routed database", section 3).

@@ -98,7 +98,7 @@ another length cannot be expected to repeat another's netlist.
 The router's check of the restored database, in 96 tiles, found 916
 markers in 39 classes, every one within 50 nm of a window edge of the
 check (reports/5_2_corners_classes.txt), and the sign-off routing check
-reads none of that kind (runs/router_markers.rst). One of them was a
+reads none of that kind ("Router's check on the routed database"). One of them was a
 Corner Spacing pair of a trunk net and a signal net on M3, and the repair
 drew the signal's line end past the trunk's corner:
 

@@ -173,7 +173,39 @@ and the view gives the pin 1.33 fF, against 5.02 fF in run 12c; the
 buffer drives about 70 um to its next load. ``ib_rx_desc_data[0]``,
 whose hold buffer and port buffer stand at the port, reads +4.3 ps. So
 the port's wire made about 2 ps of the error, and the cause of the rest
-was not found. No views of this run are handed over.
+was not found in this run. No views of this run are handed over.
+
+The cause was found afterwards on this run's database. Every input's
+setup arc read 3.3 to 5.2 ps optimistic at SS and every hold arc 2.5 to
+3.2 ps pessimistic, ports with a buffer at the pin as much as others, so
+the error was common to all inputs. ``write_timing_model`` writes setup
+and hold as single values (``rise_constraint(scalar)``), and the views
+were written with no driving cell, so those values hold at zero input
+slew. The check, like a chip top, drives each input with the SDC's
+BUFx4, whose slew at the pin is 13.2 ps at SS; that slows the first
+stage inside the slice (at ``s_axil_wdata[10]``, flat slack 2,101.70 ps
+at zero slew against 2,094.61 ps driven, of which 2.48 ps is the
+driver's own delay). 15a32ae writes the check arcs at the driver's
+slew: the derate correction reads each input's slack again with the
+SDC's driving cells on (not on the clock ports) and takes the driver's
+delay, the change in arrival at the port's loads, back out, since the
+top counts it. ``make timing-model timing-model-check`` with 15a32ae's
+scripts on this run's database and SPEF (scratch folders, 7 min 42 s):
+
+=======  ==========================================  ======================
+Corner   Worst arc                                   Worst input check arc
+=======  ==========================================  ======================
+SS       +0.8 ps, eth_cnp_valid late rise (output)   +0.44 ps (hold)
+TT       +0.8 ps, eth_cnp_valid late rise (output)   +0.29 ps
+FF       -0.8 ps, eth_cnp_valid early rise (output)  +0.20 ps
+=======  ==========================================  ======================
+
+``ib_rx_desc_data[42]`` reads +0.02 and +0.03 ps on setup and +0.42 and
++0.44 ps on hold at SS. The largest change that the driver's slew made
+in an input's slack was -5.22 ps at SS (``ib_rx_desc_data[43]``, setup
+fall), -3.46 ps at TT and -2.47 ps at FF. ``make timing-model-cases``
+on those views rejected both bad inputs (the scaled arc -36.6 ps off
+flat timing, 211 arcs beyond 5 ps in the FF view).
 
 runs/routed_run13.png is this run's routed database, M2 to M7, drawn by
 scripts/layout_picture.tcl (``make picture`` with PICTURE_DB set to this
@@ -185,7 +217,9 @@ run's final database and PICTURE_PNG to that file).
 * The block is not signed off, and release 1.1 was not made. The fix of
   section 4 needs a clean-checkout run to show it.
 * The timing model's check at SS misses its tolerance by 0.2 ps on
-  ``ib_rx_desc_data[42]`` (section 5), so ``make handoff`` fails.
+  ``ib_rx_desc_data[42]`` (section 5), so ``make handoff`` fails. The
+  cause, input arcs written at zero slew, is fixed in 15a32ae and shown
+  on this run's database only (section 5).
 * The routed ECO's slew step reads the stage's own extraction, which saw
   none of the four pins over the limit that sign-off at FF saw.
 * Setup at SS is met by 2.4 ps and hold at FF by 4.3 ps, both set by the

@@ -49,7 +49,7 @@ last line was this.
    SIGNOFF FAIL ccp_slice (not signed off): 23 passed; failed: routing, drc, clocks; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The three failures are run 7's, with the causes and fixes given in
-runs/run7_trunk_drops.rst, sections 5 and 6: 36 routing-check markers and
+"Run 7: clock trunks dropped by straight via stacks", sections 5 and 6: 36 routing-check markers and
 4 DRC markers on trunk stacks, and the clk_core port-register spread at
 48.0 ps against 47.1 ps. The main figures are setup +0.70 ps at SS, hold
 +3.7 ps at FF, 88.7 mW and 61,576 synthesized cells.

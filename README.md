@@ -17,15 +17,15 @@ table at the west end, the banks' logic below their macros and E2I along
 the south band.
 
 **Status: release 1.0 is commit 37d5ec2, and the block is not signed
-off.** Release 1.0 (run 10, runs/run10_release.rst) ends `SIGNOFF OPEN`
+off.** Release 1.0 (run 10; its record) ends `SIGNOFF OPEN`
 on rtl. Since then the synthesized netlist keeps every flip-flop under its
 RTL register's name and encoding, E2I holds CE once (specification,
 section 9), and the route stage runs the router's check in tiles at 7.6
-GB and classes its markers (runs/router_markers.rst). Run 11 (clean
+GB and classes its markers ("Router's check on the routed database"). Run 11 (clean
 checkout of 7fe2557) was the first in which rtl passes; runs 11, 12 and
 12c then failed on the corner repair, two distant port registers, and
-hold and slew at FF (runs/run11_release.rst, runs/run12_release.rst). Run 13,
-`make signoff` from a clean checkout of c036eba (runs/run13_release.rst),
+hold and slew at FF (the run 11 and run 12 records). Run 13,
+`make signoff` from a clean checkout of c036eba (the run 13 record),
 reached every check and ends `SIGNOFF FAIL` on electrical only: four SE
 pins of one scan-enable net read 0.3231 ns of slew at FF against 0.32.
 Every other check passes, rtl, DRC, routing and slack among them (setup
@@ -78,7 +78,7 @@ run that measured it.
 | Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown in 721 samples | run 10, four-state run |
 | `make signoff` from a clean checkout | runs end to end | every stage and check reached, exit status 0 (`SIGNOFF OPEN` on rtl), 3 h 43 min | run 10 |
 
-BANKS is 2, chosen from the trial synthesis counts in runs/sizing.rst.
+BANKS is 2, chosen from the trial synthesis counts in "Sizing run: BANKS".
 
 ## Tools
 
@@ -133,15 +133,15 @@ run. Each stage reruns when the hash of its inputs changes.
 `make handoff` builds what chip integration takes from the routed
 database into build/ccp_slice/handoff/, once `make signoff` has built the
 database, the GDS and the sign-off parasitics. The integration notes
-(doc/integration.rst) say how each view is used. The views of release 1.0
+("Kereru-CCP slice: integration notes") say how each view is used. The views of release 1.0
 were built from run 10, the clean-checkout run of 37d5ec2
-(runs/handoff_run10.rst). Release 1.0 is not signed off, because rtl
-stays open on two rows whose cause lay in its netlist (runs/run11_release.rst,
+("Hand-off views of run 10"). Release 1.0 is not signed off, because rtl
+stays open on two rows whose cause lay in its netlist (the run 11 record,
 section 2), and the views are handed over with that check open. Runs 11,
 12c and 13 built the views again, but no release came from them and they
 are not handed over. In each, the timing model's check failed at SS on
 one input, ib_rx_desc_data[42], by +7.1 ps in run 12c and +5.2 ps in run
-13 against 5 ps (runs/run13_release.rst, section 5).
+13 against 5 ps (the run 13 record, section 5).
 
 | View | File |
 |---|---|
@@ -191,17 +191,17 @@ run carries traffic (test plan, sections 2 and 7). Clock trunks reach
 their cells by straight via stacks (specification, section 15), so no
 trunk wire runs below M6, and the route stage mends corner spacing between
 regular line ends and trunk wires, which the router does not keep against
-the held trunks (runs/run7_trunk_drops.rst, section 8). The synthesized
+the held trunks ("Run 7: clock trunks dropped by straight via stacks", section 8). The synthesized
 netlist carries every RTL register under its own name, and the sign-off
-command's rtl check passed in runs 11, 12c and 13 (runs/run11_release.rst,
+command's rtl check passed in runs 11, 12c and 13 (the run 11 record,
 sections 2 to 4). The router's check over the routed database runs in
 tiles within 7.6 GB, and all of its markers but run 11's mended pair lie
 on the edges of its own windows, where the layout has metal
-(runs/router_markers.rst; 916 of 916 in run 12, 873 of 873 in run 13). Registers far from the
+("Router's check on the routed database"; 916 of 916 in run 12, 873 of 873 in run 13). Registers far from the
 rest of their clock gate's get a copy of the gate, which brought the
 port-register spread from 51.2 ps to 37.7 ps (run 12c; 37.2 ps in run
 13). The routed ECO mends small setup and hold misses by threshold-voltage
-swaps (runs/run12_release.rst, section 7), and each input's single
+swaps (the run 12 record, section 7), and each input's single
 buffer is placed next to its port: on run 13's routed database every
 load of a data or reset input lies within 7 um of its port (19 loads
 over 5 um, up to 127 um, in run 12).
@@ -218,7 +218,7 @@ Open:
   `g_param[2].value[9]_reg` and `value[1]_reg`, on one BUFx24 net of the
   scan enable's tree, read up to 0.3231 ns at FF against 0.32 (0.3083 ns
   at SS). No design repair after placement judged that tree, since it is
-  constant under case analysis (runs/run13_release.rst, section 4). The
+  constant under case analysis (the run 13 record, section 4). The
   fix (60dd0d9) has not run through routing.
 - The routed ECO's slew step reads the stage's own extraction, one model
   for both corners, which saw no pin over the limit in runs 12c and 13,
@@ -228,7 +228,7 @@ Open:
   checkouts whose folder paths have the same length gave 61,587 cells,
   one 10 characters shorter 61,776, and with every source path cut to
   `rtl/` the netlists still differed before ABC, in the order of their
-  wires (runs/run12_release.rst, section 3). No pass was found to be the
+  wires (the run 12 record, section 3). No pass was found to be the
   cause, so a run in a folder path of another length cannot be expected
   to repeat another's netlist.
 - The timing model's check at SS misses its 5 ps limit on
@@ -236,21 +236,21 @@ Open:
   in run 13 (+5.2 ps on a setup arc), so `make handoff` fails there. Run
   13 has the port's buffer at the port (1.33 fF on the pin, from 5.02),
   which took about 2 ps of the error; the cause of the rest was not found
-  (runs/run13_release.rst, section 5).
+  (the run 13 record, section 5).
 - The margins are thin: release 1.0 had setup +0.6 ps at SS, hold +2.2
   ps at FF, and the worst slew 0.3198 ns against 0.32 at an ICG's SE pin
   at FF; run 13 has setup +2.4 ps and hold +4.3 ps, which the routed ECO
   sets with margins of 2 and 3 ps.
 - The hold buffers (10,734 in run 10) sit mostly on scan hops whose skew
-  is near zero (10,175 of 10,911 in run 5, runs/run5_clock_breakdown.rst).
+  is near zero (10,175 of 10,911 in run 5, "Run 5: clock tree and hold buffer breakdown").
   A hold margin by endpoint class on global routes gave 10,297 buffers
-  (runs/run6_hold_change.rst, section 5); moving the repair from the
+  ("Run 6: hold slack from the repair stages to sign-off", section 5); moving the repair from the
   placement estimate to global routes gave 10,316. Neither was routed,
   and neither is in the flow. About 10,300 buffers are what the change
   from global routes to extraction needs with this tree and scan order.
 - An ECO that resizes cells or adds buffers on the routed database is not
   in the flow. The cause of run 5's router runaway was found
-  (runs/eco_runaway.rst): extraction rewrites every wire of the session's
+  ("Routed ECO: cause of the router runaway"): extraction rewrites every wire of the session's
   database, so routing must not follow it in the same session. A
   three-session ECO routed clean on a small ASAP7 block but has not been
   run on the slice, so the ECO stage still only swaps threshold voltages.
