@@ -31,6 +31,7 @@ run11   7fe2557   GDS, sign-off       +5.1      0          +0.1  0         0/F  
 run12   16ad2f8   detailed route      -5.3      -8.7       --    0         0    --         run12_release.rst
 run12c  713bcb3   GDS, sign-off       +1.0      0          -1.2  0         0    28,200     run12_release.rst
 run13   c036eba   GDS, sign-off       +2.4      0          +4.3  0         0    28,200     run13_release.rst
+run14   15a32ae   GDS, sign-off       +2.9      0          +4.7  0         0    28,211     run14_release.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -67,7 +68,11 @@ slew limit at FF on one net. Run 13 is ``make signoff`` and ``make
 handoff`` from a clean checkout of c036eba, which adds input port buffers
 at their ports, design repair after timing repair on global routes and
 hold swaps in the ECO. Its sign-off run fails only on the slew limit at
-FF, on 4 SE pins of one scan-enable net (0.3231 ns against 0.32).
+FF, on 4 SE pins of one scan-enable net (0.3231 ns against 0.32). Run 14 is
+release 1.1: ``make signoff`` and ``make handoff`` from a clean checkout
+of 15a32ae, which adds the design repair of the scan enable's tree on
+global routes and timing-model arcs at the driver's slew. Every sign-off
+check passes (``SIGNOFF PASS``), and so do the hand-off checks.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the
