@@ -405,8 +405,8 @@ The following table lists every finding.
      - The last design repair on global routes runs with scan_en and
        test_mode free of their case analysis.
      - that repair on run 13's global routes (20 misses on 19 nets, the
-       pins at 130 ps, the run 13 record, section 4); not yet
-       routed
+       pins at 130 ps, the run 13 record, section 4); run 14 (worst slew
+       0.3014 ns at FF, electrical passes, the run 14 record, section 3)
    * - DW-23
      - The timing views' setup and hold arcs are single values, and they
        were written at zero input slew, while the chip top drives the
@@ -417,4 +417,6 @@ The following table lists every finding.
      - The check arcs are written at the slew of the SDC's driving cell at
        each input, without its delay (15a32ae).
      - the timing model and its check on run 13's database (every input
-       arc within 0.44 ps at SS, the run 13 record, section 5)
+       arc within 0.44 ps at SS, the run 13 record, section 5); run 14
+       (every arc within 0.8 ps at SS, TT and FF, the run 14 record,
+       section 4)

@@ -15,30 +15,28 @@ macros. The chip top places eight of them, one for each port pair. The
 ports and their behaviour are in the interface specification, and the plan
 behind the figures is in the specification.
 
-Release 1.0 is commit 37d5ec2. Every figure below comes from run 10
-(release 1.0), ``make signoff`` and then ``make handoff`` from a clean
-checkout of that commit, unless its row or sentence names another run. The views were
-built by ``make handoff`` from run 10's routed and filled database and
-the parasitics that its sign-off run extracted. A few figures were not
-measured on run 10, and those are run 5's, as each one says.
+Release 1.1 is commit 15a32ae, and it is signed off: run 14, ``make
+signoff`` and then ``make handoff`` from a clean checkout of that commit,
+ends ``SIGNOFF PASS`` with 27 checks passed, and every project check and
+every hand-off check passes (the run 14 record). The views handed over
+are the ones that run 14's ``make handoff`` built from its routed and
+filled database and the parasitics that its sign-off run extracted.
 
-Release 1.0 is not signed off. Its sign-off run ends ``SIGNOFF OPEN``
-with 26 checks passed and one open. The open check is the comparison of
-the netlist against the RTL, which stays open on two rows that are listed
-as faults of the sign-off command. It reports one output and 662
-registers as differing from the RTL or without a partner in it. The
-project's own RTL comparison, 768 random runs of 100,000 clk_core cycles
-on the synthesized netlist, stands in for it and found no difference.
-Every other check of the sign-off command passes, the DRC deck, the
-routing check and the clocks among them, and so does every check of the
-project. The run 10 record gives the sign-off figures.
+The figures of sections 2 to 8 and 10 are release 1.0's, from run 10
+(37d5ec2), unless a row or sentence names run 14; they were not read
+again on run 14. A few were not measured on run 10, and those are run
+5's, as each one says. Section 9 and section 11 give run 14's figures.
+Between runs 10 and 14 the outline, pins, power grid and constraints are
+unchanged; the netlist, clock tree and routing are not, so run 10's
+insertion delays, arrivals and windows are estimates for release 1.1.
+Run 14's hand-off SDCs give its insertion delays at the pins (the run 14
+record, section 4).
 
-Run 8, the previous clean-checkout run, failed the DRC deck and the
-routing check on clock trunk via stacks and missed the clk_core
-port-register spread (48.0 ps against 47.1 ps). The run 7 record,
-sections 5, 6 and 8, gives the causes and the script changes that closed
-them before release 1.0. ``make handoff`` builds every view named here
-from the routed database.
+Release 1.0 was not signed off. Its sign-off run ended ``SIGNOFF OPEN``
+on the comparison of the netlist against the RTL, whose cause lay in a
+netlist that did not carry the RTL's register names and encodings; the
+run 11 record, section 2, gives the fix, and rtl passes since run 11.
+``make handoff`` builds every view named here from the routed database.
 
 2 Placement
 ===========
@@ -382,17 +380,18 @@ GDS outside the abstract.
 ---------
 
 The slice is timed at the top from Liberty views in func mode. The
-following table lists them with their sizes and arcs for run 10.
+following table lists them with their sizes and arcs for run 14
+(release 1.1).
 
 =========================  ======  ===================  ============  ============================
 View                       Corner  Clock-to-output      Size          Arcs
 =========================  ======  ===================  ============  ============================
-ccp_slice_ss.lib           SS      late, for setup      507,614 B     247 setup, 247 hold,
+ccp_slice_ss.lib           SS      late, for setup      507,727 B     247 setup, 247 hold,
                                                                       299 clock-to-output,
                                                                       4 clock tree
-ccp_slice_ss_early.lib     SS      early, for hold      507,617 B     as above
-ccp_slice_tt.lib           TT      late                 507,009 B     as above
-ccp_slice_ff.lib           FF      early, for hold      506,413 B     as above
+ccp_slice_ss_early.lib     SS      early, for hold      507,731 B     as above
+ccp_slice_tt.lib           TT      late                 507,065 B     as above
+ccp_slice_ff.lib           FF      early, for hold      506,425 B     as above
 =========================  ======  ===================  ============  ============================
 
 Each view holds one cell, ``ccp_slice``, with 347 inputs and 487 outputs
@@ -462,9 +461,10 @@ corner.
 ======  =================  ======================  ==========  ===================================
 Corner  Views              Arcs of 86 ports        Worst       At
 ======  =================  ======================  ==========  ===================================
-SS      late and early     216 each                +4.8 ps     eth_verdict_ready, setup, falling
-TT      late               216                     +3.0 ps     s_axil_wstrb[0], setup, rising
-FF      early              216                     +2.0 ps     s_axil_wdata[31], setup, rising
+SS      late and early     216 each                +0.8 ps     eth_cnp_valid, late clock-to-output,
+                                                               rising (-0.7 ps in the early view)
+TT      late               216                     +0.8 ps     eth_cnp_valid, clock-to-output, rising
+FF      early              216                     -0.8 ps     eth_cnp_valid, clock-to-output, rising
 ======  =================  ======================  ==========  ===================================
 
 A positive difference is optimistic. Up to run 13 the input checks were
@@ -473,18 +473,19 @@ slew, so every input's setup read 3 to 5 ps optimistic at SS and its hold
 as much pessimistic (+5.2 ps in run 13, over the tolerance). Since
 15a32ae they are characterized at the driver's slew (section 9.2); on run
 13's database every input arc then lay within 0.44 ps of flat timing at
-SS. An input driven with a slower slew than a BUFx4's is read
-optimistically by the views. Clock-to-output agrees within about 1 ps at 10 fF
-(at most 1.00 ps in run 10's reports, at ``s_axil_wready`` at SS). The
+SS, and on run 14's within 0.44 ps at every corner. An input driven with
+a slower slew than a BUFx4's is read optimistically by the views.
+Clock-to-output agrees within about 1 ps at 10 fF (at most 0.8 ps in run
+14's reports, at ``eth_cnp_valid``; 1.00 ps in run 10's). The
 input checks are single values, so the top's input slew does not change
 them, and the clock-to-output tables cover loads of 2.88 to 184 fF.
 
 ``make timing-model-cases`` runs the check on two bad inputs in
 tests/cases/, and the check must reject both. One scales the late
 clock-to-output of ``eth_verdict_valid`` by 1.05, the other reads the FF
-view in place of the SS view. On run 10 the check rejected both, with
-the scaled arc 40.9 ps off flat timing and 211 of the 216 arcs beyond
-5 ps in the FF view.
+view in place of the SS view. On run 14 the check rejected both, with
+the scaled arc 36.7 ps off flat timing and 211 of the 216 arcs beyond
+5 ps in the FF view (run 10: 40.9 ps and 211).
 
 9.5 What the views leave out
 ----------------------------
@@ -509,13 +510,16 @@ that rest on it are estimates.
 11 What was run
 ===============
 
-``make handoff`` ran once in run 10's build folder after its ``make
-signoff`` had ended. It built every view, ran the abstract check and its
-two bad inputs, wrote the timing model and ran its check at SS, TT and
-FF, and ended with exit status 0 after 14 min 10 s. ``make
-timing-model-cases`` followed and rejected both bad inputs. The hand-off
-record of run 10 gives the lines of each. The following table gives the
-source of the figures in each section.
+``make handoff`` ran once in run 14's build folder, a clean checkout of
+15a32ae, after its ``make signoff`` had ended with ``SIGNOFF PASS``. It
+built every view, ran the abstract check and its two bad inputs, wrote
+the timing model and ran its check at SS, TT and FF, and ended with exit
+status 0 after 14 min 44 s. ``make timing-model-cases`` followed and
+rejected both bad inputs. The run 14 record, section 4, gives the lines
+of each. The views of release 1.0 came in the same way from run 10
+("Hand-off views of run 10"). The following table gives the source of
+the figures in each section; where it names run 10, the figure was not
+read again on run 14.
 
 =======  ==============================  ==========================================
 Section  Figures                         Source
@@ -533,16 +537,13 @@ Section  Figures                         Source
 7        chains, shift slack             run 10, chain list, scan shift run and
                                          sign-off run
 8        tracks, abstract                run 10, abstract check and rule report
-9        views, arcs, check              run 10, ``make timing-model``,
+9        views, arcs, check              run 14, ``make timing-model``,
                                          ``make timing-model-check`` and
                                          ``make timing-model-cases``
 =======  ==============================  ==========================================
 
 No target of the repository repeats the readings of run 5, and the use of
 the views in sta (section 9.3) was tried on run 5's views only. The views
-of release 1.0 are handed over although it is not signed off (section 1),
-because its one open check stays open on rows that are listed as faults
-of the sign-off command, while every check of the layout and its timing
-passes. No chip top with eight slices has been timed or
+of release 1.1 are handed over signed off (section 1). No chip top with eight slices has been timed or
 analysed for IR drop, so every limit above is the slice's side of its
 budget only.
