@@ -120,9 +120,10 @@ It fails while any check fails. The sign-off command exits with status 0
 on `SIGNOFF OPEN`, where every remaining failure stands in a pending
 list (signoff/pending), so a passing `make signoff` does not mean that
 the block is signed off: only the command's `SIGNOFF PASS` line does.
-Release 1.1 has no pending list: its last row, the placed-instance count
-against the first estimate, had no failing item under it in run 14 and
-was removed.
+The pending list is empty since 05fea2b: its last row, the
+placed-instance count against the first estimate, had no failing item
+under it in run 14 (release 1.1, which still carried it) and was
+removed.
 `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The
 design is one level, so no flat timing across a hierarchy is needed.
 
