@@ -3,7 +3,22 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
-read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+# The checkpoint names each source by its path from the ORFS folder, which
+# holds the checkout's own path. The paths are cut to rtl/ before reading,
+# so that the netlist's source attributes are the same in every checkout.
+set checkpoint_file [open $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil r]
+set checkpoint [read $checkpoint_file]
+close $checkpoint_file
+regsub -all {[^"|\n]*/(rtl/[^/"|\n]+\.sv:)} $checkpoint {\1} checkpoint
+set checkpoint_file [open $::env(OBJECTS_DIR)/1_1_yosys_sources.rtlil w]
+puts -nonewline $checkpoint_file $checkpoint
+close $checkpoint_file
+unset checkpoint
+read_rtlil $::env(OBJECTS_DIR)/1_1_yosys_sources.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # ----------------------------------------------------------------------------
@@ -14,10 +29,17 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # that every flip-flop keeps the name and the entry of its RTL register. The
 # words are split into bits at once, because later passes narrow a word
 # whose upper bits are constant and would drop its bit index.
+#
+# Splitnets adds the new wires in the address order of the wires that it
+# splits, and that order moves with the length of every string that the
+# session holds (paths, environment, log text). Each splitnets is therefore
+# followed by sort, which puts wires and cells in name order, because ABC's
+# mapping follows the order of its input.
 yosys proc
 memory_collect
 memory_map
 splitnets
+sort
 opt_clean
 
 # ----------------------------------------------------------------------------
@@ -56,6 +78,7 @@ delete {t:$print}
 # Flip-flops take the names of the registers they hold, so sign-off can
 # match them with the RTL and find the reset synchronizers.
 splitnets
+sort
 yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
@@ -69,6 +92,7 @@ setundef -zero
 log_cmd abc {*}$abc_args
 
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
