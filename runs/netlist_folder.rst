@@ -42,13 +42,15 @@ NUM_CORES and THREADS at 15                 61,776  bcf307255d4421d0...
 
 The design was then written with ``write_rtlil`` after every command of
 the script, with ``synth -run`` expanded into its commands. Between the
-plain run and the runs with 2,000 more characters of environment, with
-the full log or with ``-M``, every dump up to ``memory_map`` is the same
-byte for byte. The first difference is the dump after the first
-``splitnets``, which holds the same lines in another order. The cell and
-wire names first differ after ``techmap``, whose new cells are numbered
-in the order in which it meets them, and ABC then maps a differently
-ordered input to a different netlist.
+plain run and a run with 2,000 more characters of environment, and
+between the plain run and a run with the full log, every dump up to
+``memory_map`` is the same byte for byte. The first difference is the
+dump after the first ``splitnets``, which holds the same lines in another
+order. The cell and wire names first differ after ``techmap``, whose new
+cells are numbered in the order in which it meets them, and ABC then maps
+a differently ordered input to a different netlist. Three runs with
+``-M`` also agree up to ``memory_map`` and first differ after the first
+``splitnets``, in order only.
 
 ``splitnets`` therefore replaces the wires that it splits in the order of
 their addresses. Addresses keep their order under address randomization,
