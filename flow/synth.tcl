@@ -14,6 +14,17 @@ set checkpoint_file [open $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil r]
 set checkpoint [read $checkpoint_file]
 close $checkpoint_file
 regsub -all {[^"|\n]*/(rtl/[^/"|\n]+\.sv:)} $checkpoint {\1} checkpoint
+
+# bad input of a test case, applied in memory
+if {[info exists ::env(SYNTH_PATCH)]} {
+  source $::env(SYNTH_PATCH)
+}
+
+# The cut must leave no trace of the checkout's folder.
+set checkout [string trimleft [file dirname [file dirname [file normalize $::env(DESIGN_CONFIG)]]] /]
+if {[string first $checkout $checkpoint] >= 0} {
+  error "synth: the checkpoint still names the checkout folder $checkout after the source paths were cut"
+}
 set checkpoint_file [open $::env(OBJECTS_DIR)/1_1_yosys_sources.rtlil w]
 puts -nonewline $checkpoint_file $checkpoint
 close $checkpoint_file
