@@ -76,6 +76,18 @@ the dumps after every command were the same byte for byte in six runs:
 the plain run, 2,000 more characters of environment, the full log, and
 three runs with ``-M``.
 
+The script stops when the cut checkpoint still holds the checkout's path,
+so that a change in how the reader writes its paths cannot bring the
+folder back unseen. tests/cases/synth_uncut_sources.tcl, applied through
+``SYNTH_PATCH``, puts the uncut text back, and ``make synth`` then ended
+with exit status 2 on this line:
+
+.. code-block:: text
+
+   ERROR: TCL interpreter returned an error: synth: the checkpoint still
+   names the checkout folder var/cache/ccp_build/s19/main after the source
+   paths were cut
+
 4 Netlists before and after
 ===========================
 
