@@ -325,8 +325,8 @@ made for the LVT and SLVT names. Flip-flop and latch outputs get a 10 ps
 delay in those copies, because the runs have no timing and a flop whose
 clock passes more buffers or a clock gate would otherwise take data
 launched at the same edge. The macros use the project's overwrite model.
-Their scratch folders lie under /var/cache/ccp_scan, or under the folder
-that ``GATE_SIM_WORK`` names. The following table gives each run and what
+Their scratch folders lie in gate_sim/ under the build folder
+(``BUILD``), or under the folder that ``GATE_SIM_WORK`` names. The following table gives each run and what
 fails it.
 
 ==================  ===========================================  ================================================

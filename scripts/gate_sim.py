@@ -10,9 +10,12 @@ from pathlib import Path
 import cell_models
 
 ROOT        = Path(__file__).resolve().parent.parent
-# GATE_SIM_WORK moves the scratch folders, for a run beside another one
-CACHE       = Path(os.environ.get("GATE_SIM_WORK", "/var/cache/ccp_scan"))
 MACRO_MODEL = ROOT / "sim/fakeram_256x128.v"
+
+# The scratch folders lie in the build folder, so that two checkouts on one
+# machine never share them. GATE_SIM_WORK moves them elsewhere.
+BUILD = ROOT / os.environ.get("BUILD", "build/ccp_slice")
+CACHE = Path(os.environ.get("GATE_SIM_WORK", BUILD / "gate_sim"))
 
 
 class CheckError(Exception):
