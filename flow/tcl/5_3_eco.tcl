@@ -39,6 +39,10 @@ proc eco_report {label path} {
 }
 
 eco_extract
+if {[info exists ::env(ECO_PATCH)]} {
+  puts "eco: applying $::env(ECO_PATCH)"
+  source $::env(ECO_PATCH)
+}
 eco_report "extracted" $build/reports/5_3_eco_before.rpt
 
 # ----------------------------------------------------------------------------
@@ -271,6 +275,32 @@ puts "eco: $slew_left pins over the slew limit after the swaps"
 
 # The wires are unchanged, so the extracted parasitics still hold.
 eco_report "after the swaps" $build/reports/5_3_eco_after.rpt
+
+# ----------------------------------------------------------------------------
+# Margins after the swaps
+# ----------------------------------------------------------------------------
+# The stage stops before it writes its database while an endpoint is still
+# under its margin, setup at SS or hold at FF. A checkout with another
+# netlist ended here at hold -1.6 ps, slowed only 3 cells, and went on to
+# sign-off, which read hold +0.16 ps at FF and setup +2.2 ps at SS.
+set misses 0
+foreach {check delay corner margin} [list setup max ss $eco_setup_margin hold min ff $eco_hold_margin] {
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]] {
+    set slack [expr {1e12 * [$path slack]}]
+    if {$slack >= $margin} {
+      continue
+    }
+    puts [format "eco: %s at %s under %.1f ps, %s, slack %+.1f ps" \
+      $check $corner $margin [get_full_name [$path pin]] $slack]
+    incr misses
+  }
+}
+if {$misses > 0} {
+  error "eco: $misses endpoints under their margins after the swaps, no database written"
+}
+puts [format "eco: every endpoint at or over %.1f ps of setup at SS and %.1f ps of hold at FF" \
+  $eco_setup_margin $eco_hold_margin]
 
 # ----------------------------------------------------------------------------
 # Routed database with the swaps

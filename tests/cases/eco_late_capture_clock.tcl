@@ -1,0 +1,21 @@
+# ============================================================================
+# eco_late_capture_clock.tcl : one leaf's routed clock far later than swaps mend
+# ============================================================================
+
+# The leaf buffer in front of the register that ends the worst hold path at
+# FF has its late cell delay doubled, so that every register on its net
+# captures about 18 ps later at FF. The hold swaps leave clock drivers
+# alone, and the cells in front of those registers cannot slow that much,
+# so hold stays under the margin. The netlist and the masters are
+# unchanged, so the stage would write its database if its margin check
+# let it.
+set path     [lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+set endpoint [$path pin]
+set register [sta::sta_to_db_inst [$endpoint instance]]
+set leaf     [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+set before   [expr {1e12 * [$path slack]}]
+
+set_timing_derate -late 2.0 -cell_delay [get_cells [$leaf getName]]
+puts [format "case: leaf %s of %s derated by 2, hold at FF from %+.1f to %+.1f ps" \
+  [$leaf getName] [get_full_name $endpoint] $before \
+  [expr {1e12 * [sta::worst_slack_cmd min]}]]
