@@ -730,6 +730,20 @@ root bring the mean arrival of its registers that cross to clk_core to
 within half a buffer delay of the clk_core registers on the other side, at
 SS.
 
+Last, the clock stage holds every register on a port path within the
+spread that the port budgets allow about the mean arrival of its clock's
+flip-flops, 5% of the period (47.1 ps on clk_core, 94.1 ps on clk_axi),
+at SS and FF. Against that mean, placement parasitics read run 14's port
+registers from 1.3 ps earlier to 17.7 ps later than the extracted ones,
+so the stage keeps them 4 ps inside the limit on the late side and 20 ps
+inside on the early side (43.1 and 27.1 ps on clk_core). A late register
+gets a clock driver of its own at its place, a copy of its gate or a
+buffer, fed from the net in front of the nearest ungated leaf buffer. A
+gate with more than four late registers has its own clock pin moved one
+buffer up the tree instead. Each such driver is then delayed toward the
+mean, and an early register gets buffers in front of its clock pin. The
+stage stops when a port register is still outside after three rounds.
+
 16 Power grid
 =============
 

@@ -266,6 +266,273 @@ rules_pad
 detailed_placement
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Sign-off holds the clock of every register on a port path within 5% of
+# the period, or 30 ps if that is wider, of the mean arrival over its
+# clock's flip-flops, at every corner: 47.1 ps on clk_core and 94.1 ps on
+# clk_axi. The gate copies of the tree stage go by distance from a gate's
+# centroid, at most four registers to a gate, and miss a register left far
+# from its leaf. In run 14 the E2I S3 gate had 14 registers beyond 50 um
+# and got no copy, and s3_data[12] hung 166 um from its leaf behind three
+# repair buffers, 94 ps after the mean, while in a checkout with another
+# netlist the port register u_e2i.s1_data[96] came 65.3 ps after it at
+# sign-off. Port registers are therefore measured and repaired here by
+# their arrival.
+#
+# On run 14 sign-off's extraction read each port register, against its
+# mean, from 17.7 ps earlier to 1.3 ps later than this stage's placement
+# parasitics (the latest 37.2 against 53.0 ps), so the stage holds the late
+# side 4 ps and the early side 20 ps inside the limit.
+set port_clocks       {clk_core clk_axi}
+set port_corners      {ss ff}
+set port_spread_pct   5.0
+set port_spread_floor 30.0
+set port_late_margin  4.0
+set port_early_margin 20.0
+set port_share_reach  20.0
+set port_share_count  4
+set port_buffer       BUFx4f_ASAP7_75t_L
+set port_rounds       3
+
+set port_limits {}
+foreach clock $port_clocks {
+  set period [get_property [get_clocks $clock] period]
+  dict set port_limits $clock [expr {max($port_spread_pct / 100.0 * $period, $port_spread_floor)}]
+}
+set port_names [clock_port_registers]
+
+# Usage: port_outliers ROWS. The registers outside the stage's limits, each
+# at its worst corner: a dict from name to {pin deviation clock corner}.
+proc port_outliers {rows} {
+  set outliers {}
+  set excess   {}
+  foreach row $rows {
+    lassign $row clock corner name pin deviation mean
+    set limit [dict get $::port_limits $clock]
+    if {$deviation > 0} {
+      set over [expr {$deviation - ($limit - $::port_late_margin)}]
+    } else {
+      set over [expr {-$deviation - ($limit - $::port_early_margin)}]
+    }
+    if {$over > 0 && (![dict exists $excess $name] || $over > [dict get $excess $name])} {
+      dict set excess $name $over
+      dict set outliers $name [list $pin $deviation $clock $corner]
+    }
+  }
+  return $outliers
+}
+
+# One line for each clock and corner
+proc port_summary {round rows outliers} {
+  foreach clock $::port_clocks {
+    set limit [dict get $::port_limits $clock]
+    foreach corner $::port_corners {
+      set deviations {}
+      foreach row $rows {
+        if {[lindex $row 0] eq $clock && [lindex $row 1] eq $corner} {
+          lappend deviations [lindex $row 4]
+          set mean [lindex $row 5]
+        }
+      }
+      set outside 0
+      dict for {name entry} $outliers {
+        if {[lindex $entry 2] eq $clock && [lindex $entry 3] eq $corner} {
+          incr outside
+        }
+      }
+      puts [format "cts: round %d, %d %s port registers at %s from %+.1f to %+.1f ps about the mean of %.1f ps, limits %+.1f and %+.1f ps, %d outside" \
+        $round [llength $deviations] $clock $corner [tcl::mathfunc::min {*}$deviations] \
+        [tcl::mathfunc::max {*}$deviations] $mean [expr {$::port_early_margin - $limit}] \
+        [expr {$limit - $::port_late_margin}] $outside]
+    }
+  }
+}
+
+# A late register moves to a clock driver of its own, placed at it and fed
+# from the net in front of the nearest ungated leaf buffer: a copy of its
+# gate, shared by up to four late registers of the gate within 20 um, or a
+# buffer where it has no gate. A gate with more than four late registers is
+# late as a whole, and its own clock pin moves one buffer up the tree. A
+# driver whose registers are still late in the next round moves one buffer
+# up likewise. Every driver so made or moved is then delayed, like an early
+# gate, toward the mean at SS. An early register gets buffers in front of
+# its clock pin, about 16 ps each at SS.
+set port_drivers {}
+set port_index   0
+
+proc port_repair {outliers means} {
+  set block  [ord::get_db_block]
+  set edited {}
+  set late   {}
+  foreach clock $::port_clocks {
+    dict for {gate pins} [clock_gate_groups $clock] {
+      foreach pin $pins {
+        set gate_of([get_full_name $pin]) $gate
+        dict lappend members $gate $pin
+      }
+    }
+  }
+
+  dict for {name entry} $outliers {
+    lassign $entry pin deviation clock corner
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [$pin port_name]]
+    lassign [$iterm getAvgXY] found x y
+    if {$deviation < 0} {
+      set count [expr {max(1, int(floor(-$deviation / $::gate_step + 0.5)))}]
+      for {set stage 0} {$stage < $count} {incr stage} {
+        clock_insert_buffer [$iterm getNet] [list $pin] $::port_buffer port_delay_$::port_index $x $y
+        incr ::port_index
+      }
+      puts [format "cts: %s %+.1f ps at %s, %d buffers in front of its clock pin" $name $deviation $corner $count]
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[dict exists $::port_drivers [$driver getName]]} {
+      dict set edited [$driver getName] 1
+      continue
+    }
+    dict lappend late [list $clock $gate_of([get_full_name $pin])] [list $name $pin $iterm $x $y $deviation $corner]
+  }
+
+  # Drivers made before, still late
+  foreach driver_name [dict keys $edited] {
+    lassign [dict get $::port_drivers $driver_name] clock_pin pins
+    if {[clock_move_up [[$block findInst $driver_name] findITerm $clock_pin]]} {
+      puts "cts: $driver_name moved one buffer up the tree"
+    } else {
+      dict unset edited $driver_name
+    }
+  }
+
+  dict for {key registers} $late {
+    lassign $key clock gate
+    if {$gate ne "ROOT" && [llength $registers] > $::port_share_count} {
+      set inst [$block findInst $gate]
+      if {[clock_move_up [$inst findITerm CLK]]} {
+        dict set ::port_drivers $gate [list CLK [dict get $members $gate] $clock]
+        dict set edited $gate 1
+        puts [format "cts: %s moved one buffer up the tree for %d late port registers, the latest %+.1f ps at %s" \
+          $gate [llength $registers] [tcl::mathfunc::max {*}[lmap register $registers {lindex $register 5}]] \
+          [lindex $registers 0 6]]
+      }
+      continue
+    }
+    while {[llength $registers] > 0} {
+      set registers [lassign $registers first]
+      set share [list $first]
+      set rest {}
+      foreach register $registers {
+        set distance [expr {(abs([lindex $register 3] - [lindex $first 3]) + abs([lindex $register 4] - [lindex $first 4])) \
+                              / double([$block getDbUnitsPerMicron])}]
+        if {$distance <= $::port_share_reach && [llength $share] < $::port_share_count} {
+          lappend share $register
+        } else {
+          lappend rest $register
+        }
+      }
+      set registers $rest
+      set x [expr {int([tcl::mathop::+ {*}[lmap register $share {lindex $register 3}]] / [llength $share])}]
+      set y [expr {int([tcl::mathop::+ {*}[lmap register $share {lindex $register 4}]] / [llength $share])}]
+      # A removed leaf buffer can take its input net with it, so the
+      # sources are read again for every new driver.
+      set source [clock_nearest_source [clock_leaf_sources $clock] $x $y]
+      if {$source eq ""} {
+        error "no ungated $clock leaf buffer to clock [lindex $first 0] from"
+      }
+      if {$gate eq "ROOT"} {
+        set name port_clock_$::port_index
+        set old  [lmap register $share {[lindex $register 2] getNet}]
+        clock_insert_buffer $source [lmap register $share {lindex $register 1}] $::port_buffer $name $x $y
+        foreach net $old {
+          clock_remove_unloaded $net
+        }
+        dict set ::port_drivers $name [list A [lmap register $share {lindex $register 1}] $clock]
+        set what "a buffer of their own"
+      } else {
+        set name   "${gate}_port$::port_index"
+        set origin [$block findInst $gate]
+        set master [$origin getMaster]
+        set copy   [odb::dbInst_create $block $master $name]
+        $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        foreach pin [$origin getITerms] {
+          if {[[$pin getMTerm] getName] ni {CLK GCLK} && [$pin getNet] ne "NULL"} {
+            [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+          }
+        }
+        [$copy findITerm CLK] connect $source
+        set branch [odb::dbNet_create $block ${name}_gclk]
+        $branch setSigType CLOCK
+        [$copy findITerm GCLK] connect $branch
+        foreach register $share {
+          set iterm [lindex $register 2]
+          set old   [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $branch
+          clock_remove_unloaded $old
+        }
+        dict set ::port_drivers $name [list CLK [lmap register $share {lindex $register 1}] $clock]
+        set what "a copy of $gate"
+      }
+      dict set edited $name 1
+      incr ::port_index
+      puts [format "cts: %s given %s, %+.1f ps at %s, clocked from %s" \
+        [join [lmap register $share {lindex $register 0}] ", "] $what [lindex $first 5] [lindex $first 6] [$source getName]]
+    }
+  }
+
+  # Delay toward the mean
+  estimate_parasitics -placement
+  set delays 0
+  foreach driver_name [dict keys $edited] {
+    lassign [dict get $::port_drivers $driver_name] clock_pin pins clock
+    set count  [expr {int(floor(([dict get $means $clock] - [clock_mean_arrival $pins ss]) / $::gate_step + 0.5))}]
+    set inst   [$block findInst $driver_name]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [[$inst findITerm $clock_pin] getNet]
+      clock_insert_buffer $net [list [get_pins [$inst getName]/$clock_pin]] $::port_buffer port_delay_$::port_index $x $y
+      incr ::port_index
+      incr delays
+    }
+  }
+  puts "cts: $delays buffers in front of the port registers' new or moved drivers"
+}
+
+if {[info exists ::env(CLOCKS_PATCH)]} {
+  puts "cts: applying $::env(CLOCKS_PATCH)"
+  source $::env(CLOCKS_PATCH)
+}
+for {set round 0} {1} {incr round} {
+  estimate_parasitics -placement
+  set rows     [clock_port_spread $port_clocks $port_corners $port_names]
+  set outliers [port_outliers $rows]
+  port_summary $round $rows $outliers
+  if {[dict size $outliers] == 0 || $round == $port_rounds} {
+    break
+  }
+  set means {}
+  foreach row $rows {
+    if {[lindex $row 1] eq "ss"} {
+      dict set means [lindex $row 0] [lindex $row 5]
+    }
+  }
+  port_repair $outliers $means
+  rules_pad
+  detailed_placement
+  check_placement -verbose
+}
+if {[dict size $outliers] > 0} {
+  dict for {name entry} $outliers {
+    lassign $entry pin deviation clock corner
+    puts [format "cts: port register %s %+.1f ps from the %s mean at %s, limit %.1f ps here" \
+      $name $deviation $clock $corner [expr {[dict get $port_limits $clock] - ($deviation > 0 ? $port_late_margin : $port_early_margin)}]]
+  }
+  error "cts: [dict size $outliers] port registers outside the spread after $port_rounds rounds of repair"
+}
+
 estimate_parasitics -placement
 report_clock_latency
 report_wns

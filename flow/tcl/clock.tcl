@@ -169,3 +169,143 @@ proc clock_gate_groups {port} {
   }
   return $groups
 }
+
+# Registers on a timed path from an input or to an output: a dict keyed by
+# instance name.
+proc clock_port_registers {} {
+  set names {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set names [get_full_name [[$path_end pin] instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  return $names
+}
+
+# Deviation in ps of each port register's clock from the mean arrival over
+# its clock's flip-flops, macros left out: a list of
+# {clock corner name pin deviation mean}.
+proc clock_port_spread {clocks corners ports} {
+  set rows {}
+  foreach clock $clocks {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend pins $pin
+      }
+    }
+    foreach corner $corners {
+      set arrivals {}
+      foreach pin $pins {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival eq ""} {
+          error "no clock arrival at [get_full_name $pin] at $corner"
+        }
+        lappend arrivals $arrival
+      }
+      if {[llength $arrivals] == 0} {
+        error "no flip-flop on the rising edge of $clock"
+      }
+      set mean  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set found 0
+      foreach pin $pins arrival $arrivals {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $ports $name]} {
+          lappend rows [list $clock $corner $name $pin [expr {$arrival - $mean}] $mean]
+          incr found
+        }
+      }
+      if {$found == 0} {
+        error "no port register of $clock"
+      }
+    }
+  }
+  return $rows
+}
+
+# Input nets of the buffers that drive a clock's ungated registers, with the
+# buffers' places: a list of {net x y}.
+proc clock_leaf_sources {port} {
+  set sources {}
+  foreach net [clock_ungated_nets $port] {
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] \
+            && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers == 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend sources [list [[[$driver getInst] findITerm A] getNet] $x $y]
+  }
+  return $sources
+}
+
+# Source of clock_leaf_sources nearest to x y.
+proc clock_nearest_source {sources x y} {
+  set best ""
+  set best_distance 0
+  foreach source $sources {
+    lassign $source net source_x source_y
+    set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Buffers of a clock net that drive nothing any more, taken out from the net
+# upward.
+proc clock_remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return
+    }
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# Moves a clock input pin to the net in front of the buffer that drives it,
+# and takes that buffer out if nothing else hangs on it. Returns 0 where no
+# buffer drives the pin.
+proc clock_move_up {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set above [[[$driver getInst] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $above
+  clock_remove_unloaded $net
+  return 1
+}
