@@ -10,5 +10,12 @@ set_thread_count $::env(THREADS)
 
 # The pillar masters have no Liberty view, and the router needs none.
 read_db $build/5_2_pillars.odb
-trunk_drops_route_trunks $build/reports/5_2_trunks_drc.rpt
+
+# bad input of a test case, applied in memory
+if {[info exists ::env(TRUNKS_PATCH)]} {
+  source $::env(TRUNKS_PATCH)
+}
+
+set violations [trunk_drops_route_trunks $build/reports/5_2_trunks_drc.rpt]
+trunk_drops_trunks_clean $violations $build/reports/5_2_trunks_drc.rpt
 write_db $build/5_2_trunks.odb

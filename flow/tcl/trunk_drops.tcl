@@ -892,6 +892,20 @@ proc trunk_drops_route_trunks {report} {
   return $violations
 }
 
+# The full pass holds the trunk wiring as special wiring, which it neither
+# checks nor repairs, so a violation left by the trunk pass would reach
+# sign-off. Each one in the pass's report is printed, and any stops the
+# stage before the trunk database is written.
+proc trunk_drops_trunks_clean {violations report} {
+  set markers [trunk_drops_read_markers $report]
+  foreach marker $markers {
+    puts "trunk drops: violation of the trunk pass, [trunk_drops_marker_line $marker]"
+  }
+  if {$violations > 0 || [llength $markers] > 0} {
+    error "trunk drops: the trunk pass ended with $violations violations, [llength $markers] in $report"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Trunk wires held through the full pass
 # ----------------------------------------------------------------------------
@@ -1141,6 +1155,15 @@ proc trunk_drops_read_markers {report} {
   }
   close $handle
   return $markers
+}
+
+# One marker as rule, layer, centre in um, box in database units and
+# sources.
+proc trunk_drops_marker_line {marker} {
+  lassign $marker type srcs layer x1 y1 x2 y2
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  format "%s on %s at %.3f,%.3f um (%d %d %d %d): %s" $type $layer \
+    [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}] $x1 $y1 $x2 $y2 [join $srcs " "]
 }
 
 # A net's shapes on one layer, wires and via pads, as {x1 y1 x2 y2}.
