@@ -1623,9 +1623,10 @@ proc trunk_drops_corners {report classes} {
   trunk_drops_classes $markers $grid $trunks $classes
   puts "trunk drops: [llength $markers] markers of the router's check on the restored database"
   set reach   [expr {$::trunk_drops_edge_reach * [$block getDbUnitsPerMicron] / 1000}]
-  set region  {}
-  set fixed   0
+  set region   {}
+  set fixed    0
   set unmended {}
+  set inner    {}
   foreach marker $markers {
     lassign $marker type srcs layer x1 y1 x2 y2
     set inside [expr {[trunk_drops_edge_distance $marker $grid] > $reach}]
@@ -1653,6 +1654,9 @@ proc trunk_drops_corners {report classes} {
     }
     if {!$mended} {
       lappend unmended $marker
+      if {$inside} {
+        lappend inner $marker
+      }
       continue
     }
     incr fixed
@@ -1667,6 +1671,16 @@ proc trunk_drops_corners {report classes} {
   # The router's check keeps the design that it read first, so the mended
   # region is checked again in a session of its own (5_2_route.tcl).
   puts "trunk drops: $fixed of [llength $markers] markers mended"
+
+  # Only the markers at a window edge are the check's own. Any other is a
+  # fault of the layout, whatever its rule, and stops the stage when it
+  # is not mended.
+  foreach marker $inner {
+    puts "trunk drops: marker inside a window not mended, [trunk_drops_marker_line $marker]"
+  }
+  if {[llength $inner] > 0} {
+    error "trunk drops: [llength $inner] markers of the router's check inside a window not mended"
+  }
   return [list [llength $unmended] $region]
 }
 
