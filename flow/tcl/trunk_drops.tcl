@@ -39,6 +39,7 @@ set trunk_drops_clearance {
   M4  {25 48 H 25  40}
   M5  {25 48 V 25  40}
   M6  {32 48 H 33  40}
+  M7  {32 48 V 33  40}
 }
 
 # Reach of the cell moves in each pass: sites along the row, rows up and
@@ -47,6 +48,10 @@ set trunk_drops_reach {{20 3} {40 6} {80 9}}
 
 # Bin size of the clearance search, in database units.
 set trunk_drops_bin 2000
+
+# Reach of a pad's way up along its M6 track, in database units: three M7
+# pitches from the pad centre.
+set trunk_drops_access_reach 192
 
 proc trunk_drops_via_defs {block} {
   set tech [[$block getDb] getTech]
@@ -180,15 +185,17 @@ proc trunk_drops_pin_boxes {iterm} {
 }
 
 # M6 track origin, pitch and the reserved tracks, whose positions the pads
-# must leave free.
+# must leave free, then the M7 track origin and pitch.
 proc trunk_drops_m6_tracks {block} {
-  set layer [[[$block getDb] getTech] findLayer M6]
+  set tech  [[$block getDb] getTech]
+  set layer [$tech findLayer M6]
   lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
   set reserved {}
   for {set index 0} {$index < $count} {incr index $::rules_reserved_every} {
     dict set reserved [expr {$origin + $index * $step}] 1
   }
-  list $origin $step $reserved
+  lassign [[$block findTrackGrid [$tech findLayer M7]] getGridPatternX 0] m7_origin m7_count m7_step
+  list $origin $step $reserved $m7_origin $m7_step
 }
 
 # ----------------------------------------------------------------------------
@@ -197,7 +204,8 @@ proc trunk_drops_m6_tracks {block} {
 # Shapes that a stack must keep clear of, binned by layer and square. A
 # shape owned by the stack's own net is passed over except on V1 and M2,
 # where a pin's own cuts and M2 would merge with the pad into a shape that
-# is not a rectangle.
+# is not a rectangle. trunk_drops_clear passes over the stack's own net
+# for the owner kinds in passed, NET unless given.
 proc trunk_drops_add {box owner} {
   lassign $box layer x1 y1 x2 y2
   set keys {}
@@ -239,7 +247,7 @@ proc trunk_drops_conflict {shape other} {
   expr {$dx >= 0 && $dy >= 0 && $dx < $corner && $dy < $corner}
 }
 
-proc trunk_drops_clear {shapes net_name {ignore {}}} {
+proc trunk_drops_clear {shapes net_name {ignore {}} {passed NET}} {
   foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2
     if {![dict exists $::trunk_drops_clearance $layer]} {
@@ -253,7 +261,7 @@ proc trunk_drops_clear {shapes net_name {ignore {}}} {
         foreach item $::trunk_drops_bins($layer,$i,$j) {
           lassign $item box owner
           lassign $owner kind owner_net owner_inst
-          if {$kind eq "NET" && $owner_net eq $net_name && $layer ni {V1 M2}} {
+          if {$kind in $passed && $owner_net eq $net_name && $layer ni {V1 M2}} {
             continue
           }
           if {$owner_inst ne "" && [dict exists $ignore $owner_inst]} {
@@ -264,6 +272,60 @@ proc trunk_drops_clear {shapes net_name {ignore {}}} {
           }
         }
       }
+    }
+  }
+  return 1
+}
+
+# The router leaves a pad by a V6 via on a free M7 track, in the pad or at
+# the end of a short M6 run along the pad's track. Other nets' pads at the
+# bare end spacing on both sides can leave it none, and the trunk pass
+# then ends on a Short through a neighbour's pad (the case
+# trunks_boxed_pad.tcl). A pad has a way up when a via on an M7 track
+# within reach, with the run from the pad, keeps clear of every other
+# net's shape.
+proc trunk_drops_access {x y net tracks ignore} {
+  lassign [lrange $tracks 3 4] m7_origin m7_step
+  set reach $::trunk_drops_access_reach
+  set first [expr {$m7_origin + $m7_step * int(ceil(double($x - $reach - $m7_origin) / $m7_step))}]
+  for {set track $first} {$track <= $x + $reach} {incr track $m7_step} {
+    set run [list M6 [expr {min($x - 35, $track - 27)}] [expr {$y - 16}] [expr {max($x + 35, $track + 27)}] [expr {$y + 16}]]
+    set via [list M7 [expr {$track - 16}] [expr {$y - 27}] [expr {$track + 16}] [expr {$y + 27}]]
+    if {[trunk_drops_clear [list $run $via] $net $ignore {NET STACK}]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a pad just added to the bins, and every other net's pad on its
+# own track and the tracks next to it, still has a way up.
+proc trunk_drops_open {x y net tracks ignore} {
+  if {![trunk_drops_access $x $y $net $tracks $ignore]} {
+    return 0
+  }
+  set near [expr {$::trunk_drops_access_reach + 200}]
+  set pads {}
+  for {set i [expr {($x - $near) / $::trunk_drops_bin}]} {$i <= ($x + $near) / $::trunk_drops_bin} {incr i} {
+    for {set j [expr {($y - 64) / $::trunk_drops_bin}]} {$j <= ($y + 64) / $::trunk_drops_bin} {incr j} {
+      if {![info exists ::trunk_drops_bins(M6,$i,$j)]} {
+        continue
+      }
+      foreach item $::trunk_drops_bins(M6,$i,$j) {
+        lassign $item box owner
+        lassign $box layer x1 y1 x2 y2
+        lassign $owner kind owner_net
+        set px [expr {($x1 + $x2) / 2}]
+        set py [expr {($y1 + $y2) / 2}]
+        if {$kind eq "STACK" && $owner_net ne $net && abs($px - $x) <= $near && abs($py - $y) <= 64} {
+          dict set pads [list $px $py] $owner_net
+        }
+      }
+    }
+  }
+  dict for {pad owner_net} $pads {
+    if {![trunk_drops_access {*}$pad $owner_net $tracks $ignore]} {
+      return 0
     }
   }
   return 1
@@ -304,7 +366,7 @@ proc trunk_drops_cell_shapes {inst} {
 }
 
 # Power wires and vias, routing obstructions, ports, and the cells within
-# two bins of a trunk cell.
+# two bins of a trunk cell. M7 is kept for the pads' ways up.
 proc trunk_drops_obstacles {block cells} {
   array unset ::trunk_drops_bins
   foreach net [$block getNets] {
@@ -321,12 +383,12 @@ proc trunk_drops_obstacles {block cells} {
           }
           foreach box [$via getBoxes] {
             set layer [[$box getTechLayer] getName]
-            if {$layer in {M2 M3 M4 M5 M6}} {
+            if {$layer in {M2 M3 M4 M5 M6 M7}} {
               trunk_drops_add [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                 [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] {POWER {} {}}
             }
           }
-        } elseif {[[$sbox getTechLayer] getName] in {M2 M3 M4 M5 M6}} {
+        } elseif {[[$sbox getTechLayer] getName] in {M2 M3 M4 M5 M6 M7}} {
           trunk_drops_add [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] {POWER {} {}}
         }
       }
@@ -335,7 +397,7 @@ proc trunk_drops_obstacles {block cells} {
 
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] in {M2 M3 M4 M5 M6}} {
+    if {[[$box getTechLayer] getName] in {M2 M3 M4 M5 M6 M7}} {
       trunk_drops_add [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {BLOCKAGE {} {}}
     }
   }
@@ -439,7 +501,9 @@ proc trunk_drops_port_candidates {block bterm tracks} {
 }
 
 # Stacks for every trunk terminal of one cell, kept in the bins; nothing
-# when one terminal has none.
+# when one terminal has none. A clear stack that would leave its own pad
+# or a neighbour's without a way up gives way to the next candidate, on
+# another track or at another place along the pin.
 proc trunk_drops_place_cell {iterms tracks {ignore {}}} {
   set stacks {}
   set keys   {}
@@ -455,25 +519,32 @@ proc trunk_drops_place_cell {iterms tracks {ignore {}}} {
           lappend shapes $shape
         }
       }
-      if {[trunk_drops_clear $shapes $net $ignore]} {
-        set chosen [list $x $y $bottom $shapes]
+      if {![trunk_drops_clear $shapes $net $ignore]} {
+        continue
+      }
+      set added {}
+      foreach shape $shapes {
+        lappend added {*}[trunk_drops_add $shape [list STACK $net {}]]
+      }
+      if {[trunk_drops_open $x $y $net $tracks $ignore]} {
+        set chosen [list $x $y $bottom]
+        lappend keys {*}$added
         break
       }
+      trunk_drops_take_back $added
+      incr ::trunk_drops_given_up
     }
     if {$chosen eq ""} {
       trunk_drops_take_back $keys
       return {}
     }
-    lassign $chosen x y bottom shapes
-    foreach shape $shapes {
-      lappend keys {*}[trunk_drops_add $shape [list STACK $net {}]]
-    }
-    lappend stacks [list $iterm $x $y $bottom]
+    lappend stacks [list $iterm {*}$chosen]
   }
   return $stacks
 }
 
 proc trunk_drops_plan {block} {
+  set ::trunk_drops_given_up 0
   lassign [trunk_drops_cells $block] cells ports
   trunk_drops_obstacles $block $cells
   set tracks [trunk_drops_m6_tracks $block]
@@ -500,17 +571,23 @@ proc trunk_drops_plan {block} {
     set chosen {}
     foreach candidate [trunk_drops_port_candidates $block $bterm $tracks] {
       lassign $candidate x y
-      if {[trunk_drops_clear [trunk_drops_stack $x $y M5] $net]} {
+      if {![trunk_drops_clear [trunk_drops_stack $x $y M5] $net]} {
+        continue
+      }
+      set added {}
+      foreach shape [trunk_drops_stack $x $y M5] {
+        lappend added {*}[trunk_drops_add $shape [list STACK $net {}]]
+      }
+      if {[trunk_drops_open $x $y $net $tracks {}]} {
         set chosen [list $bterm $x $y M5]
         break
       }
+      trunk_drops_take_back $added
+      incr ::trunk_drops_given_up
     }
     if {$chosen eq ""} {
       lappend missed [$bterm getName]
       continue
-    }
-    foreach shape [trunk_drops_stack {*}[lrange $chosen 1 end]] {
-      trunk_drops_add $shape [list STACK $net {}]
     }
     lappend plan $chosen
   }
@@ -725,7 +802,8 @@ proc trunk_drops_make_pillars {input output} {
   set lifted [trunk_drops_lift_guides $block]
   odb::write_db $db $output
   odb::dbDatabase_destroy $db
-  puts "trunk drops: [llength $plan] stacks on [dict size $by_cell] cells of [dict size $pillars] pillar masters, $lifted guides lifted, [llength $missed] terminals without a stack $missed"
+  puts "trunk drops: [llength $plan] stacks on [dict size $by_cell] cells of [dict size $pillars] pillar masters, $lifted guides lifted,\
+        $::trunk_drops_given_up clear stacks given up for a pad's way up, [llength $missed] terminals without a stack $missed"
   llength $missed
 }
 
