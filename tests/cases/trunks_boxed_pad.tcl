@@ -27,8 +27,9 @@ proc trunk_drops_pillared {block} {
 
 # Two pillar cells move so that their pads stand 48 nm on each side of the
 # A pad of clkbuf_1_1__f_..g_entry[0] (x 67.851, y 46.864 um), on its M6
-# track. The M7 track in that pad is reserved, and each pad is clear of
-# the others by the planner's clearance.
+# track. The M7 track in that pad is reserved. Each pad keeps the
+# planner's clearance to the others, but the planner would not leave the
+# middle pad without a way up, so the cells move after planning.
 proc move_pillar {name dx dy} {
   set inst [[ord::get_db_block] findInst $name]
   lassign [$inst getLocation] x y
