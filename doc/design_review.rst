@@ -420,3 +420,70 @@ The following table lists every finding.
        arc within 0.44 ps at SS, the run 13 record, section 5); run 14
        (every arc within 0.8 ps at SS, TT and FF, the run 14 record,
        section 4)
+   * - DW-24
+     - One commit synthesized to different netlists in different checkout
+       folders and at different log levels: 61,575 cells in run 14's
+       folder and 62,261 in a folder of 22 characters, whose layout then
+       failed routing, lvs and clocks. ``splitnets`` adds the wires that
+       it splits in the order of their addresses, which moves with the
+       length of every string that the session holds, and every source
+       attribute carried the checkout's path.
+     - serious
+     - ``sort`` follows each ``splitnets``, the checkpoint's source paths
+       are cut to ``rtl/``, and synthesis stops when the cut checkpoint
+       still holds the checkout's path.
+     - the netlist record (one netlist, 62,728 cells, in folders of 28,
+       41 and 80 characters, at both log levels and 6 or 15 threads);
+       tests/cases/synth_uncut_sources.tcl
+   * - DW-25
+     - The trunk pass ended with a Short on M6 between two clock nets of
+       one XON queue and wrote its database, and the full pass held the
+       short as special wiring. The planner kept only the end spacing
+       between pads of different nets, so a pad whose own M7 track is
+       reserved could be boxed in with no way up.
+     - serious
+     - The planner gives up a stack that would leave a pad without a V6
+       via on a free M7 track within 192 nm, and the trunk pass stops on
+       any violation in the router's report.
+     - the record of the stages that stop, section 2 (the same short
+       built on run 14's pillar database); tests/cases/trunks_boxed_pad.tcl
+   * - DW-26
+     - The route stage stopped only on a new marker in the region that
+       the corner repair mended, so a Short of two trunk nets inside a
+       check window passed it and failed sign-off.
+     - serious
+     - The corner step stops on every marker inside a window that it
+       does not mend, whatever its rule.
+     - the record of the stages that stop, section 3;
+       tests/cases/corners_trunk_short.tcl
+   * - DW-27
+     - The routed ECO ended at hold -1.6 ps on its own extraction, under
+       its 3 ps margin, and exited with status 0; sign-off read +0.16 ps
+       at FF.
+     - moderate
+     - The ECO stops before writing its database while an endpoint is
+       under 2 ps of setup at SS or 3 ps of hold at FF, and names it.
+     - the record of the stages that stop, section 4;
+       tests/cases/eco_late_capture_clock.tcl
+   * - DW-28
+     - A port register (``u_e2i.s1_data[96]``) was clocked 65.3 ps after
+       its clock's mean against 47.1 ps. The gate copies of DW-17 act
+       only where one to four of a gate's registers lie over 50 um from
+       its centroid, and missed it.
+     - serious
+     - The clock stage measures every port register against its clock's
+       mean at SS and FF, repairs each one outside the limit less 4 ps
+       late or 20 ps early by a gate copy, a buffer or a gate moved up
+       the tree, and stops on any left outside after three rounds.
+     - the record of the stages that stop, section 5;
+       tests/cases/clocks_far_port_register.tcl and
+       clocks_unrepaired_port_register.tcl
+   * - DW-29
+     - The gate-level runs put their scratch folders under one fixed
+       folder outside the checkout, so two checkouts on one machine
+       shared them.
+     - minor
+     - The scratch folders lie under the build folder unless
+       ``GATE_SIM_WORK`` moves them.
+     - ``make four-state`` and ``make scan-shift`` on run 14's database
+       with the new default

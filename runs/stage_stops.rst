@@ -1,0 +1,212 @@
+.. ==========================================================================
+.. stage_stops.rst : stages that stop on what they leave
+.. ==========================================================================
+
+==============================================
+Stages that stop on what they leave
+==============================================
+
+1 The failing checkout
+======================
+
+Commit 15a32ae (release 1.1) was built from a clean checkout in a folder
+whose path is 22 characters long, with an empty HOME and 6 threads. Its
+synthesis made another netlist than run 14's (62,261 cells against
+61,575; the netlist record gives the cause), and ``make signoff`` ended
+with exit status 2 after 13,544 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ccp_slice (not signed off): 25 passed; failed: routing, lvs, clocks
+   make signoff: failed: signoff design-figures
+
+Four stages had passed what they left to sign-off:
+
+* The trunk pass printed ``trunk drops: 947 trunk nets routed on M6 and
+  M7, 1 violations``, a Short on M6 between
+  ``clknet_0_u_verdict_merge.g_xon[0].g_entry[0].gclk`` and
+  ``...g_entry[3].gclk``, and wrote its database. The full pass held the
+  trunk wires as special wiring and counted ``route: 0 violations after
+  detailed route``.
+* The router's check on the restored database classed the marker
+  ``Short  M6  trunk, trunk  inside  1  68.002,48.464``, and the route
+  stage went on (``route: 926 markers of the router's check not
+  mended``), since it stopped only on a new marker in the region that the
+  corner repair mended. Sign-off found ``rules/Short/M6: 1`` in routing
+  and ``shorts: 1`` in lvs.
+* The routed ECO ended at ``hold WNS -1.6 ps`` with one endpoint under
+  its 3 ps margin and exit status 0. Sign-off read hold +0.16 ps at FF.
+* The clock check read ``port_skew/func/SS/clk_core: 0.065257 ns (at
+  most 0.047059), u_e2i.s1_data[96]_reg/CLK at 0.4576, mean 0.3924``.
+
+That checkout's databases were not available here, and its netlist could
+not be made again (the netlist record, section 6). Each cause below was
+therefore found on run 14's databases and shown by a bad input that
+builds the same fault there.
+
+2 Trunk pass
+============
+
+The two nets are the outputs of the root buffers of two clock gates of
+the first XON queue, whose 4 gates and 12 BUFx12f leaf buffers stand
+within about 6 x 3 um near (62 to 68, 45 to 47) um in run 14. The router
+leaves a trunk pad on M6 (70 nm wide) by a V6 via on an M7 track, and
+every fifth M7 track is reserved. About half of the pads have no via
+access inside the pad (1,694 of 3,307 in run 14's pin access) and need an
+M6 run along their track to a free M7 track. The planner kept only the
+48 nm end spacing between pads of different nets on one track, so two
+pads of other nets at that spacing on both sides of a pad whose M7 track
+is reserved left it no way up.
+
+In run 14 the pad of ``clkbuf_1_1__f_...g_entry[0]/A`` at x 67,851 nm
+has only the reserved M7 track 67,856 inside it, and its wire ran on M6
+to a via at 67,984. Boxing that pad in with pads of two other nets of the
+queue, each legal for the old planner, ended the trunk pass with one
+Short on M6 between two ``clknet_0_...g_xon[0]`` nets from the third
+iteration to the last, the failing checkout's signature. The failing
+database itself was not examined, so this is the cause shown on run 14,
+not proved on that checkout.
+
+The planner now gives up any stack that would leave its own pad, or
+another net's pad on the same or a neighbouring track, without a V6 via
+on a free M7 track within 192 nm along its track, and takes the next
+candidate. The reach of 192 nm was chosen, not measured. On run 14's
+global-route database the plan is unchanged and 5_2_pillars.odb is the
+same byte for byte:
+
+.. code-block:: text
+
+   trunk drops: 3309 stacks on 2302 cells of 199 pillar masters, 5546 guides lifted, 0 clear stacks given up for a pad's way up, 0 terminals without a stack
+
+The trunk pass now reads the router's report before it writes its
+database, prints each violation, and stops on any. A missing or unread
+report stops it too. tests/cases/trunks_boxed_pad.tcl (``TRUNKS_PATCH``)
+routes the 9 trunk nets of the first XON queue and moves two pillar
+cells after planning so that their pads box in the pad above. It stopped
+the pass with exit status 1, and no database was written:
+
+.. code-block:: text
+
+   trunk drops: 9 trunk nets routed on M6 and M7, 1 violations
+   trunk drops: violation of the trunk pass, Short on M6 at 67.733,46.864 um (67698 46848 67768 46880): clknet_0_u_verdict_merge.g_xon\[0\].g_entry\[0\].gclk clknet_0_u_verdict_merge.g_xon\[0\].g_entry\[1\].gclk
+   Error: 5_2_trunks.tcl, 20 trunk drops: the trunk pass ended with 1 violations, 1 in .../reports/5_2_trunks_drc.rpt
+
+The unpatched trunk pass over the whole die did not fit in the 14 GB
+that the trial had beside other runs. Over the left half of the die (266
+trunk nets) it ended with 0 violations and wrote its database.
+
+3 Router's check
+================
+
+The corner step now prints every marker inside a check window that it
+does not mend, whatever its rule, and stops before 5_2_route.odb is
+written. Window-edge markers stay classified as the run records "Router's
+check on the routed database" gives them. On run 14's restored database
+the unpatched step read 864 markers, 863 at a window edge and 1 inside,
+mended that one, and wrote a 5_2_route.odb identical to run 14's.
+tests/cases/corners_trunk_short.tcl (``CORNERS_PATCH``) checks one tile
+and adds an M6 piece of ``...g_entry[3].gclk`` across ``...g_entry[0]``'s
+wire, 0.9 um inside a window. The step stopped with exit status 1:
+
+.. code-block:: text
+
+   trunk drops: marker inside a window not mended, Short on M6 at 64.900,46.992 um (64784 46976 65016 47008): clknet_0_u_verdict_merge.g_xon\[0\].g_entry\[0\].gclk clknet_0_u_verdict_merge.g_xon\[0\].g_entry\[3\].gclk
+   Error: 5_2_corners.tcl, 20 trunk drops: 1 markers of the router's check inside a window not mended
+
+The earlier cases corners_extra_marker.tcl and corners_unknown_source.tcl
+still stop the step.
+
+4 Routed ECO
+============
+
+The ECO stage now lists every endpoint still under 2 ps of setup at SS or
+3 ps of hold at FF after its last swaps, on its own extraction, and stops
+before writing its database. On run 14's routed database it wrote the
+same 5_3_eco.odb as run 14 and added the line ``eco: every endpoint at or
+over 2.0 ps of setup at SS and 3.0 ps of hold at FF``.
+tests/cases/eco_late_capture_clock.tcl (``ECO_PATCH``, applied after
+extraction) doubles the late cell delay of the leaf buffer in front of
+the worst hold endpoint at FF. The stage before this change wrote its
+database on it (117 swaps, exit status 0). Now it stops:
+
+.. code-block:: text
+
+   eco: after the swaps, setup WNS 2.9 ps, TNS 0.0 ps, hold WNS -10.3 ps
+   eco: hold at ff under 3.0 ps, g_bank[0].u_bank.g_slot[5].row[45]_reg/SI, slack -10.3 ps
+   Error: 5_3_eco.tcl, 301 eco: 5 endpoints under their margins after the swaps, no database written
+
+The stop covers hold at FF and setup at SS, the corners at which the
+stage repairs. The failing checkout would have stopped here at -1.6 ps,
+where sign-off read +0.16 ps.
+
+5 Port registers
+================
+
+The gate copies of the tree stage (the design review, DW-17) are judged
+once by distance from a gate's centroid and act only where one to four
+registers lie over 50 um from it. In run 14's tree the E2I S3 gate had 14
+registers that far and got no copy, and ``u_e2i.s3_data[12]`` lay 166 um
+from its leaf behind three repair buffers, 94.2 ps after the mean at
+sign-off. It is not a port register. Every ``u_e2i.s1_data`` bit is one
+(it is loaded from ``eth_rx_desc_data``), and another placement can leave
+one the same way: moving ``s1_data[96]`` 150 um east at the clock stage
+read +73.1 ps against the mean.
+
+The clock stage now measures every port register at SS and FF against
+the mean over its clock's flip-flops, with placement parasitics, after
+legalization. A late register gets a copy of its gate, shared by up to
+four late registers within 20 um, or a buffer where it has no gate, fed
+from the net in front of the nearest ungated leaf buffer, and the new
+driver is delayed toward the mean. A gate with more than four late
+registers moves one buffer up the tree. An early register gets buffers
+in front of its clock pin. After three rounds the stage stops on any
+register still outside.
+
+On run 14, sign-off's extraction read each port register against its
+mean from 17.7 ps earlier to 1.3 ps later than the clock stage's
+placement parasitics at SS (540 clk_core port registers; FF from -9.6 to
++0.1 ps, clk_axi within 0.6 ps). The stage therefore holds the late side
+4 ps and the early side 20 ps inside the limit: +43.1 and -27.1 ps on
+clk_core, +90.1 and -74.1 ps on clk_axi. These margins rest on run 14
+alone. The following table compares the clock stage on run 14's tree.
+
+================================  ===========================  ===========================
+Figure, run 14's databases        Before                       After
+================================  ===========================  ===========================
+port registers, SS                -26.6 to +53.0 ps, no check  -26.5 to +39.9 ps, two
+                                                               gates moved up
+port registers, FF                -12.6 to +29.8 ps            -12.5 to +21.7 ps
+``s1_data[96]`` moved 150 um      +73.1 ps, stage passes       +18.5 ps on a copy of its
+                                                               gate
+timing repair after the tree      WNS 21.3 ps, hold 12.9 ps,   WNS 21.3 ps, hold 12.9 ps,
+                                  9,259 hold buffers           9,258 hold buffers
+global route                      WNS -5.5 ps, TNS -9.5 ps,    WNS -5.5 ps, TNS -13.4 ps,
+                                  hold 19.9 ps                 hold 19.9 ps
+================================  ===========================  ===========================
+
+tests/cases/clocks_far_port_register.tcl (``CLOCKS_PATCH``) moves
+``s1_data[96]`` 150 um east, and the stage repairs it and passes.
+tests/cases/clocks_unrepaired_port_register.tcl also holds back the
+repair of that register, and the stage stops:
+
+.. code-block:: text
+
+   cts: port register u_e2i.s1_data[96]_reg +73.4 ps from the clk_core mean at ss, limit 43.1 ps here
+   Error: 4_2_clocks.tcl, 533 cts: 1 port registers outside the spread after 3 rounds of repair
+
+On run 14 the stage moved two gates that sign-off had read at +32 to +37
+ps, since the placement estimate reads late branches about 16 ps high.
+
+6 Not shown
+===========
+
+* No database of the failing checkout was examined.
+* The unpatched trunk pass over the whole die ran only in the release
+  runs, not in the trials.
+* The trunk planner's new rule has no bad input of its own. The full
+  pass's count still does not stop the stage, since its violations reach
+  the router's check of the restored database.
+* The clock stage's margins are not yet shown on a routed and extracted
+  layout other than run 14's, and it does not measure TT.
+* The stage cases are run by hand with ``BUILD`` set to a scratch folder,
+  as the earlier corner cases are, and no Makefile target runs them.
