@@ -92,7 +92,7 @@ def sdc_contents(path):
 
 def liberty_contents(path):
     opener = gzip.open if path.endswith(".gz") else open
-    text = opener(path, "rt").read()
+    text = re.sub(r"/\*.*?\*/", "", opener(path, "rt").read(), flags=re.S)
     library = re.search(r"library\s*\(\s*\"?([^\s\")]+)", text)
     cells = len(re.findall(r"\bcell\s*\(", text))
     pins = len(re.findall(r"\bpin\s*\(", text))
