@@ -294,7 +294,7 @@ set port_early_margin 20.0
 set port_share_reach  20.0
 set port_share_count  4
 set port_buffer       BUFx4f_ASAP7_75t_L
-set port_rounds       3
+set port_rounds       5
 
 set port_limits {}
 foreach clock $port_clocks {
@@ -353,8 +353,12 @@ proc port_summary {round rows outliers} {
 # A late register moves to a clock driver of its own, placed at it and fed
 # from the net in front of the nearest ungated leaf buffer: a copy of its
 # gate, shared by up to four late registers of the gate within 20 um, or a
-# buffer where it has no gate. A gate with more than four late registers is
-# late as a whole, and its own clock pin moves one buffer up the tree. A
+# buffer where it has no gate. A gate with more than four late registers
+# whose branch mean is itself over half a delay step late is late as a
+# whole, and its own clock pin moves one buffer up the tree. On a branch
+# whose mean is not late, the late registers are a group left far from the
+# rest, and they get copies as above: moving such a gate up made the
+# branch early, and its delay step then took the move back. A
 # driver whose registers are still late in the next round moves one buffer
 # up likewise. Every driver so made or moved is then delayed, like an early
 # gate, toward the mean at SS. An early register gets buffers in front of
@@ -408,7 +412,11 @@ proc port_repair {outliers means} {
 
   dict for {key registers} $late {
     lassign $key clock gate
-    if {$gate ne "ROOT" && [llength $registers] > $::port_share_count} {
+    set branch_late 0.0
+    if {$gate ne "ROOT"} {
+      set branch_late [expr {[clock_mean_arrival [dict get $members $gate] ss] - [dict get $means $clock]}]
+    }
+    if {$gate ne "ROOT" && [llength $registers] > $::port_share_count && $branch_late > $::gate_step / 2} {
       set inst [$block findInst $gate]
       if {[clock_move_up [$inst findITerm CLK]]} {
         dict set ::port_drivers $gate [list CLK [dict get $members $gate] $clock]
