@@ -32,6 +32,7 @@ run12   16ad2f8   detailed route      -5.3      -8.7       --    0         0    
 run12c  713bcb3   GDS, sign-off       +1.0      0          -1.2  0         0    28,200     run12_release.rst
 run13   c036eba   GDS, sign-off       +2.4      0          +4.3  0         0    28,200     run13_release.rst
 run14   15a32ae   GDS, sign-off       +2.9      0          +4.7  0         0    28,211     run14_release.rst
+run15   68a5dc3   clock tree          --        --         --    --        --   --         stage_stops.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -72,7 +73,13 @@ FF, on 4 SE pins of one scan-enable net (0.3231 ns against 0.32). Run 14 is
 release 1.1: ``make signoff`` and ``make handoff`` from a clean checkout
 of 15a32ae, which adds the design repair of the scan enable's tree on
 global routes and timing-model arcs at the driver's slew. Every sign-off
-check passes (``SIGNOFF PASS``), and so do the hand-off checks.
+check passes (``SIGNOFF PASS``), and so do the hand-off checks. Run 15
+is ``make signoff`` from a clean checkout of 68a5dc3, which synthesizes
+one netlist in every folder and adds the stops of the trunk pass, the
+router's check, the routed ECO and the clock stage. Its clock stage
+stopped on 18 port registers after three rounds of repair, and the
+repair was corrected after it (the record of the stages that stop,
+section 6).
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

@@ -197,7 +197,44 @@ repair of that register, and the stage stops:
 On run 14 the stage moved two gates that sign-off had read at +32 to +37
 ps, since the placement estimate reads late branches about 16 ps high.
 
-6 Not shown
+6 Run 15: the first clean checkout of the fixes
+==============================================
+
+Run 15 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of 68a5dc3, which carries the netlist fix and every stop above, in a
+folder of 41 characters with an empty HOME and 6 threads. Synthesis wrote
+the netlist of the netlist record (62,728 cells, SHA-256 ca050f2c...).
+The clock stage stopped it after 1,669 s. On this netlist the E2I S1
+gate's branch reached +99.9 ps:
+
+.. code-block:: text
+
+   cts: round 0, 541 clk_core port registers at ss from -32.2 to +99.9 ps about the mean of 400.2 ps, limits -27.1 and +43.1 ps, 123 outside
+   cts: u_e2i.u_s1_gate.u_icg moved one buffer up the tree for 21 late port registers, the latest +99.9 ps at ss
+   cts: round 2, 541 clk_core port registers at ss from -26.9 to +63.7 ps about the mean of 400.3 ps, limits -27.1 and +43.1 ps, 13 outside
+   cts: u_e2i.u_s1_gate.u_icg moved one buffer up the tree for 13 late port registers, the latest +63.7 ps at ss
+   cts: 1 buffers in front of the port registers' new or moved drivers
+   cts: round 3, 541 clk_core port registers at ss from -27.2 to +64.9 ps about the mean of 400.6 ps, limits -27.1 and +43.1 ps, 18 outside
+   Error: 4_2_clocks.tcl, 534 cts: 18 port registers outside the spread after 3 rounds of repair
+
+After two moves the S1 branch's mean was no longer late, but 13 of its
+registers (``s1_data[0]`` to ``s1_data[13]``) still were. The third move
+made the branch early on average, and the delay step put a buffer back in
+front of the gate, so the round gained nothing. The stage now moves a
+gate with more than four late registers up the tree only while its
+branch mean is over half a delay step (8 ps) late. The late registers of
+a branch whose mean is not late get gate copies, at most four to a copy,
+and the stage allows five rounds. On run 15's tree database the stage
+then ended in round 3 with every port register inside its limits:
+
+.. code-block:: text
+
+   cts: u_e2i.s1_data[0]_reg given a copy of u_e2i.u_s1_gate.u_icg, +63.7 ps at ss, clocked from clknet_3_1_0_clk_core_regs
+   cts: u_e2i.s1_data[10]_reg, u_e2i.s1_data[11]_reg, u_e2i.s1_data[13]_reg, u_e2i.s1_data[1]_reg given a copy of u_e2i.u_s1_gate.u_icg, +59.5 ps at ss, clocked from port_delay_16_out
+   cts: round 3, 541 clk_core port registers at ss from -26.9 to +42.0 ps about the mean of 400.3 ps, limits -27.1 and +43.1 ps, 0 outside
+   cts: round 3, 541 clk_core port registers at ff from -12.0 to +22.1 ps about the mean of 231.4 ps, limits -27.1 and +43.1 ps, 0 outside
+
+7 Not shown
 ===========
 
 * No database of the failing checkout was examined.
