@@ -22,15 +22,9 @@ every hand-off check passes (the run 14 record). The views handed over
 are the ones that run 14's ``make handoff`` built from its routed and
 filled database and the parasitics that its sign-off run extracted.
 
-The figures of sections 2 to 8 and 10 are release 1.0's, from run 10
-(37d5ec2), unless a row or sentence names run 14; they were not read
-again on run 14. A few were not measured on run 10, and those are run
-5's, as each one says. Section 9 and section 11 give run 14's figures.
-Between runs 10 and 14 the outline, pins, power grid and constraints are
-unchanged; the netlist, clock tree and routing are not, so run 10's
-insertion delays, arrivals and windows are estimates for release 1.1.
-Run 14's hand-off SDCs give its insertion delays at the pins (the run 14
-record, section 4).
+The figures of sections 2 to 11 are run 14's, apart from comparisons with
+earlier runs, and each names its run. Section 11 gives where each was
+read.
 
 Release 1.0 was not signed off. Its sign-off run ended ``SIGNOFF OPEN``
 on the comparison of the netlist against the RTL, whose cause lay in a
@@ -45,9 +39,8 @@ run 11 record, section 2, gives the fix, and rtl passes since run 11.
 -----------
 
 The slice is a hard block whose outline is the die. The following table
-gives its sizes, read from run 10's DEF and abstract. They are the same
-as run 8's, since the die area, rows and pins of the two DEF files are
-identical and the abstract is the same file.
+gives its sizes, read from run 14's DEF and abstract. They are the same
+as run 10's, and the abstract is the same file.
 
 ==========================  ==================================
 Item                        Value
@@ -84,7 +77,7 @@ slices above each other at least 190.080 um apart in y.
 Every signal pin lies on the outline, 0.084 um deep and 0.024 um wide, on
 the layer of its edge. No pin lies on the north edge or on M6 or M7. The
 pins of each edge are given below, with the span of their centres, as run
-10's abstract places them.
+14's abstract places them.
 
 ======  =====  ====  =================  ======================================
 Edge    Layer  Pins  Span               Interfaces
@@ -124,7 +117,7 @@ or M5 at their own pitch.
 The grid of the slice has rails on M1 and M2, vertical straps on M5 and a
 mesh on M8 and M9. The M9 straps are its supply pins, and the top feeds
 them from above. The mesh is given in the following table, read from the
-supply pins of run 10's abstract.
+supply pins of run 14's abstract.
 
 =====  ==========  ===  ======  ===========  ======  ======================
 Layer  Direction   Net  Straps  First strap  Pitch   Extent
@@ -143,25 +136,27 @@ The vias from M5 to M8 land between the reserved tracks of M6 and M7.
 ------------------------------
 
 The specification allows 3% of static drop on each rail, and the drops of
-the top and the slice add. The sign-off run of run 10 found the following
+the top and the slice add. The sign-off run of run 14 found the following
 drop inside the slice, at 0.70 V, with the 88.7 mW of the sustained
 workload at TT and an ideal supply along every M9 strap.
 
 ====  ============  ==========  ========================  ===================
 Rail  Slice's drop  In mV       Worst point               Left for the top
 ====  ============  ==========  ========================  ===================
-VDD   0.913%        6.39        (174.088, 139.344) um     2.087%, 14.6 mV
-VSS   1.123%        7.86        (156.006, 122.040) um     1.877%, 13.1 mV
+VDD   0.932%        6.52        (209.358, 180.630) um     2.068%, 14.5 mV
+VSS   1.053%        7.37        (156.600, 127.980) um     1.947%, 13.6 mV
 ====  ============  ==========  ========================  ===================
 
 The top must hold its own drop at the slice's M9 straps, at the worst
 point along each strap, to the share that is left. A top that feeds the
 straps at a few points must count the drop along them as its own, because
 the slice's analysis took every strap as ideal over its whole length. The
-worst VDD point lies on a flow-state macro and the worst VSS point on a
-clk_core leaf buffer. The macro power comes from the typical-only macro
-view, 66.0 mW of the 88.7 mW or 5.5 mW for each macro against the 2.5 mW
-that the specification assumes, so the drop is an estimate (section 10).
+worst VDD point lies on a clk_core delay buffer at the clock pin of a
+flow-state macro, and the worst VSS point on the delay buffer of a clock
+gate beside a clk_core leaf buffer. The macro power comes from the
+typical-only macro view, 66.0 mW of the 88.7 mW or 5.5 mW for each macro
+against the 2.5 mW that the specification assumes, so the drop is an
+estimate (section 10).
 
 4 Clocks
 ========
@@ -173,24 +168,24 @@ Both clocks are plain inputs with rising-edge registers behind them. The
 following table gives the arrival of the rising edge at the slice's clock
 pins of flip-flops and macros, from an ideal edge at the slice pin, without
 derates and with extracted parasitics. ``make timing-model`` prints it,
-and the figures are those of its logs on run 10.
+and the figures are those of its logs on run 14.
 
 =========  ======  =========================  =====================  ===========
 Clock      Corner  Flip-flops min/mean/max    Macros min/max         Sinks
 =========  ======  =========================  =====================  ===========
-clk_core   SS      343.3 / 389.2 / 500.5 ps   258.3 / 304.3 ps       11,657 + 12
-clk_core   TT      256.2 / 289.5 / 370.4 ps   192.9 / 226.4 ps       11,657 + 12
-clk_core   FF      206.0 / 233.1 / 297.7 ps   155.9 / 182.9 ps       11,657 + 12
-clk_axi    SS      402.0 / 412.3 / 422.3 ps   none                   92
-clk_axi    TT      294.8 / 302.0 / 309.0 ps   none                   92
-clk_axi    FF      231.8 / 237.1 / 242.2 ps   none                   92
+clk_core   SS      308.2 / 374.3 / 501.7 ps   221.5 / 287.1 ps       11,649 + 12
+clk_core   TT      229.7 / 277.2 / 369.9 ps   166.5 / 212.6 ps       11,649 + 12
+clk_core   FF      185.3 / 222.7 / 295.9 ps   135.4 / 170.6 ps       11,649 + 12
+clk_axi    SS      395.2 / 426.3 / 457.6 ps   none                   92
+clk_axi    TT      289.8 / 312.2 / 334.7 ps   none                   92
+clk_axi    FF      228.0 / 245.1 / 262.4 ps   none                   92
 =========  ======  =========================  =====================  ===========
 
 The macro clocks lead their flip-flops on purpose (the specification,
 section 15). The Liberty views carry the earliest and latest sink of each
-clock as their clock tree arcs. The clk_core clocks of the 544 port
-registers lie within 37.7 ps of each other at SS, against the
-specification's 47.1 ps, as run 10's sign-off run measured them.
+clock as their clock tree arcs. The clk_core clocks of the 539 port
+registers lie within 37.2 ps of each other at SS, against the
+specification's 47.1 ps, as run 14's sign-off run measured them.
 
 The port budgets of section 6 count from the mean flip-flop arrival. The
 top must clock the registers at the other end of each port at that time,
@@ -203,23 +198,22 @@ clk_axi must be clk_core divided by two, with its rising edges aligned
 with those of clk_core at the slice's pins. Every transfer between the two
 clocks inside the slice is timed as a synchronous path. A misalignment at
 the pins adds to one side of the crossing paths and takes from the other.
-The following table gives the limits that run 5 leaves, read from the
-crossing paths' slack with the sign-off derates and uncertainty. These
-were not read again on run 8 or on run 10.
+The following table gives the limits that run 14 leaves, read from the
+crossing paths' slack with the sign-off derates and uncertainty.
 
 ==================================  ========  ========  ===========================
 clk_axi at its pin                  SS        FF        Binding paths
 ==================================  ========  ========  ===========================
-earlier than clk_core, at most      86.0 ps   27.8 ps   hold, clk_axi to clk_core
-later than clk_core, at most        64.8 ps   32.7 ps   hold, clk_core to clk_axi
+earlier than clk_core, at most      96.8 ps   38.2 ps   hold, clk_axi to clk_core
+later than clk_core, at most        29.7 ps   15.2 ps   hold, clk_core to clk_axi
 ==================================  ========  ========  ===========================
 
-The top must therefore deliver the two rising edges within 27 ps of each
-other, the FF limit, at every corner. TT was not measured. At FF the
-mean clk_axi flip-flop arrival of run 10 is 6.9 ps later than run 5's
-(237.1 against 230.2 ps) and the clk_core mean 0.5 ps later (233.1
-against 232.6 ps). The limits can therefore have moved by a few
-picoseconds, and they have not been read on the release database.
+The top must therefore deliver the two rising edges within 15 ps of each
+other, the FF limit, at every corner. TT was not measured. The limit for
+a late clk_axi at FF is less than half of run 5's 32.7 ps. The clk_axi
+flip-flops of run 14 are clocked later against the clk_core ones: at FF
+their mean arrival is 22.4 ps later than the clk_core mean (245.1 against
+222.7 ps), where run 5's was 2.4 ps earlier (230.2 against 232.6 ps).
 
 5 Resets
 ========
@@ -243,10 +237,10 @@ cycles after the core reset is released.
 
 The Liberty views give the reset pins no arc, because their timing
 inside the slice is not a clocked check. The slice bounds its own wire from
-each pin to the first synchronizer flip-flop to 941 ps, and run 5 reads
-221 ps at SS and 114 ps at FF. Runs 8 and 10 did not read this wire. In
-test mode the synchronizers are bypassed and each reset pin becomes a
-synchronous input of its own clock (section 7).
+each pin to the first synchronizer flip-flop to 941 ps, and run 14 reads
+at most 229 ps at SS and 117 ps at FF. In test mode the synchronizers
+are bypassed and each reset pin becomes a synchronous input of its own
+clock (section 7).
 
 6 Port budgets
 ==============
@@ -270,59 +264,58 @@ the same budgets at the slice's pins. Each adds the late arrival of the
 clock at a reference register inside the slice to its ``-max`` input
 delays and the early arrival to its ``-min`` input delays, and takes them
 from its output delays, so the west and scan outputs get a negative
-``-max`` output delay at SS (-48.6 ps in run 10). The
-following table gives the arrivals of run 10, as ``make handoff`` printed
+``-max`` output delay at SS (-46.4 ps in run 14). The
+following table gives the arrivals of run 14, as ``make handoff`` printed
 them.
 
 ======  ======  ====================  ====================
 Mode    Corner  clk_core late/early   clk_axi late/early
 ======  ======  ====================  ====================
-func    SS      423.7 / 364.4 ps      450.5 / 390.3 ps
-func    TT      314.2 / 271.1 ps      328.9 / 286.2 ps
-func    FF      252.1 / 218.6 ps      257.1 / 224.8 ps
-shift   SS      410.3 / 355.8 ps      450.5 / 390.3 ps
-shift   TT      306.4 / 266.1 ps      328.9 / 286.2 ps
-shift   FF      247.3 / 216.0 ps      257.1 / 224.8 ps
+func    SS      421.4 / 361.3 ps      465.3 / 403.2 ps
+func    TT      309.7 / 267.5 ps      339.6 / 295.6 ps
+func    FF      247.4 / 214.2 ps      265.5 / 232.2 ps
+shift   SS      404.9 / 349.0 ps      465.3 / 403.2 ps
+shift   TT      301.7 / 260.1 ps      339.6 / 295.6 ps
+shift   FF      243.7 / 210.8 ps      265.5 / 232.2 ps
 ======  ======  ====================  ====================
 
 The Liberty views give the same ports as windows at the pins, counted from
 the clock edge at the slice's own clock pin, with the slice's OCV and
 without uncertainty. The following table gives the worst port of each
-edge in the views of run 10 in ps, with outputs at 10 fF. The scan ports
+edge in the views of run 14 in ps, with outputs at 10 fF. The scan ports
 lie on the south edge, and ``scan_in[3]`` and ``scan_out[3]`` belong to
 clk_axi.
 
 ============================  =========  =========  =========  =========
 Window at the pin             West       East       South      Scan
 ============================  =========  =========  =========  =========
-input setup, SS               64.3       -45.1      125.5      -77.2
-input hold, SS                302.8      341.6      325.9      341.7
-input hold, FF                191.2      200.9      196.0      201.3
-clock-to-output late, SS      839.2      791.6      707.0      634.7
-clock-to-output early, SS     489.3      467.2      504.0      456.4
-clock-to-output early, FF     282.8      274.7      284.4      266.4
+input setup, SS               128.0      1.3        96.1       -50.4
+input hold, SS                281.1      295.3      337.8      267.2
+input hold, FF                172.8      176.9      201.6      168.4
+clock-to-output late, SS      857.2      761.6      718.8      605.5
+clock-to-output early, SS     472.1      445.2      512.4      433.7
+clock-to-output early, FF     271.2      261.2      289.6      254.1
 ============================  =========  =========  =========  =========
 
-A west input, for example, may change from 303 ps after the clk_core edge
-at the pin at SS and must settle 64 ps before the next one, each widened
+A west input, for example, may change from 281 ps after the clk_core edge
+at the pin at SS and must settle 128 ps before the next one, each widened
 by the top's uncertainty. The specification's budget of 375 ps after the
-mean of 389 ps asks the input to settle 177 ps before the next edge, so
-85 ps are left with 28 ps of uncertainty.
+mean of 374 ps asks the input to settle 192 ps before the next edge, so
+36 ps are left with 28 ps of uncertainty.
 
 7 Scan
 ======
 
 Scan is full, with eight chains stitched after placement. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``, and a chain never mixes the two
-clocks. Run 10 stitched the same chains as runs 5 and 8, since its chain
-list is the same file as run 5's byte for byte, and its scan shift run
-shifted all eight without a wrong bit.
-The chains are given in the following table.
+clocks. Run 14's scan shift run shifted all eight without a wrong bit.
+The chains of run 14 are given in the following table.
 
 =========================  ========  ==========  ======================
 Chains                     Clock     Flip-flops  Output
 =========================  ========  ==========  ======================
-0, 1, 2, 4, 5, 6, 7        clk_core  1,665 each  inverted
+0, 1, 2, 4, 5, 6           clk_core  1,664 each  not inverted
+7                          clk_core  1,663       inverted
 3                          clk_axi   90          not inverted
 =========================  ========  ==========  ======================
 
@@ -332,8 +325,8 @@ Shift runs at 200 MHz on both clocks, with ``scan_en`` and ``test_mode``
 held high. In test mode the reset pins act as synchronous inputs of their
 own clocks. Every port in shift mode has a budget of 2000 ps for input and
 output delay from the mean flip-flop arrival (the slice's shift
-constraints). Run 10's sign-off run met shift mode with 358.5 ps of setup
-slack at SS and 2.2 ps of hold slack at FF.
+constraints). Run 14's sign-off run met shift mode with 336.7 ps of setup
+slack at SS and 4.7 ps of hold slack at FF.
 
 The Liberty views hold func mode only. ``scan_in`` and ``scan_out`` have
 arcs there, because the path from ``scan_in`` to the first flip-flop and
@@ -346,9 +339,9 @@ top times shift mode with the budgets above.
 
 Every fifth M6 and M7 track over the slice belongs to the top, counted
 from the first track of the kit's grid at the slice's origin. The slice
-keeps every shape off them, its power vias included, and run 10's rule
+keeps every shape off them, its power vias included, and run 14's rule
 report counts zero shapes on them. The following table gives the tracks
-in outline coordinates, as run 10's abstract check counted them.
+in outline coordinates, as run 14's abstract check counted them.
 
 =====  ==========  =====  ===========  ===========  ===========  =====
 Layer  Direction   Width  First track  Track pitch  Reserved     Count
@@ -364,14 +357,14 @@ can route a legal M6 or M7 wire along any of them, and must use no other
 track over the slice.
 
 Since run 7 the clock trunks reach their buffers and clock gates by
-straight via stacks from M6, so no trunk wire runs below M6 (run 10's
+straight via stacks from M6, so no trunk wire runs below M6 (run 14's
 rule report counts none). Each stack's M6 pad lies on a free track. The
-abstract and the reserved tracks are unchanged by this. Run 10's abstract
-is the same file as those of runs 5 and 8 byte for byte, with 2,847
-obstructions. Run 10's abstract check found no obstruction or pin on a
-reserved track, no shape of the GDS on one (0 of 43,887 M6 and 0 of
-21,751 M7 shapes, against 43,271 and 21,412 in run 8) and no shape of the
-GDS outside the abstract.
+abstract and the reserved tracks are unchanged by this. Run 14's abstract
+is the same file as those of runs 5, 8 and 10 byte for byte, with 2,847
+obstructions. Run 14's abstract check found no obstruction or pin on a
+reserved track, no shape of the GDS on one (0 of 43,276 M6 and 0 of
+21,681 M7 shapes, against 43,887 and 21,751 in run 10) and no shape of
+the GDS outside the abstract.
 
 9 Timing model
 ==============
@@ -518,32 +511,32 @@ status 0 after 14 min 44 s. ``make timing-model-cases`` followed and
 rejected both bad inputs. The run 14 record, section 4, gives the lines
 of each. The views of release 1.0 came in the same way from run 10
 ("Hand-off views of run 10"). The following table gives the source of
-the figures in each section; where it names run 10, the figure was not
-read again on run 14.
+the figures in each section.
 
 =======  ==============================  ==========================================
 Section  Figures                         Source
 =======  ==============================  ==========================================
-2        outline, pins                   run 10, DEF and abstract
-3.1      power mesh                      run 10, abstract
-3.2      IR drop, power                  run 10, sign-off run
-4.1      insertion delay                 run 10, ``make timing-model``
-4.1      port-register spread            run 10, sign-off run
-4.2      clk_axi alignment limits        run 5, read once in openroad with the
-                                         functional SDC
-5        reset wire                      run 5, in the same session
-6        arrivals in the hand-off SDCs   run 10, ``make handoff``
-6        windows at the pins             run 10, read from its Liberty views
-7        chains, shift slack             run 10, chain list, scan shift run and
+2        outline, pins                   run 14, DEF and abstract
+3.1      power mesh                      run 14, abstract
+3.2      IR drop, power                  run 14, sign-off run
+4.1      insertion delay                 run 14, ``make timing-model``
+4.1      port-register spread            run 14, sign-off run
+4.2      clk_axi alignment limits        run 14, read once in openroad with the
+                                         functional SDC and the sign-off run's
+                                         parasitics at SS and FF
+5        reset wire                      run 14, in the same sessions
+6        arrivals in the hand-off SDCs   run 14, ``make handoff``
+6        windows at the pins             run 14, read from its Liberty views
+7        chains, shift slack             run 14, chain list, scan shift run and
                                          sign-off run
-8        tracks, abstract                run 10, abstract check and rule report
+8        tracks, abstract                run 14, abstract check and rule report
 9        views, arcs, check              run 14, ``make timing-model``,
                                          ``make timing-model-check`` and
                                          ``make timing-model-cases``
 =======  ==============================  ==========================================
 
-No target of the repository repeats the readings of run 5, and the use of
-the views in sta (section 9.3) was tried on run 5's views only. The views
-of release 1.1 are handed over signed off (section 1). No chip top with eight slices has been timed or
-analysed for IR drop, so every limit above is the slice's side of its
-budget only.
+No target of the repository repeats the readings of sections 4.2 and 5,
+and the use of the views in sta (section 9.3) was tried on run 5's views
+only. The views of release 1.1 are handed over signed off (section 1). No
+chip top with eight slices has been timed or analysed for IR drop, so
+every limit above is the slice's side of its budget only.
