@@ -14,6 +14,23 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Timing repair may swap the threshold voltage of clock buffers and gates on
+# the clock side of a gating check, which moves every register below them.
+# In run 16 it took eight buffers in front of the I2E descriptor gate to
+# SLVT and clocked bank 0's S4 registers 34 ps earlier (setup -36.2 ps
+# after this stage, against -4.4 ps on the same tree left alone). The clock
+# stage owns the tree, so every cell that drives a clock net is held here.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+      break
+    }
+  }
+}
+
 # Setup is repaired with 20 ps kept for the change from placement to
 # global-route parasitics, which cost run 3 about 45 ps. Hold is repaired
 # at SS and FF together, with 15 ps kept over the 8 ps of uncertainty: run
@@ -21,6 +38,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -max_passes 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 15
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -125,6 +125,17 @@ puts [format "grt: %d port registers of %d delayed, clk_core mean %.1f ps at SS"
 # BUFx10 net of 69 loads over 79 um read 212 ps with placement parasitics,
 # 307 ps on global routes and 405 ps extracted, against 320 ps. Design
 # repair keeps 30% of the slew limit and 10% of the capacitance limit here.
+# The clock network is held through the repairs, as in 4_3_repair.tcl.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+      break
+    }
+  }
+}
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 50
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
@@ -144,6 +155,9 @@ repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 puts "grt: [trunk_drops_place] trunk pins without a stack after repair"
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_incremental.rpt
 
