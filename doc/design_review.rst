@@ -432,7 +432,7 @@ The following table lists every finding.
      - ``sort`` follows each ``splitnets``, the checkpoint's source paths
        are cut to ``rtl/``, and synthesis stops when the cut checkpoint
        still holds the checkout's path.
-     - the netlist record (one netlist, 62,728 cells, in folders of 28,
+     - "Synthesis that follows the checkout folder" (one netlist, 62,728 cells, in folders of 28,
        41 and 80 characters, at both log levels and 6 or 15 threads);
        tests/cases/synth_uncut_sources.tcl
    * - DW-25
@@ -445,7 +445,7 @@ The following table lists every finding.
      - The planner gives up a stack that would leave a pad without a V6
        via on a free M7 track within 192 nm, and the trunk pass stops on
        any violation in the router's report.
-     - the record of the stages that stop, section 2 (the same short
+     - "Stages that stop on what they leave", section 2 (the same short
        built on run 14's pillar database); tests/cases/trunks_boxed_pad.tcl
    * - DW-26
      - The route stage stopped only on a new marker in the region that
@@ -454,7 +454,7 @@ The following table lists every finding.
      - serious
      - The corner step stops on every marker inside a window that it
        does not mend, whatever its rule.
-     - the record of the stages that stop, section 3;
+     - "Stages that stop on what they leave", section 3;
        tests/cases/corners_trunk_short.tcl
    * - DW-27
      - The routed ECO ended at hold -1.6 ps on its own extraction, under
@@ -463,7 +463,7 @@ The following table lists every finding.
      - moderate
      - The ECO stops before writing its database while an endpoint is
        under 2 ps of setup at SS or 3 ps of hold at FF, and names it.
-     - the record of the stages that stop, section 4;
+     - "Stages that stop on what they leave", section 4;
        tests/cases/eco_late_capture_clock.tcl
    * - DW-28
      - A port register (``u_e2i.s1_data[96]``) was clocked 65.3 ps after
@@ -475,7 +475,7 @@ The following table lists every finding.
        mean at SS and FF, repairs each one outside the limit less 4 ps
        late or 20 ps early by a gate copy, a buffer or a gate moved up
        the tree, and stops on any left outside after three rounds.
-     - the record of the stages that stop, section 5;
+     - "Stages that stop on what they leave", section 5;
        tests/cases/clocks_far_port_register.tcl and
        clocks_unrepaired_port_register.tcl
    * - DW-29

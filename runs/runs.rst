@@ -78,7 +78,7 @@ is ``make signoff`` from a clean checkout of 68a5dc3, which synthesizes
 one netlist in every folder and adds the stops of the trunk pass, the
 router's check, the routed ECO and the clock stage. Its clock stage
 stopped on 18 port registers after three rounds of repair, and the
-repair was corrected after it (the record of the stages that stop,
+repair was corrected after it ("Stages that stop on what they leave",
 section 6).
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,

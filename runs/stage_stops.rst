@@ -12,7 +12,7 @@ Stages that stop on what they leave
 Commit 15a32ae (release 1.1) was built from a clean checkout in a folder
 whose path is 22 characters long, with an empty HOME and 6 threads. Its
 synthesis made another netlist than run 14's (62,261 cells against
-61,575; the netlist record gives the cause), and ``make signoff`` ended
+61,575; "Synthesis that follows the checkout folder" gives the cause), and ``make signoff`` ended
 with exit status 2 after 13,544 s:
 
 .. code-block:: text
@@ -40,7 +40,7 @@ Four stages had passed what they left to sign-off:
   most 0.047059), u_e2i.s1_data[96]_reg/CLK at 0.4576, mean 0.3924``.
 
 That checkout's databases were not available here, and its netlist could
-not be made again (the netlist record, section 6). Each cause below was
+not be made again ("Synthesis that follows the checkout folder", section 6). Each cause below was
 therefore found on run 14's databases and shown by a bad input that
 builds the same fault there.
 
@@ -203,7 +203,7 @@ ps, since the placement estimate reads late branches about 16 ps high.
 Run 15 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
 of 68a5dc3, which carries the netlist fix and every stop above, in a
 folder of 41 characters with an empty HOME and 6 threads. Synthesis wrote
-the netlist of the netlist record (62,728 cells, SHA-256 ca050f2c...).
+the netlist of "Synthesis that follows the checkout folder" (62,728 cells, SHA-256 ca050f2c...).
 The clock stage stopped it after 1,669 s. On this netlist the E2I S1
 gate's branch reached +99.9 ps:
 

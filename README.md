@@ -16,13 +16,32 @@ the macro row along the north edge as six face-to-face pairs, the sender
 table at the west end, the banks' logic below their macros and E2I along
 the south band.
 
-**Status: release 1.1 is commit 15a32ae, and the block is signed off.**
+**Status: release 1.1 is commit 15a32ae, signed off on run 14's layout
+only. Release 1.1.1 is in preparation on main and has not been made.**
 Run 14, `make signoff SIGNOFF_FLAGS=--record` and then `make handoff`
 from a clean checkout of 15a32ae with an empty HOME, ends
 `SIGNOFF PASS ccp_slice: 27 passed` (not applicable: lock, frozen,
 antenna, rebuilt, levels, faults, record), and every project check and
 every hand-off check passes (the run 14 record). The figures in this
 README come from run 14 unless a row names another run.
+
+Release 1.1's commit does not close in every folder. A clean checkout of
+15a32ae in a folder whose path is 22 characters long, with an empty HOME
+and 6 threads, synthesized another netlist (62,261 cells against run
+14's 61,575), and its `make signoff` ended with exit status 2 after
+13,544 s: `SIGNOFF FAIL ccp_slice (not signed off): 25 passed; failed:
+routing, lvs, clocks`. It left a Short on M6 between two trunk nets of
+one XON queue and a port register 65.3 ps after its clock's mean against
+47.1 ps, and sign-off read hold +0.16 ps at FF and setup +2.2 ps at SS.
+The causes are fixed on main ("Synthesis that follows the checkout folder" and
+"Stages that stop on what they leave"): synthesis writes one netlist for a commit in any
+folder, at any log level and thread count (62,728 cells, SHA-256
+ca050f2c...), and the trunk pass, the router's check, the routed ECO and
+the clock stage each stop on what they leave. Run 15, the first clean
+checkout of those fixes (68a5dc3), stopped in the clock stage on 18 port
+registers, and run 16 continued its build with the corrected clock
+stage and with the clock network held through timing repair. No clean
+checkout of main has yet reached sign-off, so release 1.1.1 is not made.
 
 Since release 1.0 (37d5ec2, run 10, which ended `SIGNOFF OPEN` on rtl):
 the synthesized netlist keeps every flip-flop under its RTL register's
