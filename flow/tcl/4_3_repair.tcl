@@ -19,9 +19,14 @@ estimate_parasitics -placement
 # In run 16 it took eight buffers in front of the I2E descriptor gate to
 # SLVT and clocked bank 0's S4 registers 34 ps earlier (setup -36.2 ps
 # after this stage, against -4.4 ps on the same tree left alone). The clock
-# stage owns the tree, so every cell that drives a clock net is held here.
+# stage owns the tree, so every buffer and inverter that drives a clock net
+# is held here. Clock gates stay free, because design repair must be able
+# to buffer their enables, which a held cell forbids (RSZ-3006).
 set clock_cells {}
 foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       $inst setDoNotTouch 1

@@ -128,6 +128,9 @@ puts [format "grt: %d port registers of %d delayed, clk_core mean %.1f ps at SS"
 # The clock network is held through the repairs, as in 4_3_repair.tcl.
 set clock_cells {}
 foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       $inst setDoNotTouch 1
