@@ -234,7 +234,41 @@ then ended in round 3 with every port register inside its limits:
    cts: round 3, 541 clk_core port registers at ss from -26.9 to +42.0 ps about the mean of 400.3 ps, limits -27.1 and +43.1 ps, 0 outside
    cts: round 3, 541 clk_core port registers at ff from -12.0 to +22.1 ps about the mean of 231.4 ps, limits -27.1 and +43.1 ps, 0 outside
 
-7 Not shown
+7 Run 16: the clock network held through repair
+===============================================
+
+Run 16 continued run 15's build folder at 4eeb5ec, from the clock stage
+on. Its timing repair after the tree (4_3) ended far below run 14's and
+below the same tree's repair with the clock stage of 8cdb8de (a run in a
+scratch clone that was stopped at global route):
+
+.. code-block:: text
+
+   cts: 81121 instances, 8612 hold buffers, setup WNS -36.2 ps, TNS -814.3 ps, hold WNS 13.2 ps
+   cts: 81253 instances, 8832 hold buffers, setup WNS -4.4 ps, TNS -4.4 ps, hold WNS 12.5 ps   (8cdb8de)
+
+Both trees entered repair with the same worst gating check, ``ib_rx_desc_valid``
+to the enable of ``u_i2e_dispatch.u_desc_gate`` at -58.6 and -59.2 ps.
+In run 16 the repair swapped eight clock buffers to SLVT, from
+``clkbuf_0_clk_core`` down to ``gate_delay_3`` in front of that gate, and
+so clocked every register below ``clkbuf_1_0_0_clk_core`` up to 34 ps
+earlier. Bank 0's S4 registers are among them, and their multiplier
+paths from S3 fell to -36.2 ps. The earlier run left every clock buffer in
+LVT (0 of 1,919), as run 14 did (0 of 2,025).
+
+The repair stages 4_3 and 5_1 now hold every buffer and inverter that
+drives a clock net through their repairs (dont-touch), and free them
+afterwards. Clock gates stay free, since design repair must be able to
+buffer their enables; the first try held them too and stopped on
+``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+g_bank\[0\].u_bank.g_slot\[6\].u_gate.enable``. With the buffers held,
+run 16's repair after the tree ended at:
+
+.. code-block:: text
+
+   cts: 81191 instances, 8682 hold buffers, setup WNS -15.4 ps, TNS -51.7 ps, hold WNS -0.1 ps
+
+8 Not shown
 ===========
 
 * No database of the failing checkout was examined.
