@@ -244,18 +244,27 @@ Open:
   for both corners, which saw no pin over the limit in runs 12c and 13,
   where sign-off at FF saw 17 and 4. Slew misses at FF are caught only on
   global routes, with a 30% margin.
-- The synthesized netlist depends on the checkout's folder: three
-  checkouts whose folder paths have the same length gave 61,587 cells,
-  one 10 characters shorter 61,776, and with every source path cut to
-  `rtl/` the netlists still differed before ABC, in the order of their
-  wires (the run 12 record, section 3). No pass was found to be the
-  cause, so a run in a folder path of another length cannot be expected
-  to repeat another's netlist.
 - The timing model's input check arcs are single values that hold at the
   slew of a BUFx4 at each pin; an input driven more slowly at the top is
   read optimistically by the views.
-- The integration notes' figures in sections 2 to 8 are release 1.0's
-  (run 10) unless they name run 14; they were not read again on run 14.
+- Release 1.1.1 is not made: no clean checkout of main has reached
+  sign-off since the fixes of "Synthesis that follows the checkout
+  folder" and "Stages that stop on what they leave" landed, and no
+  second folder has built the release netlist through the flow.
+- The clock stage's port-register margins (4 ps late, 20 ps early) rest
+  on one comparison of placement parasitics with extraction (run 14).
+  The trunk planner's 192 nm reach for a pad's way up was chosen, not
+  measured, and the planner's rule has no bad input of its own. The
+  stage cases run by hand, not from a make target.
+- The integration notes carry run 14's figures since they were read
+  again in full on run 14's build folder; they must be read again on the
+  release 1.1.1 run. Release 1.1's notes gave the clock alignment that
+  the top must keep as 27 ps (run 5's figure) where run 14 leaves 15 ps
+  at FF, and described the chains as run 10's; both are corrected.
+- Timed flat with the slice's own SDC, run 14 leaves only +4.7 ps on
+  `eth_rx_desc_data[13]`, where the integration notes' west example
+  implies 36 ps from the un-derated mean, and the hand-off SDCs carry no
+  derates. Which the top is expected to add is not stated.
 - The hold buffers (11,002 in run 14, 10,734 in run 10) sit mostly on scan hops whose skew
   is near zero (10,175 of 10,911 in run 5, "Run 5: clock tree and hold buffer breakdown").
   A hold margin by endpoint class on global routes gave 10,297 buffers
