@@ -234,6 +234,12 @@ routed ECO mends small setup and hold misses by threshold-voltage swaps
 to its port, and the scan enable's tree gets a design repair on global
 routes (worst slew at FF 0.3014 ns in run 14, from 0.3231 ns in run 13).
 The design is one level, so no flat timing across a hierarchy is needed.
+On main since release 1.1, one commit synthesizes to one netlist in
+every folder, at both log levels and at 6 or 15 threads ("Synthesis that
+follows the checkout folder"), and the trunk pass, the router's check,
+the routed ECO and the clock stage each stop on what they leave, each
+seen to stop on its bad input in tests/cases/ ("Stages that stop on what
+they leave").
 
 Open:
 
