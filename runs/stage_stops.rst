@@ -268,6 +268,14 @@ run 16's repair after the tree ended at:
 
    cts: 81191 instances, 8682 hold buffers, setup WNS -15.4 ps, TNS -51.7 ps, hold WNS -0.1 ps
 
+Global route then read the following, against run 14's ``grt: setup WNS
+-5.5 ps, TNS -9.5 ps, hold WNS 19.9 ps``:
+
+.. code-block:: text
+
+   grt: before repair, setup WNS -59.9 ps, hold WNS 1.4 ps
+   grt: setup WNS -7.2 ps, TNS -73.9 ps, hold WNS 18.0 ps
+
 8 Not shown
 ===========
 
