@@ -33,6 +33,7 @@ run12c  713bcb3   GDS, sign-off       +1.0      0          -1.2  0         0    
 run13   c036eba   GDS, sign-off       +2.4      0          +4.3  0         0    28,200     run13_release.rst
 run14   15a32ae   GDS, sign-off       +2.9      0          +4.7  0         0    28,211     run14_release.rst
 run15   68a5dc3   clock tree          --        --         --    --        --   --         stage_stops.rst
+run16   2cedd29   routed ECO          -7.2      -73.9      +18.0  0        0    --         stage_stops.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -79,7 +80,13 @@ one netlist in every folder and adds the stops of the trunk pass, the
 router's check, the routed ECO and the clock stage. Its clock stage
 stopped on 18 port registers after three rounds of repair, and the
 repair was corrected after it ("Stages that stop on what they leave",
-section 6).
+section 6). Run 16 continued run 15's build folder with the corrected
+clock stage and, from the repair after the tree on, with the clock
+network held through timing repair (2cedd29). It is not a clean-checkout
+run. It routed with 0 violations and no marker of the router's check
+inside a window, and its routed ECO stopped on one scan hop at +1.5 ps
+of hold at FF, under the ECO's 3 ps margin (section 7 of the same
+record); its WNS, TNS and hold are those of global route.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

@@ -276,6 +276,39 @@ Global route then read the following, against run 14's ``grt: setup WNS
    grt: before repair, setup WNS -59.9 ps, hold WNS 1.4 ps
    grt: setup WNS -7.2 ps, TNS -73.9 ps, hold WNS 18.0 ps
 
+The route stage passed every new stop. The trunk pass routed 951 trunk
+nets with 0 violations, the full pass ended with 0, and the router's
+check in 96 tiles (915 s, peak 7,876 MB) found 957 markers in 41
+classes, every one at a window edge and none inside:
+
+.. code-block:: text
+
+   trunk drops: 3190 stacks on 2300 cells of 221 pillar masters, 4887 guides lifted, 0 clear stacks given up for a pad's way up, 0 terminals without a stack
+   trunk drops: 951 trunk nets routed on M6 and M7, 0 violations
+   route: 0 violations after detailed route
+   trunk drops: 41 classes of 957 markers in build/ccp_slice/reports/5_2_corners_classes.txt, 957 at a window edge of the check, 0 inside
+
+The routed ECO then stopped on its new margin check, after 10,304 s of
+the run's continuation:
+
+.. code-block:: text
+
+   eco: extracted, setup WNS -15.8 ps, TNS -270.9 ps, hold WNS -8.5 ps
+   eco: round 5, 1 failing endpoints, 6 cells swapped, setup WNS 2.0 ps
+   eco: hold round 0, 3 endpoints under 3.0 ps at FF, 3 cells slowed, hold WNS 1.5 ps, setup WNS 2.0 ps
+   eco: hold round 1, 1 endpoints under 3.0 ps at FF, 0 cells slowed, hold WNS 1.5 ps, setup WNS 2.0 ps
+   eco: after the swaps, setup WNS 2.0 ps, TNS 0.0 ps, hold WNS 1.5 ps
+   eco: hold at ff under 3.0 ps, u_verdict_merge.g_rob[21].flow[5]_reg/SI, slack +1.5 ps
+   Error: 5_3_eco.tcl, 301 eco: 1 endpoints under their margins after the swaps, no database written
+
+One scan hop into a reorder-buffer register kept +1.5 ps of hold at FF on
+the stage's extraction, and no threshold-voltage swap on its path was
+left to the ECO. This is the kind of miss that the failing checkout's ECO
+passed (-1.6 ps there). The routed ECO can only swap threshold voltages,
+so closing such a hop needs either a hold buffer after routing or more
+hold margin before it. Neither was tried, and the sign-off command was
+not run on this layout.
+
 8 Not shown
 ===========
 
