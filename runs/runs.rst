@@ -33,7 +33,7 @@ run12c  713bcb3   GDS, sign-off       +1.0      0          -1.2  0         0    
 run13   c036eba   GDS, sign-off       +2.4      0          +4.3  0         0    28,200     run13_release.rst
 run14   15a32ae   GDS, sign-off       +2.9      0          +4.7  0         0    28,211     run14_release.rst
 run15   68a5dc3   clock tree          --        --         --    --        --   --         stage_stops.rst
-run16   2cedd29   routed ECO          -7.2      -73.9      +18.0  0        0    --         stage_stops.rst
+run16   2cedd29   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run

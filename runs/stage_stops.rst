@@ -198,7 +198,7 @@ On run 14 the stage moved two gates that sign-off had read at +32 to +37
 ps, since the placement estimate reads late branches about 16 ps high.
 
 6 Run 15: the first clean checkout of the fixes
-==============================================
+===============================================
 
 Run 15 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
 of 68a5dc3, which carries the netlist fix and every stop above, in a
