@@ -40,7 +40,11 @@ ca050f2c...), and the trunk pass, the router's check, the routed ECO and
 the clock stage each stop on what they leave. Run 15, the first clean
 checkout of those fixes (68a5dc3), stopped in the clock stage on 18 port
 registers, and run 16 continued its build with the corrected clock
-stage and with the clock network held through timing repair. No clean
+stage and with the clock network held through timing repair. Run 16
+routed with 0 violations and no marker of the router's check inside a
+window, and its routed ECO then stopped on its new margin check: one scan
+hop kept +1.5 ps of hold at FF against the ECO's 3 ps, with setup at
++2.0 ps, and no threshold-voltage swap was left on that path. No clean
 checkout of main has yet reached sign-off, so release 1.1.1 is not made.
 
 Since release 1.0 (37d5ec2, run 10, which ended `SIGNOFF OPEN` on rtl):
@@ -257,6 +261,10 @@ Open:
   sign-off since the fixes of "Synthesis that follows the checkout
   folder" and "Stages that stop on what they leave" landed, and no
   second folder has built the release netlist through the flow.
+- The routed ECO swaps threshold voltages only, so a hold miss on a
+  scan hop with no swap left on its path stops the flow (run 16, +1.5 ps
+  at FF against the ECO's 3 ps). A hold buffer placed after routing, or
+  more hold margin before it, is needed to close such a hop.
 - The clock stage's port-register margins (4 ps late, 20 ps early) rest
   on one comparison of placement parasitics with extraction (run 14).
   The trunk planner's 192 nm reach for a pad's way up was chosen, not
