@@ -303,7 +303,14 @@ the run's continuation:
 
 One scan hop into a reorder-buffer register kept +1.5 ps of hold at FF on
 the stage's extraction, and no threshold-voltage swap on its path was
-left to the ECO. This is the kind of miss that the failing checkout's ECO
+left to the ECO. The hop runs from ``u_e2i.s3_data[15]_reg/QN`` straight
+to ``u_verdict_merge.g_rob[21].flow[5]_reg/SI`` with no cell between. The
+launching register's clock arrives at 204.4 ps at FF through the E2I S3
+gate, and the capturing one's at 257.6 ps behind six of the tree
+builder's delay buffers, so the hop read -8.5 ps on the ECO's extraction
+before the swaps, where global route had left every hold endpoint at
++18.0 ps or more. The one swap on its path, the launching register to
+RVT, brought it to +1.5 ps. This is the kind of miss that the failing checkout's ECO
 passed (-1.6 ps there). The routed ECO can only swap threshold voltages,
 so closing such a hop needs either a hold buffer after routing or more
 hold margin before it. Neither was tried, and the sign-off command was
