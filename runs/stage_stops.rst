@@ -310,7 +310,12 @@ gate, and the capturing one's at 257.6 ps behind six of the tree
 builder's delay buffers, so the hop read -8.5 ps on the ECO's extraction
 before the swaps, where global route had left every hold endpoint at
 +18.0 ps or more. The one swap on its path, the launching register to
-RVT, brought it to +1.5 ps. This is the kind of miss that the failing checkout's ECO
+RVT, brought it to +1.5 ps. A trial ECO that is not in the flow read the
+same routed database with the extraction read into each corner, as
+sign-off reads it, and found the hop at -1.9 ps at FF after the same
+swap. The stage's own reading, one extraction for both corners, was
+therefore optimistic by about 3 ps here, and the stop kept a likely hold
+miss from reaching sign-off. This is the kind of miss that the failing checkout's ECO
 passed (-1.6 ps there). The routed ECO can only swap threshold voltages,
 so closing such a hop needs either a hold buffer after routing or more
 hold margin before it. Neither was tried, and the sign-off command was
