@@ -28,10 +28,10 @@ if {[info exists ::env(ECO_ROUTE_PATCH)]} {
 # alone. The wiring itself is detached, since the router deletes a special
 # net's wiring, and attached again after the route.
 #
-# Every other net stays free, so the router can move the neighbours of a
-# changed net. Holding them all as well left 12 to 20 shorts on M2 that
-# no later pass removed on the trial block, and took the router's
-# memory from 5.5 to over 10 GB.
+# Every other net stays free, so that the router can move the neighbours
+# of a changed net. With them all held as well, 16 to 45 violations,
+# mostly shorts on M2, stayed through 55 passes on the trial block, and
+# the router's memory rose from 5.5 to 9.5 GB.
 set held {}
 foreach net [trunk_drops_nets $block] {
   if {[$net getWire] eq "NULL"} {
