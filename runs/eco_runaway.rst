@@ -58,8 +58,8 @@ stops with signal 11 in the global router's pin-grid lookup, with and
 without parasitics, until the session's copy has its wires and guides
 removed.
 
-3 Status
-========
+3 Three sessions
+================
 
 A three-session ECO (analysis with extraction, edits applied to a fresh
 routed database with unchanged cells locked and only the changed nets'
@@ -68,6 +68,84 @@ cells and added 96 hold buffers on the small block, rerouted only the 195
 changed nets, and ended at 0 router violations in 72 s, with setup from
 -54.6 to +5.4 ps and hold from -3.8 to +5.0 ps. On run 5's routed slice its
 analysis session alone proposed 118 resizes and one buffer, 51 nets to
-reroute. Its detailed route has not been run on the slice, and these
-scripts are not in the flow: the ECO stage still swaps threshold voltages
-only, which closed setup in runs 5, 6 and 7.
+reroute.
+
+4 The routed ECO stage in three sessions
+========================================
+
+The routed ECO stage now works in rounds of three sessions, each on a
+copy of the database of its own. The analysis session extracts the
+round's input and reads the SPEF into both corners with ``-corner``. The
+threshold-voltage swaps of the earlier stage come first, since they move
+no wire. What they leave goes to design repair (with scan_en and
+test_mode free), to a buffer in front of the loads that stay over the
+slew limit, and to setup and hold repair, on a copy whose wires and
+guides are removed and whose timing must equal the extraction's. The
+edits are written as a list. The edit session applies them to a fresh
+copy of the input with every other cell locked through legalization,
+removes the wiring of the nets whose pins changed or moved, and gives
+those nets guides by an incremental global route. The route session
+holds the clock trunks as special wiring, routes, and stops on any
+violation that the router leaves. The router's check then runs on the
+tiles that hold a rerouted net and mends corner pairs with the trunks as
+the route stage does. A round after which every endpoint lies within 2 ps
+of setup at SS and 3 ps of hold at FF, with no pin over the slew limit,
+ends the stage. After three rounds of edits a fourth analysis only
+measures, and stops the stage while an endpoint is under its margin,
+naming each.
+
+Three findings on the trial block shaped the sessions:
+
+* The incremental global router takes every net of a cell that changes
+  master for changed and deletes its wiring, 803 nets for 350 swaps of
+  flavour. The edit session therefore makes the swaps before the global
+  router starts its incremental mode.
+* The detailed router sweeps the whole die in its first passes however
+  few nets lack wiring. With every other net held as special wiring as
+  well, 16 to 45 violations, most of them shorts on M2, stayed through
+  55 passes, and its memory rose to 9.5 GB, against 5.5 GB with the
+  trunks alone held. Only the trunks are therefore held, and the router
+  may move the neighbours of a changed net.
+* With the SPEF read into each corner, the scan enable net of 45 loads
+  read 339 ps at FF against the 320 ps limit, as a session of the FF
+  corner alone also read it. Read without ``-corner`` as before, the
+  stage saw no pin over the limit. Design repair found the net and left
+  it, so the loads over the limit get a buffer of their own.
+
+5 Trial of the stage
+====================
+
+The trial block is the register port alone (``ccp_axil_slave`` and
+``ccp_regs`` with both reset synchronizers, 9,251 synthesized cells and
+10,762 placed instances), built by the flow's own stages from scan swap
+to detailed route, with hold repaired to 0 ps in 4_3 and 5_1. Its ECO ran
+with a 900 ps clock and an 18 ps hold uncertainty, so that setup, hold
+and slew all missed on the routed wires. The scripts of the trial block
+are not in the repository. The following table gives the stage's own
+figures on its extraction (SS and FF read in one session) and those of
+one session for each corner.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Before,     After,      Before,     After,
+                                   stage       stage       one corner  one corner
+=================================  ==========  ==========  ==========  ==========
+Setup WNS at SS                    -13.8 ps    +15.9 ps    -13.79 ps   +15.21 ps
+Setup TNS at SS                    -152.1 ps   0.0 ps      -152.1 ps   0.0 ps
+Hold WNS at FF                     -10.3 ps    +3.1 ps     -10.35 ps   +3.11 ps
+Hold WNS at SS                     -4.5 ps     +21.1 ps    -4.55 ps    +21.06 ps
+Pins over the slew limit at FF     17          0           17          0
+=================================  ==========  ==========  ==========  ==========
+
+One round of edits closed the block: 54 cells swapped faster and 295
+slower, one slew driver swapped, 74 hold buffers and one slew buffer
+inserted, 150 nets routed again and 45 of their neighbours moved by the
+router, 0 violations after detailed route, and the 64 trunk nets
+unchanged. The router's check over 9 of the 15 tiles found 146 markers,
+all at a window edge. Four of them, end-of-line markers of one rerouted
+net on M6, were not among the 142 of the route stage's check. The rule
+report reads as before the ECO (0 unpadded cells, 0 shapes on reserved
+tracks, 0 unrouted nets, and the 2 low trunk segments of the trial
+block's two clock ports, which have no stack). The stage took 767 s at 4 threads, of which
+the detailed route took 392 s at a peak of 4.8 GB. The earlier stage,
+swaps alone, stopped on the same database with 82 endpoints under 3 ps
+of hold at FF.

@@ -250,10 +250,12 @@ Open:
 - The margins are thin: setup +2.9 ps at SS and hold +4.7 ps at FF in
   run 14, which the routed ECO sets with margins of 2 and 3 ps, and the
   worst slew 0.3014 ns against 0.32 at FF.
-- The routed ECO's slew step reads the stage's own extraction, one model
-  for both corners, which saw no pin over the limit in runs 12c and 13,
-  where sign-off at FF saw 17 and 4. Slew misses at FF are caught only on
-  global routes, with a 30% margin.
+- Up to release 1.1 the routed ECO read its extraction without a corner,
+  and saw no pin over the slew limit in runs 12c and 13, where sign-off
+  at FF saw 17 and 4. The stage now reads it into each corner, which on
+  the trial block of "Routed ECO: cause of the router runaway" (section 5)
+  found the 17 pins that a session of the FF corner alone found. It has
+  not run on the slice.
 - The timing model's input check arcs are single values that hold at the
   slew of a BUFx4 at each pin; an input driven more slowly at the top is
   read optimistically by the views.
@@ -286,12 +288,13 @@ Open:
   placement estimate to global routes gave 10,316. Neither was routed,
   and neither is in the flow. About 10,300 buffers are what the change
   from global routes to extraction needs with this tree and scan order.
-- An ECO that resizes cells or adds buffers on the routed database is not
-  in the flow. The cause of run 5's router runaway was found
-  ("Routed ECO: cause of the router runaway"): extraction rewrites every wire of the session's
-  database, so routing must not follow it in the same session. A
-  three-session ECO routed clean on a small ASAP7 block but has not been
-  run on the slice, so the ECO stage still only swaps threshold voltages.
+- The routed ECO stage now inserts and resizes cells in rounds of three
+  sessions, so that no session both extracts and routes ("Routed ECO:
+  cause of the router runaway", sections 4 and 5). It has run on a trial
+  block only, and release 1.1 came from the stage that only swapped threshold
+  voltages. Its detailed route sweeps the whole die, and on the slice the
+  first pass of the full route took 24 minutes, with a peak of 30.8 GB
+  over the route at 6 threads (run 14).
 - The router's check in tiles takes 15 minutes at 6 threads (run 14), against 4
   minutes for one box over the die, and why the check misses metal at
   its window edges was not found, since the router's source is not on
