@@ -117,17 +117,20 @@ if {[llength $misses] == 0 && [llength $slew] == 0} {
   file delete $spef
   exit
 }
-if {$last} {
+proc eco_stop {misses slew reason} {
   foreach miss $misses {
     lassign $miss check corner pin slack
-    set margin [expr {$check eq "setup" ? $eco_setup_margin : $eco_hold_margin}]
+    set margin [expr {$check eq "setup" ? $::eco_setup_margin : $::eco_hold_margin}]
     puts [format "eco: %s at %s under %.1f ps, %s, slack %+.1f ps" $check $corner $margin $pin $slack]
   }
   foreach pin $slew {
     puts "eco: $pin over the slew limit"
   }
-  file delete $spef
-  error "eco: [llength $misses] endpoints under their margins and [llength $slew] pins over the slew limit after the last round"
+  file delete $::spef
+  error "eco: [llength $misses] endpoints under their margins and [llength $slew] pins over the slew limit $reason"
+}
+if {$last} {
+  eco_stop $misses $slew "after the last round"
 }
 
 # ----------------------------------------------------------------------------
@@ -444,9 +447,10 @@ foreach net [$block getNets] {
   }
 }
 close $handle
-file delete $spef
 puts [format "eco: round %d edits, %d masters changed, %d cells inserted, %d removed, %d nets with new pins" \
   $round [dict get $counts master] [dict get $counts insert] [dict get $counts remove] [dict get $counts net]]
 if {[dict get $counts master] + [dict get $counts insert] + [dict get $counts remove] == 0} {
-  error "eco: round $round left [llength $misses] endpoints under their margins and found no edit"
+  file delete $edits_file
+  eco_stop [eco_misses] [eco_slew_violators] "in round $round, which found no edit"
 }
+file delete $spef
