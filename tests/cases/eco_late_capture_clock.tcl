@@ -1,14 +1,16 @@
 # ============================================================================
-# eco_late_capture_clock.tcl : one leaf's routed clock far later than swaps mend
+# eco_late_capture_clock.tcl : one leaf's routed clock late in every round
 # ============================================================================
 
 # The leaf buffer in front of the register that ends the worst hold path at
 # FF has its late cell delay doubled, so that every register on its net
-# captures about 18 ps later at FF. The hold swaps leave clock drivers
-# alone, and the cells in front of those registers cannot slow that much,
-# so hold stays under the margin. The netlist and the masters are
-# unchanged, so the stage would write its database if its margin check
-# let it.
+# captures about 18 ps later at FF. The patch is applied again in every
+# round, to the leaf of the worst endpoint of that round, and the round
+# after the last only measures, so hold stays under the margin there and
+# the stage must stop. On the trial block of the routed ECO record the
+# buffers of each round mended the leaf that it was given, and the stage
+# stopped after the last round on four scan hops at -9.0 to -4.2 ps. The
+# patch changes neither the netlist nor the masters.
 set path     [lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
 set endpoint [$path pin]
 set register [sta::sta_to_db_inst [$endpoint instance]]
