@@ -145,7 +145,23 @@ all at a window edge. Four of them, end-of-line markers of one rerouted
 net on M6, were not among the 142 of the route stage's check. The rule
 report reads as before the ECO (0 unpadded cells, 0 shapes on reserved
 tracks, 0 unrouted nets, and the 2 low trunk segments of the trial
-block's two clock ports, which have no stack). The stage took 767 s at 4 threads, of which
-the detailed route took 392 s at a peak of 4.8 GB. The earlier stage,
-swaps alone, stopped on the same database with 82 endpoints under 3 ps
-of hold at FF.
+block's two clock ports, which have no stack). At 6 threads the stage took 471 s: 74 s for
+the first analysis, 13 s for the edits, 257 s for the route session,
+whose router took four passes and 231 s at a peak of 5.4 GB, 99 s for
+the check and 28 s for the second analysis. The earlier stage, swaps
+alone, stopped on the same database with 82 endpoints under 3 ps of hold
+at FF.
+
+The following table gives the stage's bad inputs, each run on the same
+trial database.
+
+==============================  =========================================  ===============================
+Bad input                       Stop                                       Where
+==============================  =========================================  ===============================
+eco_hold_against_setup.tcl      1 endpoint named, hold -975.3 ps at FF     round 1, which found no edit
+eco_blocked_buffer.tcl          3 router violations named (2 shorts with   route session of round 0, after
+                                the obstruction, 1 spacing)                the router's last pass
+eco_late_capture_clock.tcl      4 scan hops named, hold -9.0 to -4.2 ps    measurement after round 2
+==============================  =========================================  ===============================
+
+None of them wrote 5_3_eco.odb.

@@ -26,6 +26,7 @@ proc eco_session {script round input {extra {}}} {
   foreach {name value} $extra {
     set ::env($name) $value
   }
+  set start [clock seconds]
   try {
     exec openroad -no_init -exit $::flow_tcl/$script >@ stdout 2>@ stderr
   } finally {
@@ -33,6 +34,7 @@ proc eco_session {script round input {extra {}}} {
       unset ::env($name)
     }
   }
+  puts "eco: round $round, [file rootname $script] took [expr {[clock seconds] - $start}] s"
 }
 
 for {set round 0} {$round <= $rounds} {incr round} {
