@@ -117,8 +117,10 @@ Three findings on the trial block shaped the sessions:
 
 The trial block is the register port alone (``ccp_axil_slave`` and
 ``ccp_regs`` with both reset synchronizers, 9,251 synthesized cells and
-10,762 placed instances), built by the flow's own stages from scan swap
-to detailed route, with hold repaired to 0 ps in 4_3 and 5_1. Its ECO ran
+10,688 routed instances, taps included). It has an outline and pins of
+its own and was built by the flow's stages from the taps to detailed
+route, the clock stage without its macro step, with hold repaired to a
+margin of 0 ps in 4_3 and 5_1. Its ECO ran
 with a 900 ps clock and an 18 ps hold uncertainty, so that setup, hold
 and slew all missed on the routed wires. The scripts of the trial block
 are not in the repository. The following table gives the stage's own
@@ -145,10 +147,10 @@ all at a window edge. Four of them, end-of-line markers of one rerouted
 net on M6, were not among the 142 of the route stage's check. The rule
 report reads as before the ECO (0 unpadded cells, 0 shapes on reserved
 tracks, 0 unrouted nets, and the 2 low trunk segments of the trial
-block's two clock ports, which have no stack). At 6 threads the stage took 471 s: 74 s for
-the first analysis, 13 s for the edits, 257 s for the route session,
-whose router took four passes and 231 s at a peak of 5.4 GB, 99 s for
-the check and 28 s for the second analysis. The earlier stage, swaps
+block's two clock ports, which have no stack). At 6 threads the stage
+took 471 s: 74 s for the first analysis, 13 s for the edits, 257 s for
+the route session, whose router took four passes and 231 s at a peak of
+5.4 GB, 99 s for the check and 28 s for the second analysis. The earlier stage, swaps
 alone, stopped on the same database with 82 endpoints under 3 ps of hold
 at FF.
 
