@@ -56,7 +56,7 @@ $(eval $(call stage,4_2_clocks,$(BUILD)/4_1_cts.odb,$(SDC) $(PHYSICAL_TCL)/clock
 $(eval $(call stage,4_3_repair,$(BUILD)/4_2_clocks.odb,$(SDC)))
 $(eval $(call stage,5_1_grt,$(BUILD)/4_3_repair.odb,$(SDC) $(PHYSICAL_TCL)/trunk_drops.tcl $(PHYSICAL_TCL)/clock.tcl))
 $(eval $(call stage,5_2_route,$(BUILD)/5_1_grt.odb,$(addprefix $(PHYSICAL_TCL)/,trunk_drops.tcl 5_2_trunks.tcl 5_2_detail.tcl 5_2_corners.tcl)))
-$(eval $(call stage,5_3_eco,$(BUILD)/5_2_route.odb,$(SDC) $(addprefix $(PHYSICAL_TCL)/,trunk_drops.tcl 5_3_eco_analysis.tcl 5_3_eco_edit.tcl 5_3_eco_route.tcl 5_3_eco_check.tcl)))
+$(eval $(call stage,5_3_eco,$(BUILD)/5_2_route.odb,$(SDC) $(addprefix $(PHYSICAL_TCL)/,trunk_drops.tcl 5_3_eco_tiles.tcl 5_3_eco_analysis.tcl 5_3_eco_edit.tcl 5_3_eco_route.tcl 5_3_eco_check.tcl)))
 $(eval $(call stage,5_4_fill,$(BUILD)/5_3_eco.odb,))
 
 $(SCAN_CHAINS): $(BUILD)/3_2_scan_stitch.odb

@@ -7,6 +7,7 @@ set round    $::env(ECO_ROUND)
 set flow_tcl [file dirname [file normalize [info script]]]
 source $flow_tcl/rules.tcl
 source $flow_tcl/trunk_drops.tcl
+source $flow_tcl/5_3_eco_tiles.tcl
 set_thread_count $::env(THREADS)
 
 set region_file $build/reports/5_3_eco_corners_region_$round.txt

@@ -1551,9 +1551,7 @@ proc trunk_drops_edge_distance {marker grid} {
 
 # Markers of the die, tile by tile, written to one report in the router's
 # format. Returns the markers and the window grid {x0 width y0 height}.
-# Given boxes {x1 y1 x2 y2} in database units, only the tiles that meet
-# one of them are checked.
-proc trunk_drops_tiles {report {boxes {}}} {
+proc trunk_drops_tiles {report} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set cells [$block getGCellGrid]
@@ -1567,23 +1565,10 @@ proc trunk_drops_tiles {report {boxes {}}} {
   set tiles [expr {([llength $xs] - 1) * ([llength $ys] - 1)}]
   set found {}
   set index 0
-  set checked 0
   set start [clock seconds]
   foreach {y1} [lrange $ys 0 end-1] {y2} [lrange $ys 1 end] {
     foreach {x1} [lrange $xs 0 end-1] {x2} [lrange $xs 1 end] {
       incr index
-      set wanted [expr {[llength $boxes] == 0}]
-      foreach wanted_box $boxes {
-        lassign $wanted_box bx1 by1 bx2 by2
-        if {$bx1 <= $x2 && $bx2 >= $x1 && $by1 <= $y2 && $by2 >= $y1} {
-          set wanted 1
-          break
-        }
-      }
-      if {!$wanted} {
-        continue
-      }
-      incr checked
       set box [list [expr {max($x1 - $xw, [$die xMin])}] [expr {max($y1 - $yw, [$die yMin])}] \
                     [expr {min($x2 + $xw, [$die xMax])}] [expr {min($y2 + $yw, [$die yMax])}]]
       set begin [clock seconds]
@@ -1609,8 +1594,7 @@ proc trunk_drops_tiles {report {boxes {}}} {
     puts $handle [lindex $marker 7]
   }
   close $handle
-  set counted [expr {$checked == $tiles ? $tiles : "$checked of $tiles"}]
-  puts "trunk drops: router's check in $counted tiles, [llength $found] markers, [expr {[clock seconds] - $start}] s, peak [trunk_drops_peak] MB"
+  puts "trunk drops: router's check in $tiles tiles, [llength $found] markers, [expr {[clock seconds] - $start}] s, peak [trunk_drops_peak] MB"
   return [list $found $grid]
 }
 
@@ -1706,15 +1690,14 @@ proc trunk_drops_classes {markers grid trunks report} {
 }
 
 # Finds and mends the corner pairs; returns the number of markers that
-# were not mended and the region of those that were. Boxes limit the
-# check as in trunk_drops_tiles.
-proc trunk_drops_corners {report classes {boxes {}}} {
+# were not mended and the region of those that were.
+proc trunk_drops_corners {report classes} {
   set block  [ord::get_db_block]
   set trunks {}
   foreach net [trunk_drops_nets $block] {
     dict set trunks [$net getName] $net
   }
-  lassign [trunk_drops_tiles $report $boxes] markers grid
+  lassign [trunk_drops_tiles $report] markers grid
   trunk_drops_classes $markers $grid $trunks $classes
   puts "trunk drops: [llength $markers] markers of the router's check on the restored database"
   set reach   [expr {$::trunk_drops_edge_reach * [$block getDbUnitsPerMicron] / 1000}]
