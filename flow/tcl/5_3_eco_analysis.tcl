@@ -341,14 +341,25 @@ eco_report "after the swaps"
 # ----------------------------------------------------------------------------
 # Repair with new and resized cells
 # ----------------------------------------------------------------------------
-# What the swaps leave goes to the resizer. It stops with signal 11 in the
-# global router's pin-grid lookup on a routed database, so this session's
-# copy loses every wire and guide first. The placement estimate then
-# serves the nets that the repairs make or change, and the extracted
+# What the swaps leave gets new cells. The resizer stops with signal 11 in
+# the global router's pin-grid lookup on a routed database, so this
+# session's copy loses every wire and guide first. The placement estimate
+# then serves the nets that the repairs make or change, and the extracted
 # parasitics are read again over it for every other net, which must give
 # the timing of the extraction.
+#
+# Hold misses are read on the extraction before any repair command runs.
+# The resizer's repairs estimate every net from placement again, over the
+# extraction: on run 16's routed database repair_timing -hold read the
+# scan hop into u_verdict_merge.g_rob[21].flow[5]_reg/SI at -1.9 ps at its
+# start and at +8.0 ps at its end without any edit, and made none. Hold is
+# therefore mended here by a delay cell in front of each endpoint, chosen
+# on this session's timing of that endpoint alone, and only setup and
+# slew go to the resizer. The next round's extraction judges every edit.
 set misses [eco_misses]
 set slew   [eco_slew_violators]
+set hold_left  [lsearch -all -inline -index 0 $misses hold]
+set setup_left [lsearch -all -inline -index 0 $misses setup]
 if {[llength $misses] > 0 || [llength $slew] > 0} {
   set before [eco_slacks]
   foreach net [$block getNets] {
@@ -368,42 +379,119 @@ if {[llength $misses] > 0 || [llength $slew] > 0} {
     }
   }
 
-  # Design repair runs with scan_en and test_mode free of their case
-  # analysis, which would hold the scan enable's tree constant (run 13).
-  # The slew limit is the Liberty's, read at every corner on the extracted
-  # wires, as sign-off reads it.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 5 -cap_margin 5
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-  # On the trial block design repair found the scan enable net of 45 loads
-  # over the limit at FF (339 ps against 320) and left it as it was. The
-  # loads still over the limit therefore get a buffer of their own at
-  # their centre.
-  set slew_buffer BUFx8_ASAP7_75t_L
-  set loads {}
-  foreach name [eco_slew_violators] {
+  # Hold: the kit's hold buffers from the least delay up, in front of the
+  # endpoint's pin and at its cell. The first that brings the endpoint
+  # 1 ps over the margin at FF, with its setup at SS still at or over the
+  # setup margin, stays. Where even the largest is short, it stays if setup
+  # allows, and the next round adds another. Where setup allows none, the
+  # endpoint gets none, and the round that finds no edit names it.
+  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  proc eco_pin_slack {pin delay corner} {
+    set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      return 1e9
+    }
+    expr {1e12 * [[lindex $paths 0] slack]}
+  }
+  # A buffer that setup does not allow is taken back in the database: the
+  # endpoint's pin goes back to the buffer's input net, and the buffer and
+  # its output net are destroyed.
+  proc eco_take_back {buffer inst pin_name} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set iterm  [$inst findITerm $pin_name]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    $iterm connect $input
+    odb::dbNet_destroy $output
+  }
+  set inserted 0
+  set index 0
+  foreach miss $hold_left {
+    lassign $miss check corner name slack
     set pin [sta::find_pin $name]
-    if {[sta::pin_direction $pin] eq "input"} {
-      dict lappend loads [get_full_name [$pin net]] $pin
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: hold miss at $name, which is not a pin"
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set pin_name [string range $name [expr {[string last / $name] + 1}] end]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer_name eco_hold_${round}_$index
+    incr index
+    set kept ""
+    foreach cell $hold_cells {
+      if {$kept eq ""} {
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set buffer [[[$inst findITerm $pin_name] getNet] getFirstDriverInst]
+        if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $cell} {
+          error "eco: insert_buffer made no $cell in front of $name"
+        }
+      } else {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+      }
+      set hold_now  [eco_pin_slack $pin min ff]
+      set setup_now [eco_pin_slack $pin max ss]
+      if {$setup_now < $eco_setup_margin} {
+        break
+      }
+      set kept $cell
+      if {$hold_now >= $eco_hold_margin + 1.0} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      eco_take_back $buffer $inst $pin_name
+      puts [format "eco: %s, hold %+.1f ps at FF, no hold buffer leaves setup at %.1f ps" $name $slack $eco_setup_margin]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $kept]
+    incr inserted
+    puts [format "eco: %s, hold %+.1f ps at FF, %s in front, %+.1f ps on this session's timing, setup %+.1f ps at SS" \
+      $name $slack $kept [eco_pin_slack $pin min ff] [eco_pin_slack $pin max ss]]
+  }
+  puts "eco: $inserted hold buffers inserted for [llength $hold_left] endpoints under $eco_hold_margin ps at FF"
+
+  if {[llength $slew] > 0} {
+    # Design repair runs with scan_en and test_mode free of their case
+    # analysis, which would hold the scan enable's tree constant (run 13).
+    # The slew limit is the Liberty's, read at every corner on the extracted
+    # wires, as sign-off reads it.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 5 -cap_margin 5
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+    # On the trial block design repair found the scan enable net of 45 loads
+    # over the limit at FF (339 ps against 320) and left it as it was. The
+    # loads still over the limit therefore get a buffer of their own at
+    # their centre.
+    set slew_buffer BUFx8_ASAP7_75t_L
+    set loads {}
+    foreach name [eco_slew_violators] {
+      set pin [sta::find_pin $name]
+      if {[sta::pin_direction $pin] eq "input"} {
+        dict lappend loads [get_full_name [$pin net]] $pin
+      }
+    }
+    dict for {net_name pins} $loads {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      insert_buffer -buffer_cell $slew_buffer -load_pins $pins -buffer_name eco_slew_${round}_ \
+        -net_name eco_slew_${round}_ -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts "eco: one buffer in front of [llength $pins] loads of $net_name over the slew limit"
     }
   }
-  dict for {net_name pins} $loads {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    insert_buffer -buffer_cell $slew_buffer -load_pins $pins -buffer_name eco_slew_${round}_ \
-      -net_name eco_slew_${round}_ -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "eco: one buffer in front of [llength $pins] loads of $net_name over the slew limit"
+  if {[llength $setup_left] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50
   }
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
   eco_report "after repair, placement estimate for changed nets"
 }
 
