@@ -27,8 +27,10 @@ proc eco_session {script round input {extra {}}} {
     set ::env($name) $value
   }
   set start [clock seconds]
+  set log $::build/logs/5_3_eco_[file rootname $script]_$round.log
+  file mkdir [file dirname $log]
   try {
-    exec openroad -no_init -exit $::flow_tcl/$script >@ stdout 2>@ stderr
+    exec openroad -no_init -exit $::flow_tcl/$script |& tee $log >@ stdout 2>@ stderr
   } finally {
     foreach {name value} $extra {
       unset ::env($name)
@@ -51,7 +53,30 @@ for {set round 0} {$round <= $rounds} {incr round} {
     continue
   }
 
-  eco_session 5_3_eco_route.tcl $round $input
+  # The router can stop with DRT-1231 on a pin without access point on a
+  # net that the edits did not touch. That net then loses its wiring too,
+  # in the edit session again, and the route is tried again, three times
+  # at most.
+  set access $build/5_3_eco_access_$round.txt
+  file delete $access
+  for {set try 1} {1} {incr try} {
+    if {![catch {eco_session 5_3_eco_route.tcl $round $input} message]} {
+      break
+    }
+    set handle [open $build/logs/5_3_eco_5_3_eco_route_$round.log]
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$try > 3 || [llength $pins] == 0} {
+      error $message
+    }
+    set handle [open $access a]
+    foreach {match pin} $pins {
+      puts $handle $pin
+      puts "eco: round $round, route try $try stopped on DRT-1231 at $pin"
+    }
+    close $handle
+    eco_session 5_3_eco_edit.tcl $round $input
+  }
   eco_session 5_3_eco_check.tcl $round $input
   set handle [open $build/reports/5_3_eco_corners_region_$round.txt]
   set region [string trim [read $handle]]

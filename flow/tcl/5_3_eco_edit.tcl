@@ -268,6 +268,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Pins that the router of an earlier try of this round found without an
+# access point (DRT-1231), on nets that the edits did not touch: their
+# nets lose their wiring too and are routed again, as "signoff help
+# closing" gives for an ECO's route on a routed block.
+set access_file $build/5_3_eco_access_$round.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access_pins [split [string trim [read $handle]] \n]
+  close $handle
+  foreach pin_name $access_pins {
+    set cut   [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      error "eco: $pin_name, a pin without access point, is not a pin of a signal net"
+    }
+    set net [$iterm getNet]
+    dict set changed [$net getName] 1
+    foreach other [$net getITerms] {
+      $other clearPrefAccessPoints
+    }
+  }
+  puts "eco: round $round, [llength $access_pins] pins without access point, their nets routed again"
+}
+
 foreach net [trunk_drops_nets $block] {
   if {[dict exists $changed [$net getName]]} {
     error "eco: the edits change the clock trunk net [$net getName]"
