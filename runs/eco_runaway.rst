@@ -77,11 +77,12 @@ The routed ECO stage now works in rounds of three sessions, each on a
 copy of the database of its own. The analysis session extracts the
 round's input and reads the SPEF into both corners with ``-corner``. The
 threshold-voltage swaps of the earlier stage come first, since they move
-no wire. What they leave goes to design repair (with scan_en and
-test_mode free), to a buffer in front of the loads that stay over the
-slew limit, and to setup and hold repair, on a copy whose wires and
-guides are removed and whose timing must equal the extraction's. The
-edits are written as a list. The edit session applies them to a fresh
+no wire. What they leave is mended on a copy whose wires and guides are
+removed and whose timing must equal the extraction's: a hold buffer in
+front of each endpoint still under the hold margin (section 6; up to
+8c70383 this was ``repair_timing -hold``), then design repair (with
+scan_en and test_mode free), a buffer in front of the loads that stay
+over the slew limit, and setup repair. The edits are written as a list. The edit session applies them to a fresh
 copy of the input with every other cell locked through legalization,
 removes the wiring of the nets whose pins changed or moved, and gives
 those nets guides by an incremental global route. The route session
@@ -114,6 +115,10 @@ Three findings on the trial block shaped the sessions:
 
 5 Trial of the stage
 ====================
+
+This section gives the stage as of 8c70383, whose hold repair was
+``repair_timing -hold``; section 6 gives the present stage on the same
+trial database.
 
 The trial block is the register port alone (``ccp_axil_slave`` and
 ``ccp_regs`` with both reset synchronizers, 9,251 synthesized cells and
@@ -167,3 +172,75 @@ eco_late_capture_clock.tcl      4 scan hops named, hold -9.0 to -4.2 ps    measu
 ==============================  =========================================  ===============================
 
 None of them wrote 5_3_eco.odb.
+
+6 Hold buffers of the stage's own
+=================================
+
+On run 16's routed database ("Stages that stop on what they leave",
+section 7) the stage's analysis read one scan hop,
+``u_e2i.s3_data[15]_reg/QN`` to ``u_verdict_merge.g_rob[21].flow[5]_reg/SI``,
+at -1.9 ps of hold at FF after its swaps, and gave it to
+``repair_timing -hold``. The resizer's table began at that endpoint at
+-1.918 ps and ended at +7.975 ps, at another endpoint, with 0 cells
+resized and 0 buffers: its repairs estimate every net from placement
+again, over the extraction that the session had read, so it saw no miss
+and made no edit, and the round stopped as one that found none. Hold is
+therefore no longer given to the resizer. Each endpoint still under the
+hold margin after the swaps gets a hold buffer in front of its pin, at
+its cell, chosen on the session's timing of that endpoint alone, which
+is the extraction's but for the buffer's two nets: the kit's
+``HB1xp67`` to ``HB4xp67`` in RVT from the least delay up, the first
+that leaves the endpoint 1 ps over the margin at FF while its setup at
+SS stays at or over the setup margin, or the largest that setup allows.
+Where setup allows none, the buffer is taken back in the database and
+the endpoint stays, so that the round that finds no edit names it. The
+resizer keeps design repair and setup repair. The next round's
+extraction judges every edit.
+
+On the trial database of section 5, at 2 threads, the present stage
+gave:
+
+.. code-block:: text
+
+   eco: round 0, extracted, setup WNS -13.8 ps, TNS -152.1 ps at SS, hold WNS -10.3 ps at FF, -4.5 ps at SS, 17 pins over the slew limit
+   eco: round 0, after the swaps, setup WNS 15.9 ps, TNS 0.0 ps at SS, hold WNS -6.3 ps at FF, 7.6 ps at SS, 17 pins over the slew limit
+   eco: 72 hold buffers inserted for 72 endpoints under 3.0 ps at FF
+   eco: round 0, 0 violations after detailed route, 146 changed nets routed, 6 neighbours rerouted
+   eco: round 1, extracted, setup WNS 15.9 ps, TNS 0.0 ps at SS, hold WNS 3.1 ps at FF, 21.2 ps at SS, 0 pins over the slew limit
+
+Every hold buffer is an ``HB1xp67``, after which the session timed its
+endpoint at +6.7 to +20.8 ps at FF. The 350 swaps, the slew buffer
+and the end figures are those of section 5, with 72 hold buffers where
+``repair_timing -hold`` had inserted 74. The router's check over 7 of
+the 15 tiles found 131 markers, all at a window edge. The sessions took
+93 s (analysis), 16 s (edits), 625 s (route), 165 s (check) and 24 s
+(second analysis) at 2 threads.
+
+On run 16's routed database the analysis session put one ``HB1xp67``
+in front of ``u_verdict_merge.g_rob[21].flow[5]_reg/SI`` (timed at
++35.1 ps at FF in that session) and listed 2 nets to route again with
+238 swaps. The route session's router then stopped in its first pass,
+at 20% and 3 minutes in, on a pin of a net that no edit had touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_bank\[1\].u_bank.g_slot\[15\].row\[110\]_reg/SE does not have access point
+
+Its first pass had found 19 violations by 30% on the wiring that the
+route stage had left, which on the trial block it had not, and it
+stops on the first pin without an access point on a net that it takes
+up. The pin is the scan enable of a bank flip-flop on a net of 68 pins;
+the router's pin access had found access points for every pin
+(``#stdCellPinNoAp = 0``). The stage now gives such a pin's net to the
+edit session again, which removes its wiring too, and tries the route
+again, ten times at most, as "signoff help closing" gives for an ECO
+on a routed block. The second try went past that pin and stopped at
+60% on another scan enable, ``u_e2i.u_queue.g_entry[6].value[90]_reg/SE``
+(a net of 72 pins). Clearing every pin's preferred access point before
+the route, tried once, stopped on the first pin again, and is not in the
+stage. The route session of the slice holds about 30 GB, so it cannot
+run beside the route stage of another run. The third try of that run
+was stopped by hand, and a later run of the stage was ended by the
+kernel in its second try, when a release run's trunk pass needed the
+memory, so no try beyond the second has run to its end on this
+database, and how many the slice needs is not known from it.
