@@ -55,8 +55,10 @@ for {set round 0} {$round <= $rounds} {incr round} {
 
   # The router can stop with DRT-1231 on a pin without access point on a
   # net that the edits did not touch. That net then loses its wiring too,
-  # in the edit session again, and the route is tried again, three times
-  # at most.
+  # in the edit session again, and the route is tried again, ten times
+  # at most. Run 16's routed database stopped it on SE pins of scan
+  # flip-flops, one new pin in each try; clearing every pin's preferred
+  # access point in the route session did not help (the first pin again).
   set access $build/5_3_eco_access_$round.txt
   file delete $access
   for {set try 1} {1} {incr try} {
@@ -66,7 +68,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
     set handle [open $build/logs/5_3_eco_5_3_eco_route_$round.log]
     set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    if {$try > 3 || [llength $pins] == 0} {
+    if {$try >= 10 || [llength $pins] == 0} {
       error $message
     }
     set handle [open $access a]
