@@ -380,7 +380,7 @@ if {[llength $misses] > 0 || [llength $slew] > 0} {
   }
 
   # Hold: the kit's hold buffers from the least delay up, in front of the
-  # endpoint's pin and at its cell. The first that brings the endpoint
+  # endpoint's pin and at that pin. The first that brings the endpoint
   # 1 ps over the margin at FF, with its setup at SS still at or over the
   # setup margin, stays. Where even the largest is short, it stays if setup
   # allows, and the next round adds another. Where setup allows none, the
@@ -413,10 +413,15 @@ if {[llength $misses] > 0 || [llength $slew] > 0} {
     if {$pin eq "NULL" || $pin eq ""} {
       error "eco: hold miss at $name, which is not a pin"
     }
+    if {[$pin is_top_level_port]} {
+      puts [format "eco: %s, hold %+.1f ps at FF, an output port, which gets no hold buffer here" $name $slack]
+      continue
+    }
     set inst [sta::sta_to_db_inst [$pin instance]]
     set pin_name [string range $name [expr {[string last / $name] + 1}] end]
-    lassign [$inst getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set box [[$inst findITerm $pin_name] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set buffer_name eco_hold_${round}_$index
     incr index
     set kept ""
