@@ -214,7 +214,31 @@ and the end figures are those of section 5, with 72 hold buffers where
 ``repair_timing -hold`` had inserted 74. The router's check over 7 of
 the 15 tiles found 131 markers, all at a window edge. The sessions took
 93 s (analysis), 16 s (edits), 625 s (route), 165 s (check) and 24 s
-(second analysis) at 2 threads.
+(second analysis) at 2 threads. With each hold buffer placed at its
+endpoint's pin rather than at its cell's origin (1ffdd95), a run at one
+thread on a shared core gave the same figures: 72 hold buffers, 146 nets
+routed again, 7 neighbours moved, 0 router violations, 131 markers at a
+window edge, and setup +15.9 ps at SS, hold +3.1 ps at FF and +21.3 ps
+at SS after the round.
+
+The stage's bad inputs were run again on the trial database at one
+thread, with the stage of 169d968 (the first two) and e204b1e (the
+third):
+
+==============================  =========================================  ===============================
+Bad input                       Stop                                       Where
+==============================  =========================================  ===============================
+eco_hold_against_setup.tcl      1 endpoint named, hold -975.4 ps at FF;    round 1, which found no edit
+                                round 0 took back its buffer, since no
+                                hold buffer left its setup at 2 ps
+eco_blocked_buffer.tcl          4 router violations named, all shorts      route session of round 0, after
+                                on M2 with the obstruction                 the router's last pass (the 60th)
+eco_late_capture_clock.tcl      6 scan hops named, hold -7.6 to -1.5 ps,   measurement after round 2
+                                after 76, 6 and 4 hold buffers in
+                                rounds 0 to 2
+==============================  =========================================  ===============================
+
+None of them wrote 5_3_eco.odb.
 
 On run 16's routed database the analysis session put one ``HB1xp67``
 in front of ``u_verdict_merge.g_rob[21].flow[5]_reg/SI`` (timed at

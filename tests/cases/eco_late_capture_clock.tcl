@@ -9,7 +9,9 @@
 # after the last only measures, so hold stays under the margin there and
 # the stage must stop. On the trial block of the routed ECO record the
 # buffers of each round mended the leaf that it was given, and the stage
-# stopped after the last round on four scan hops at -9.0 to -4.2 ps. The
+# stopped after the last round on four scan hops at -9.0 to -4.2 ps with
+# repair_timing's hold buffers (8c70383), and on six at -7.6 to -1.5 ps
+# with the stage's own (e204b1e, section 6 of that record). The
 # patch changes neither the netlist nor the masters.
 set path     [lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
 set endpoint [$path pin]
