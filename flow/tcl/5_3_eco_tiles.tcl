@@ -154,3 +154,29 @@ proc trunk_drops_corners {report classes {boxes {}}} {
   }
   return [list [llength $unmended] $region]
 }
+
+# The tiles that meet the boxes, checked again after the corner repair,
+# against the markers that the first check of the same tiles wrote to
+# $before. A marker inside a window, or one at a window edge that the
+# first check did not find, stops the stage.
+proc eco_corners_again {before report boxes} {
+  set block [ord::get_db_block]
+  set known {}
+  foreach marker [trunk_drops_read_markers $before] {
+    dict set known [lrange $marker 0 6] 1
+  }
+  set reach [expr {$::trunk_drops_edge_reach * [$block getDbUnitsPerMicron] / 1000}]
+  lassign [trunk_drops_tiles $report $boxes] markers grid
+  set left 0
+  foreach marker $markers {
+    set inside [expr {[trunk_drops_edge_distance $marker $grid] > $reach}]
+    if {$inside || ![dict exists $known [lrange $marker 0 6]]} {
+      puts "trunk drops: marker after the repair: [lrange $marker 0 6]"
+      incr left
+    }
+  }
+  if {$left > 0} {
+    error "trunk drops: the corner repair left $left markers in $report"
+  }
+  puts "trunk drops: [llength $markers] markers again, each at a window edge and found by the first check"
+}
