@@ -487,3 +487,49 @@ The following table lists every finding.
        ``GATE_SIM_WORK`` moves them.
      - ``make four-state`` and ``make scan-shift`` on run 14's database
        with the new default
+   * - DW-30
+     - The routed ECO could only swap threshold voltages, so a scan hop
+       with no cell between its registers stayed under the hold margin
+       (run 16, ``u_verdict_merge.g_rob[21].flow[5]_reg/SI``, -1.9 ps at
+       FF read into each corner). In the ECO's insert-and-resize form,
+       ``repair_timing -hold`` estimated every net from placement over
+       the extraction and saw that hop at +8.0 ps, so it made no edit.
+     - serious
+     - Each endpoint left under the hold margin after the swaps gets a
+       hold buffer of the stage's own in front of its pin, chosen on the
+       extraction's timing of that endpoint; the resizer keeps setup and
+       slew, and the next round's extraction judges every edit.
+     - trial block ("Routed ECO: cause of the router runaway", section 6:
+       72 buffers, hold +3.1 ps at FF after one round); the three ECO bad
+       inputs in tests/cases/ run again there; on the slice, run 17 put
+       one buffer on that hop and routed it with 0 violations ("Stages
+       that stop on what they leave", section 8); not yet shown to
+       sign-off
+   * - DW-31
+     - The ECO's route session stopped with DRT-1231 on scan-enable pins
+       of nets that no edit had touched, first
+       ``g_bank[1].u_bank.g_slot[15].row[110]_reg/SE``, then
+       ``u_e2i.u_queue.g_entry[6].value[90]_reg/SE`` (run 16's routed
+       database), after its first pass found about 20 violations on the
+       route stage's wiring.
+     - serious
+     - The net of a pin that the router names loses its wiring in the
+       edit session too, and the route is tried again, ten times at most.
+       The cause of the missing access points is not found.
+     - run 17: the third try routed with 0 violations ("Stages that
+       stop on what they leave", section 8)
+   * - DW-32
+     - The ECO's check of the mended region was the route stage's: one box
+       over the region, compared with a first check of fewer tiles. In
+       run 17 seven mended markers lay far apart, the box covered most of
+       the die, and 130 markers at window edges outside the first check's
+       tiles stopped the stage.
+     - moderate
+     - The ECO's second check runs on the same tiles and windows as its
+       first, and stops on a marker inside a window or on a window-edge
+       marker that the first check did not find.
+     - the second check by hand on run 17's written database (469
+       markers, all found by the first check, passed) and with
+       tests/cases/eco_again_new_marker.tcl (stopped on the dropped
+       marker), "Stages that stop on what they leave", section 8; not
+       yet run inside the stage

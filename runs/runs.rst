@@ -34,6 +34,8 @@ run13   c036eba   GDS, sign-off       +2.4      0          +4.3  0         0    
 run14   15a32ae   GDS, sign-off       +2.9      0          +4.7  0         0    28,211     run14_release.rst
 run15   68a5dc3   clock tree          --        --         --    --        --   --         stage_stops.rst
 run16   2cedd29   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
+run17   1ffdd95   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
+run18   1ffdd95   route               -7.2      -73.9      +18   0         --   --         stage_stops.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -86,7 +88,21 @@ network held through timing repair (2cedd29). It is not a clean-checkout
 run. It routed with 0 violations and no marker of the router's check
 inside a window, and its routed ECO stopped on one scan hop at +1.5 ps
 of hold at FF, under the ECO's 3 ps margin (section 7 of the same
-record); its WNS, TNS and hold are those of global route.
+record); its WNS, TNS and hold are those of global route. Run 17 is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 21ca315
+in a folder of 41 characters, ended as its routed ECO began and moved to
+1ffdd95, which changes only the routed ECO's scripts, from there on
+(section 8 of the same record). It routed with 0 violations, and its
+routed ECO put one hold buffer on a scan hop and routed it with 0
+violations after two stops on DRT-1231, but its second router's check
+stopped the stage on 130 window-edge markers outside the tiles that it
+had checked first; that check is corrected, and the run has not reached
+sign-off. Its WNS, TNS and hold are those of global route. Run 18 is ``make
+signoff`` from a clean checkout of 1ffdd95 in a folder of 31 characters:
+it synthesized the same netlist and wrote the same databases as run 17
+through global route, and was held before its route stage, since two
+runs' routers do not fit in memory side by side; it was routing when
+this table was written.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

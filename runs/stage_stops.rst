@@ -321,7 +321,112 @@ so closing such a hop needs either a hold buffer after routing or more
 hold margin before it. Neither was tried, and the sign-off command was
 not run on this layout.
 
-8 Not shown
+8 Runs 17 and 18: two clean checkouts, and the routed ECO
+=========================================================
+
+Run 17 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of 21ca315 in a folder whose path is 41 characters long, with an empty
+HOME, 6 threads and 7 cores. 21ca315 carries every fix of sections 2 to
+7. Its synthesized netlist has the SHA-256 of "Synthesis that follows
+the checkout folder" (ca050f2c08afc816...), and its clock stage,
+repair after the tree and global route read as run 16's:
+
+.. code-block:: text
+
+   cts: round 3, 541 clk_core port registers at ss from -26.9 to +42.0 ps about the mean of 400.3 ps, limits -27.1 and +43.1 ps, 0 outside
+   cts: 81191 instances, 8682 hold buffers, setup WNS -15.4 ps, TNS -51.7 ps, hold WNS -0.1 ps
+   grt: setup WNS -7.2 ps, TNS -73.9 ps, hold WNS 18.0 ps
+
+Its databases up to the clock stage (4_2) are byte for byte run 16's.
+The repair after the tree is not: from the same clock-stage database and
+the same scripts, one cell of 80,000, ``_064260_`` (an AND2x2), came out
+in another orientation in run 16 (R180 against MX), and the two layouts
+differ from there on, although every figure above is equal. Run 16 is a
+continued build whose repair after the tree ran twice, at 4eeb5ec and at
+2cedd29; why its database differs was not found. Run 18 (below), a
+clean checkout of 1ffdd95 in a folder of 31 characters, wrote databases
+byte for byte run 17's through global route (4_2, 4_3 and 5_1 compared).
+The route stage then read:
+
+.. code-block:: text
+
+   trunk drops: 951 trunk nets routed on M6 and M7, 0 violations
+   route: 0 violations after detailed route
+   trunk drops: 41 classes of 957 markers in build/ccp_slice/reports/5_2_corners_classes.txt, 957 at a window edge of the check, 0 inside
+
+The routed ECO of 21ca315 swaps threshold voltages only, and on run 16's
+database it had stopped on a scan hop that needs a hold buffer. The
+run's make was therefore ended as its routed ECO began, the checkout
+moved to 1ffdd95, whose only changed stage inputs are the routed ECO's
+scripts (every earlier stage's input hashes stayed the same, and make
+reran nothing before the ECO), and ``make signoff
+SIGNOFF_FLAGS=--record`` went on from the routed ECO. The run is
+therefore a clean checkout of 21ca315 up to the route stage and of
+1ffdd95 from the routed ECO on. Its ECO read the same as on run 16's
+database: 235 cells swapped faster and 3 slower, setup +2.0 ps at SS,
+and one endpoint under the hold margin, the same scan hop, at -1.9 ps at
+FF, which got one ``HB1xp67``. Its route session then ran three times:
+
+.. code-block:: text
+
+   eco: round 0, route try 1 stopped on DRT-1231 at g_bank\[1\].u_bank.g_slot\[15\].row\[110\]_reg/SE
+   eco: round 0, route try 2 stopped on DRT-1231 at u_e2i.u_queue.g_entry\[6\].value\[90\]_reg/SE
+   eco: round 0, 0 violations after detailed route, 4 changed nets routed, 9 neighbours rerouted
+   eco: round 0, 5_3_eco_route took 2601 s
+
+The third try's router passes ended with 54, 14, 10 and 0 violations. The
+router's check then ran in the 33 tiles that meet the rerouted nets
+(539 s, peak 7,796 MB): 476 markers, 469 at a window edge and 7 inside,
+all seven Corner Spacing on M6 between a signal line end and a trunk
+wire, which the corner repair mended as in the route stage. The check
+of the mended region on the written database then stopped the stage:
+
+.. code-block:: text
+
+   Error: 5_3_eco_check.tcl, 30 trunk drops: the corner repair left 130 markers in build/ccp_slice/reports/5_3_eco_corners_after_0.rpt
+
+That check is the route stage's: one box over the mended region, grown to
+whole windows, whose markers must be at a window edge and among those
+of the check before the repair. The seven mended markers lay far apart,
+so the box covered most of the die (41.4 to 252.8 um by 46.2 to
+131.7 um), while the check before the repair had covered 33 tiles. All
+130 markers lie within 50 nm of a window edge, and they stopped the
+stage only for lying outside the tiles checked before. The ECO's second
+check now runs on the same tiles as its first, with the same windows,
+and stops on a marker inside a window or on one at a window edge that
+the first check did not find (5_3_eco_tiles.tcl). Run by hand as its
+own session on run 17's written database (2 threads, 1,467 s, peak
+7,245 MB), it passed:
+
+.. code-block:: text
+
+   trunk drops: router's check in 33 of 96 tiles, 469 markers, 1467 s, peak 7245 MB
+   trunk drops: 469 markers again, each at a window edge and found by the first check
+
+With its bad input, tests/cases/eco_again_new_marker.tcl, which drops
+one window-edge marker from the first check's report, the same session
+stopped, naming that marker:
+
+.. code-block:: text
+
+   case: Lef58SpacingEndOfLine net8541 M4 80849 23904 80881 23928 left out of .../5_3_eco_corners_0.rpt
+   trunk drops: marker after the repair: Lef58SpacingEndOfLine net8541 M4 80849 23904 80881 23928
+   Error: 5_3_eco_check.tcl, 41 trunk drops: the corner repair left 1 markers in .../5_3_eco_corners_after_0.rpt
+
+The stage's make failed, so
+run 17 has not reached sign-off, and the routed ECO must run again there
+with that check (390c25a); the check has not yet run inside the stage.
+
+Run 18 is ``make signoff`` from a clean checkout of 1ffdd95 in a folder
+of 31 characters, with an empty HOME and 6 threads. Its netlist has the
+same SHA-256 (ca050f2c08afc816...), and its databases through global
+route are byte for byte run 17's. It was held before its route stage
+while run 17's routed ECO ran, since the route session of the ECO and
+the route stage each need about 30 GB, and was let go at 02:31 UTC when
+run 17's make ended. Its route stage was running when this record was
+written, and it will reach the same routed ECO as run 17.
+
+9 Not shown
 ===========
 
 * No database of the failing checkout was examined.
@@ -334,3 +439,11 @@ not run on this layout.
   layout other than run 14's, and it does not measure TT.
 * The stage cases are run by hand with ``BUILD`` set to a scratch folder,
   as the earlier corner cases are, and no Makefile target runs them.
+* Neither run 17 nor run 18 has reached sign-off, so no fix of this
+  record is yet shown by a clean checkout's ``SIGNOFF PASS``.
+* The routed ECO's corrected second check ran by hand on run 17's
+  database, not yet inside the stage; the DRT-1231 retry has been seen
+  on run 16's and run 17's databases only, each needing three tries.
+* The port-register margins of the clock stage held in run 17 (541
+  clk_core registers from -26.9 to +42.0 ps at SS), which repeats run
+  16's tree and is not an independent layout.

@@ -44,8 +44,27 @@ stage and with the clock network held through timing repair. Run 16
 routed with 0 violations and no marker of the router's check inside a
 window, and its routed ECO then stopped on its new margin check: one scan
 hop kept +1.5 ps of hold at FF against the ECO's 3 ps, with setup at
-+2.0 ps, and no threshold-voltage swap was left on that path. No clean
-checkout of main has yet reached sign-off, so release 1.1.1 is not made.
++2.0 ps, and no threshold-voltage swap was left on that path. The routed
+ECO now inserts and resizes cells in rounds of three sessions, and puts
+a hold buffer of its own in front of each endpoint that its swaps leave
+under the hold margin ("Routed ECO: cause of the router runaway",
+sections 4 to 6). Run 17 is a clean checkout of 21ca315 in a 41-character
+folder, continued at 1ffdd95 from the routed ECO on, whose scripts are
+the only stage inputs that differ ("Stages that stop on what they
+leave", section 8). Its netlist has the checksum above, it routed with 0
+violations and no marker inside a window, and its routed ECO put one
+hold buffer on the same scan hop, at -1.9 ps at FF. The ECO's router
+stopped twice on a scan-enable pin without an access point (DRT-1231),
+went on after the stage gave those pins' nets to it again, and ended
+with 0 violations. The ECO's second router's check then stopped the
+stage on 130 markers at window edges, because it checked one box over
+most of the die against a first check of 33 tiles; it now checks the
+same tiles again (section 8 of the same record), which passed by hand on
+run 17's database and stopped on its bad input. Run 17 has therefore
+not reached sign-off. Run 18, `make signoff` from a clean checkout of
+1ffdd95 in a 31-character folder, built the same netlist and the same
+databases through global route, and was routing when this README was
+written. Release 1.1.1 is not made.
 
 Since release 1.0 (37d5ec2, run 10, which ended `SIGNOFF OPEN` on rtl):
 the synthesized netlist keeps every flip-flop under its RTL register's
@@ -254,19 +273,30 @@ Open:
   and saw no pin over the slew limit in runs 12c and 13, where sign-off
   at FF saw 17 and 4. The stage now reads it into each corner, which on
   the trial block of "Routed ECO: cause of the router runaway" (section 5)
-  found the 17 pins that a session of the FF corner alone found. It has
-  not run on the slice.
+  found the 17 pins that a session of the FF corner alone found. On the
+  slice it found none in run 17.
 - The timing model's input check arcs are single values that hold at the
   slew of a BUFx4 at each pin; an input driven more slowly at the top is
   read optimistically by the views.
 - Release 1.1.1 is not made: no clean checkout of main has reached
   sign-off since the fixes of "Synthesis that follows the checkout
-  folder" and "Stages that stop on what they leave" landed, and no
-  second folder has built the release netlist through the flow.
-- The routed ECO swaps threshold voltages only, so a hold miss on a
-  scan hop with no swap left on its path stops the flow (run 16, +1.5 ps
-  at FF against the ECO's 3 ps). A hold buffer placed after routing, or
-  more hold margin before it, is needed to close such a hop.
+  folder" and "Stages that stop on what they leave" landed. Runs 17 and
+  18, in folders of 41 and 31 characters, built the same netlist
+  (ca050f2c...) and the same databases through global route; run 17
+  stopped in the routed ECO's second router's check, and the routed ECO
+  with the corrected check has not run to its end on the slice.
+- The routed ECO's route session sweeps the whole die at about 30 GB, so
+  it cannot run beside another run's route stage, and its router stops
+  (DRT-1231) on scan-enable pins of nets that no edit touched, one pin a
+  try; the stage gives each such net to it again, ten times at most
+  ("Routed ECO: cause of the router runaway", section 6). Why those pins
+  lack an access point was not found.
+- Run 16's repair after the tree turned one cell of 80,000 another way
+  than run 17's did from the same clock-stage database, and their layouts
+  differ from there on; runs 17 and 18, two clean checkouts in folders of
+  41 and 31 characters, wrote the same databases through global route
+  ("Stages that stop on what they leave", section 8). Why run 16's
+  continued build differs was not found.
 - The clock stage's port-register margins (4 ps late, 20 ps early) rest
   on one comparison of placement parasitics with extraction (run 14).
   The trunk planner's 192 nm reach for a pad's way up was chosen, not
@@ -288,13 +318,6 @@ Open:
   placement estimate to global routes gave 10,316. Neither was routed,
   and neither is in the flow. About 10,300 buffers are what the change
   from global routes to extraction needs with this tree and scan order.
-- The routed ECO stage now inserts and resizes cells in rounds of three
-  sessions, so that no session both extracts and routes ("Routed ECO:
-  cause of the router runaway", sections 4 and 5). It has run on a trial
-  block only, and release 1.1 came from the stage that only swapped threshold
-  voltages. Its detailed route sweeps the whole die, and on the slice the
-  first pass of the full route took 24 minutes, with a peak of 30.8 GB
-  over the route at 6 threads (run 14).
 - The router's check in tiles takes 15 minutes at 6 threads (run 14), against 4
   minutes for one box over the die, and why the check misses metal at
   its window edges was not found, since the router's source is not on
