@@ -47,16 +47,23 @@ clock_tree_synthesis \
 # then needed two repair buffers, and they were clocked 51 ps after the
 # mean of the port registers (at most 47.1 ps). Where at most four of a
 # gate's registers lie more than 50 um from the centroid of them all, they
-# move to a copy of the gate at their own centroid, which drives them
-# directly and is clocked from the net in front of the nearest ungated
-# leaf buffer, one buffer ahead of the registers around it. The clock
-# stage then balances the copy like any other gate. The copy is made
-# after the trees are built, so that the builder's clusters stay as they
-# were. Wider spreads, as in the banks' slot gates, are left to the tree.
+# move to copies of the gate, one for each group of them within 20 um of
+# the group's first, placed at the group's centroid. Each copy drives its
+# group directly and is clocked from the net in front of the nearest
+# ungated leaf buffer, one buffer ahead of the registers around it. The
+# clock stage then balances the copies like any other gate. The copies are
+# made after the trees are built, so that the builder's clusters stay as
+# they were. Wider spreads, as in the banks' slot gates, are left to the
+# tree.
+#
+# In run 17 one copy served four registers in two pairs 80 um apart, from
+# their common centroid between them. Its ICGx1 drove about 130 um of wire,
+# and sign-off read 145.9 ps of clock-pin slew at TT against 60 ps.
 source $flow_tcl/clock.tcl
 set dbu             [$block getDbUnitsPerMicron]
 set gate_reach      50.0
 set gate_stragglers 4
+set copy_reach      20.0
 
 set leaf_drivers {}
 foreach net [clock_ungated_nets clk_core] {
@@ -76,7 +83,7 @@ foreach net [clock_ungated_nets clk_core] {
 set gate_copies 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match ICG* [$master getName]] || [string match *_far [$inst getName]]} {
+  if {![string match ICG* [$master getName]] || [regexp {_far[0-9]*$} [$inst getName]]} {
     continue
   }
   set sinks {}
@@ -117,39 +124,65 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set fx [expr {int([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far])}]
-  set fy [expr {int([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far])}]
-  set nearest ""
-  set distance 0
-  foreach leaf $leaf_drivers {
-    lassign [$leaf getLocation] lx ly
-    set d [expr {abs($lx - $fx) + abs($ly - $fy)}]
-    if {$nearest eq "" || $d < $distance} {
-      set nearest  $leaf
-      set distance $d
+  set groups {}
+  set rest   $far
+  while {[llength $rest] > 0} {
+    set rest   [lassign $rest first]
+    set group  [list $first]
+    set others {}
+    foreach sink $rest {
+      set distance [expr {double(abs([lindex $sink 1] - [lindex $first 1]) + abs([lindex $sink 2] - [lindex $first 2])) / $dbu}]
+      if {$distance <= $copy_reach} {
+        lappend group $sink
+      } else {
+        lappend others $sink
+      }
     }
-  }
-  if {$nearest eq ""} {
-    continue
+    set rest $others
+    lappend groups $group
   }
 
-  set copy [odb::dbInst_create $block $master "[$inst getName]_far"]
-  $copy setLocation [expr {$fx - [$master getWidth] / 2}] [expr {$fy - [$master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin ni {CLK GCLK} && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm $pin] connect [$iterm getNet]
+  set copies {}
+  foreach group $groups {
+    set fx [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+    set fy [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+    set nearest ""
+    set distance 0
+    foreach leaf $leaf_drivers {
+      lassign [$leaf getLocation] lx ly
+      set d [expr {abs($lx - $fx) + abs($ly - $fy)}]
+      if {$nearest eq "" || $d < $distance} {
+        set nearest  $leaf
+        set distance $d
+      }
     }
+    if {$nearest eq ""} {
+      continue
+    }
+
+    set suffix [expr {[llength $copies] == 0 ? "_far" : "_far[llength $copies]"}]
+    set copy   [odb::dbInst_create $block $master "[$inst getName]$suffix"]
+    $copy setLocation [expr {$fx - [$master getWidth] / 2}] [expr {$fy - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {CLK GCLK} && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm CLK] connect [[$nearest findITerm A] getNet]
+    set branch [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]$suffix"]
+    $branch setSigType CLOCK
+    [$copy findITerm GCLK] connect $branch
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend copies [list [llength $group] [$nearest getName]]
   }
-  [$copy findITerm CLK] connect [[$nearest findITerm A] getNet]
-  set branch [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_far"]
-  $branch setSigType CLOCK
-  [$copy findITerm GCLK] connect $branch
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $branch
+  if {[llength $copies] == 0} {
+    continue
   }
 
   # tree buffers left without loads
@@ -164,11 +197,12 @@ foreach inst [$block getInsts] {
       incr removed
     }
   }
-  incr gate_copies
-  puts [format "cts: %s copied for %d of %d registers beyond %.0f um, clocked from the input of %s, %d tree buffers taken out" \
-          [$inst getName] [llength $far] [llength $sinks] $gate_reach [$nearest getName] $removed]
+  incr gate_copies [llength $copies]
+  puts [format "cts: %s copied for %d of %d registers beyond %.0f um, %d copies (%s), %d tree buffers taken out" \
+          [$inst getName] [llength $far] [llength $sinks] $gate_reach [llength $copies] \
+          [join [lmap copy $copies {format "%d registers clocked from the input of %s" {*}$copy}] ", "] $removed]
 }
-puts "cts: $gate_copies clock gates copied"
+puts "cts: $gate_copies copies of clock gates made"
 
 # ----------------------------------------------------------------------------
 # Leaf drivers

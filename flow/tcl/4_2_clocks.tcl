@@ -358,9 +358,13 @@ proc port_summary {round rows outliers} {
 # whole, and its own clock pin moves one buffer up the tree. On a branch
 # whose mean is not late, the late registers are a group left far from the
 # rest, and they get copies as above: moving such a gate up made the
-# branch early, and its delay step then took the move back. A
-# driver whose registers are still late in the next round moves one buffer
-# up likewise. Every driver so made or moved is then delayed, like an early
+# branch early, and its delay step then took the move back. A gate moved
+# up before whose registers are still late gets copies for them likewise:
+# on run 17's placement with the gate copies of the tree stage split by
+# group, the E2I S1 gate moved up in every round, its delay step put each
+# move back, and 13 of its registers stayed 67 ps late after five rounds.
+# Any other driver whose registers are still late in the next round moves
+# one buffer up. Every driver so made or moved is then delayed, like an early
 # gate, toward the mean at SS. An early register gets buffers in front of
 # its clock pin, about 16 ps each at SS.
 set port_drivers {}
@@ -416,7 +420,8 @@ proc port_repair {outliers means} {
     if {$gate ne "ROOT"} {
       set branch_late [expr {[clock_mean_arrival [dict get $members $gate] ss] - [dict get $means $clock]}]
     }
-    if {$gate ne "ROOT" && [llength $registers] > $::port_share_count && $branch_late > $::gate_step / 2} {
+    if {$gate ne "ROOT" && [llength $registers] > $::port_share_count && $branch_late > $::gate_step / 2 \
+          && ![dict exists $::port_drivers $gate]} {
       set inst [$block findInst $gate]
       if {[clock_move_up [$inst findITerm CLK]]} {
         dict set ::port_drivers $gate [list CLK [dict get $members $gate] $clock]
@@ -547,5 +552,40 @@ report_wns
 report_tns
 puts [format "cts: setup WNS %.1f ps, hold WNS %.1f ps" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# Sign-off holds the slew at every register's clock pin, macros left out,
+# to 60 ps at TT. In run 17 it read 145.9 ps there on the four registers
+# of one gate copy, which this stage's placement estimate read at 274 ps
+# at SS, while no other register pin read over 58 ps here. Sign-off read
+# SS 1.25 to 1.5 times TT on the same pins, so the stage stops on any
+# register clock pin over 70 ps at SS.
+set pin_slew_limit 70.0
+set pin_slews      {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  lappend pin_slews [list [get_property $pin slew_max] $pin]
+}
+if {[llength $pin_slews] == 0} {
+  error "cts: no register clock pin to read the slew of"
+}
+set pin_slews [lsort -real -decreasing -index 0 $pin_slews]
+set slow_pins [lmap row $pin_slews {expr {[lindex $row 0] > $pin_slew_limit ? $row : [break]}}]
+lassign [lindex $pin_slews 0] worst_slew worst_pin
+puts [format "cts: clock pin slew on the placement estimate, worst %.1f ps at %s, limit %.1f ps, %d of %d register pins over" \
+  $worst_slew [get_full_name $worst_pin] $pin_slew_limit [llength $slow_pins] [llength $pin_slews]]
+if {[llength $slow_pins] > 0} {
+  foreach row $slow_pins {
+    lassign $row slew pin
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [$pin port_name]] getNet]
+    puts [format "cts: clock pin %s %.1f ps, net %s driven by %s" \
+      [get_full_name $pin] $slew [$net getName] [[[$net getFirstOutput] getInst] getName]]
+  }
+  error "cts: [llength $slow_pins] register clock pins over $pin_slew_limit ps of slew"
+}
 
 write_db $build/4_2_clocks.odb
