@@ -531,5 +531,19 @@ The following table lists every finding.
      - the second check by hand on run 17's written database (469
        markers, all found by the first check, passed) and with
        tests/cases/eco_again_new_marker.tcl (stopped on the dropped
-       marker), "Stages that stop on what they leave", section 8; not
-       yet run inside the stage
+       marker), "Stages that stop on what they leave", section 8; inside
+       the stage in run 17 at 46b3274 (0 new markers, section 9)
+   * - DW-33
+     - Sign-off failed clocks in run 17: 7 register clock pins over the
+       60 ps slew limit at TT, the worst 145.9 ps. Two gate copies of the
+       tree stage each served distant registers that lay far apart, from
+       one point between them, and no stage read the clock-pin slew.
+     - serious
+     - The tree stage makes one copy for each group of distant registers
+       within 20 um. The clock stage stops on any register clock pin over
+       70 ps at SS on its placement estimate, and a gate moved up whose
+       registers stay late gets copies for them.
+     - the check on run 17's tree (stopped on the seven pins), on the
+       new tree (worst 57.7 ps, passed) and with
+       tests/cases/clocks_slow_clock_pin.tcl (stopped), "Stages that
+       stop on what they leave", section 9; not yet shown to sign-off

@@ -34,8 +34,8 @@ run13   c036eba   GDS, sign-off       +2.4      0          +4.3  0         0    
 run14   15a32ae   GDS, sign-off       +2.9      0          +4.7  0         0    28,211     run14_release.rst
 run15   68a5dc3   clock tree          --        --         --    --        --   --         stage_stops.rst
 run16   2cedd29   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
-run17   1ffdd95   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
-run18   1ffdd95   route               -7.2      -73.9      +18   0         --   --         stage_stops.rst
+run17   46b3274   GDS, sign-off       +2.0      0          +8.0  0         0    28,221     stage_stops.rst
+run18   46b3274   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -96,13 +96,20 @@ in a folder of 41 characters, ended as its routed ECO began and moved to
 routed ECO put one hold buffer on a scan hop and routed it with 0
 violations after two stops on DRT-1231, but its second router's check
 stopped the stage on 130 window-edge markers outside the tiles that it
-had checked first; that check is corrected, and the run has not reached
-sign-off. Its WNS, TNS and hold are those of global route. Run 18 is ``make
-signoff`` from a clean checkout of 1ffdd95 in a folder of 31 characters:
-it synthesized the same netlist and wrote the same databases as run 17
-through global route, and was held before its route stage, since two
-runs' routers do not fit in memory side by side; it was routing when
-this table was written.
+had checked first. With that check corrected, the run went on from its
+routed ECO at 46b3274 and ended ``SIGNOFF FAIL`` on clocks alone: 7
+register clock pins over the 60 ps slew limit at TT, on two gate copies
+of the tree stage that each served registers far apart (section 9 of
+the same record). Its figures are the sign-off run's. Run 18 is ``make
+signoff`` from a clean checkout of 1ffdd95 in a folder of 31
+characters, moved to 46b3274 at its route stage: it synthesized the same
+netlist and wrote the same databases as run 17 through global route,
+routed as run 17 did, and was killed by the out-of-memory killer in its
+routed ECO's third route try while run 17's sign-off ran beside it. Its
+WNS, TNS and hold are those of global route. Runs 19 and 20 start from
+the tree stage in the same two folders at 64bd210, which corrects the
+gate copies and adds the clock stage's check of the clock-pin slew; they
+had not reached the route stage when this table was written.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

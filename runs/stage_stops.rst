@@ -413,21 +413,122 @@ stopped, naming that marker:
    trunk drops: marker after the repair: Lef58SpacingEndOfLine net8541 M4 80849 23904 80881 23928
    Error: 5_3_eco_check.tcl, 41 trunk drops: the corner repair left 1 markers in .../5_3_eco_corners_after_0.rpt
 
-The stage's make failed, so
-run 17 has not reached sign-off, and the routed ECO must run again there
-with that check (390c25a); the check has not yet run inside the stage.
+The stage's make failed there, so the routed ECO ran again with that
+check (390c25a) in the next step, below.
 
 Run 18 is ``make signoff`` from a clean checkout of 1ffdd95 in a folder
 of 31 characters, with an empty HOME and 6 threads. Its netlist has the
 same SHA-256 (ca050f2c08afc816...), and its databases through global
 route are byte for byte run 17's. It was held before its route stage
 while run 17's routed ECO ran, since the route session of the ECO and
-the route stage each need about 30 GB, and was let go at 02:31 UTC when
-run 17's make ended. Its route stage was running when this record was
-written, and it will reach the same routed ECO as run 17.
+the route stage each need about 30 GB. Its route stage was ended by the
+end of a working session in its full pass, and ran again from its start
+at 46b3274, below.
 
-9 Not shown
-===========
+9 Runs 17 and 18 at 46b3274, and the clock-pin slew of two gate copies
+======================================================================
+
+Both checkouts were moved to 46b3274, whose stage inputs differ from
+1ffdd95 only in the routed ECO's scripts. Run 17 went on from its routed
+ECO, run 18 from its route stage, with ``make signoff
+SIGNOFF_FLAGS=--record`` and ``make signoff``. Make reran nothing earlier
+in either. A watcher outside the repository let only one router session
+of about 30 GB run at a time, and held the other at its start.
+
+Run 18's route stage repeated run 17's: 951 trunk nets with 0
+violations, 0 violations after detailed route, and its routed ECO read
+the same 235 and 3 swaps and the same hold buffer, then stopped twice on
+DRT-1231 at the same two scan-enable pins as run 17's first ECO. Its
+third route try was killed by the kernel's out-of-memory killer at 30 GB
+while run 17's sign-off command ran beside it (make ended with exit
+status 2 after 11,177 s). The sign-off command's own memory was not
+measured, and the two must not run side by side either.
+
+Run 17's routed ECO started from the previous attempt's list of nets
+without an access point, which the stage had left in the build folder
+(5_3_eco_access_0.txt). Its first route try therefore routed those two
+nets with the edits and ended with 0 violations, 4 changed nets and 9
+neighbours, as run 17's third try had before. Its router's check then
+found 469 markers in the 33 tiles, all at a window edge and none inside,
+where the earlier attempt's third try had left 7 inside, so the two
+routes are not the same. The stage does not clear that list when it
+starts; a run from a clean build folder tries three times, as run 18
+did. The ECO's second check ran inside the stage for the first time:
+
+.. code-block:: text
+
+   eco: round 0, 469 markers of the router's check near the rerouted nets not mended, all at a window edge
+   eco: round 0, 0 new markers of the router's check in the tiles checked before
+   eco: every endpoint at or over 2.0 ps of setup at SS and 3.0 ps of hold at FF, no pin over the slew limit
+   eco: 1 rounds of edits, 5_3_eco_round_0.odb written as 5_3_eco.odb
+
+The sign-off command then failed one check:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ccp_slice (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail slew/func/TT: 145.88 ps (at most 60), g_bank[1].u_bank.g_slot[11].row[105]_reg/CLK; 7 of 11741 pins over
+
+Every other check passed, with setup +2.0 ps at SS, hold +8.0 ps at FF
+and 89.19 mW on the workload; the routing, drc and lvs checks passed.
+The seven pins hang on two gate copies of the tree stage (DW-17). Four
+registers of bank 1's slot 11 gate lay more than 50 um from the
+centroid of its 146, in two pairs about 80 um apart, at x = 175 and
+x = 251 um. The tree stage gave all four one copy, an ICGx1, at their
+common centroid between the pairs, which drove about 130 um of wire;
+sign-off read 145.9 ps at TT on them. Slot 9's copy served three
+registers with a repair buffer at the copy, and read 65.6 ps. The
+flow's own placement estimate read the same pins at 274 and 102 ps at
+SS, with no other register clock pin over 58 ps, but no stage read the
+clock-pin slew.
+
+The tree stage now gives each group of distant registers within 20 um
+of the group's first its own copy at the group's centroid. In the same
+placement that makes eight copies for the five gates, and the clock
+stage's placement estimate reads the worst register clock pin at 57.7
+ps at SS. The clock stage stops on any register clock pin over 70 ps at
+SS on its placement estimate: sign-off read SS 1.23 to 1.52 times TT on
+four of these pins, so 70 ps at SS keeps TT under 60. On run 17's own tree
+the clock stage run again with that check stops, naming the seven pins:
+
+.. code-block:: text
+
+   cts: clock pin g_bank[1].u_bank.g_slot[11].row[105]_reg/CLK 276.7 ps, net g_bank\[1\].u_bank.g_slot\[11\].gclk_far driven by g_bank\[1\].u_bank.g_slot\[11\].u_gate.u_icg_far
+   cts: clock pin g_bank[1].u_bank.g_slot[9].row[80]_reg/CLK 102.2 ps, net g_bank\[1\].u_bank.g_slot\[9\].gclk_far driven by g_bank\[1\].u_bank.g_slot\[9\].u_gate.u_icg_far
+   Error: 4_2_clocks.tcl, 584 cts: 7 register clock pins over 70.0 ps of slew
+
+The split copies moved the port registers' arrivals, and the port
+repair then failed on them: the E2I S1 gate moved up one buffer in every
+round, the delay step put each move back, and 13 of its registers
+stayed 67 ps late after five rounds (``cts: 13 port registers outside
+the spread after 5 rounds of repair``). A gate that was moved up once and
+whose registers are still late now gets copies for them, up to four
+registers within 20 um to a copy, as a group left far from its branch
+does. The clock stage then ended in its third round, and its new check
+passed:
+
+.. code-block:: text
+
+   cts: round 2, 541 clk_core port registers at ss from -20.6 to +41.3 ps about the mean of 401.1 ps, limits -27.1 and +43.1 ps, 0 outside
+   cts: clock pin slew on the placement estimate, worst 57.7 ps at g_bank[0].u_bank.g_slot[8].row[86]_reg/CLK, limit 70.0 ps, 0 of 11741 register pins over
+
+Its bad input, tests/cases/clocks_slow_clock_pin.tcl (``CLOCKS_PATCH``),
+moves one slot register 150 um from its clock driver, and the stage
+stops:
+
+.. code-block:: text
+
+   case: g_bank[0].u_bank.g_slot[0].row[0]_reg moved to 261.5 89.9 um, 161.2 um from its clock driver clkbuf_4_4__f_g_bank\[0\].u_bank.g_slot\[0\].gclk
+   cts: clock pin g_bank[0].u_bank.g_slot[0].row[0]_reg/CLK 185.1 ps, net clknet_4_4__leaf_g_bank\[0\].u_bank.g_slot\[0\].gclk driven by clkbuf_4_4__f_g_bank\[0\].u_bank.g_slot\[0\].gclk
+   Error: 4_2_clocks.tcl, 589 cts: 1 register clock pins over 70.0 ps of slew
+
+These three clock-stage runs started from run 17's tree-stage input
+with 4 threads, outside make; the run of run 17's own tree repeated its
+port repair line for line. The fix is 64bd210. Runs 19 and 20, in run
+17's and run 18's folders, start from the tree stage at that commit.
+
+10 Not shown
+============
 
 * No database of the failing checkout was examined.
 * The unpatched trunk pass over the whole die ran only in the release
@@ -439,11 +540,17 @@ written, and it will reach the same routed ECO as run 17.
   layout other than run 14's, and it does not measure TT.
 * The stage cases are run by hand with ``BUILD`` set to a scratch folder,
   as the earlier corner cases are, and no Makefile target runs them.
-* Neither run 17 nor run 18 has reached sign-off, so no fix of this
-  record is yet shown by a clean checkout's ``SIGNOFF PASS``.
-* The routed ECO's corrected second check ran by hand on run 17's
-  database, not yet inside the stage; the DRT-1231 retry has been seen
-  on run 16's and run 17's databases only, each needing three tries.
+* No clean checkout has yet ended ``SIGNOFF PASS`` with these fixes.
+  Run 17 ended ``SIGNOFF FAIL`` on clocks alone (section 9), and run 18
+  was killed in its routed ECO.
+* The DRT-1231 retry has been seen on run 16's, run 17's and run 18's
+  databases only, each needing three tries from a clean build folder.
+* The routed ECO does not clear its list of nets without an access
+  point when it starts, so a rerun in the same build folder routes
+  differently from a clean one (section 9).
+* The clock-pin check reads the placement estimate at SS against a
+  limit set from run 17's ratio of SS to TT; TT itself is not read by
+  the flow.
 * The port-register margins of the clock stage held in run 17 (541
   clk_core registers from -26.9 to +42.0 ps at SS), which repeats run
   16's tree and is not an independent layout.

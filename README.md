@@ -49,22 +49,25 @@ ECO now inserts and resizes cells in rounds of three sessions, and puts
 a hold buffer of its own in front of each endpoint that its swaps leave
 under the hold margin ("Routed ECO: cause of the router runaway",
 sections 4 to 6). Run 17 is a clean checkout of 21ca315 in a 41-character
-folder, continued at 1ffdd95 from the routed ECO on, whose scripts are
+folder, continued at 46b3274 from the routed ECO on, whose scripts are
 the only stage inputs that differ ("Stages that stop on what they
-leave", section 8). Its netlist has the checksum above, it routed with 0
-violations and no marker inside a window, and its routed ECO put one
-hold buffer on the same scan hop, at -1.9 ps at FF. The ECO's router
-stopped twice on a scan-enable pin without an access point (DRT-1231),
-went on after the stage gave those pins' nets to it again, and ended
-with 0 violations. The ECO's second router's check then stopped the
-stage on 130 markers at window edges, because it checked one box over
-most of the die against a first check of 33 tiles; it now checks the
-same tiles again (section 8 of the same record), which passed by hand on
-run 17's database and stopped on its bad input. Run 17 has therefore
-not reached sign-off. Run 18, `make signoff` from a clean checkout of
-1ffdd95 in a 31-character folder, built the same netlist and the same
-databases through global route, and was routing when this README was
-written. Release 1.1.1 is not made.
+leave", sections 8 and 9). Its netlist has the checksum above, it routed
+with 0 violations and no marker inside a window, and its routed ECO put
+one hold buffer on the same scan hop, routed it with 0 violations and
+passed its router's check. Its `make signoff SIGNOFF_FLAGS=--record`
+then ended `SIGNOFF FAIL ccp_slice (not signed off): 26 passed; failed:
+clocks`, with setup +2.0 ps at SS, hold +8.0 ps at FF and every other
+check passing: 7 register clock pins read up to 145.9 ps of slew at TT
+against 60 ps, on two gate copies of the tree stage that each served
+distant registers lying far apart from one point between them. The
+tree stage now makes one copy for each group of such registers, and the
+clock stage stops on any register clock pin over 70 ps at SS on its own
+estimate (64bd210, review row DW-33). Run 18, a clean checkout in a
+31-character folder, built the same netlist and the same databases
+through global route and routed as run 17 did; its routed ECO was
+killed by the out-of-memory killer while run 17's sign-off ran beside
+it. Runs 19 and 20 start in the same two folders from the tree stage at
+64bd210 and have not reached the route stage. Release 1.1.1 is not made.
 
 Since release 1.0 (37d5ec2, run 10, which ended `SIGNOFF OPEN` on rtl):
 the synthesized netlist keeps every flip-flop under its RTL register's
@@ -262,7 +265,8 @@ every folder, at both log levels and at 6 or 15 threads ("Synthesis that
 follows the checkout folder"), and the trunk pass, the router's check,
 the routed ECO and the clock stage each stop on what they leave, each
 seen to stop on its bad input in tests/cases/ ("Stages that stop on what
-they leave").
+they leave"); the clock stage also stops on a register clock pin over
+70 ps of slew at SS on its estimate.
 
 Open:
 
@@ -278,13 +282,22 @@ Open:
 - The timing model's input check arcs are single values that hold at the
   slew of a BUFx4 at each pin; an input driven more slowly at the top is
   read optimistically by the views.
-- Release 1.1.1 is not made: no clean checkout of main has reached
-  sign-off since the fixes of "Synthesis that follows the checkout
+- Release 1.1.1 is not made: no clean checkout of main has ended
+  `SIGNOFF PASS` since the fixes of "Synthesis that follows the checkout
   folder" and "Stages that stop on what they leave" landed. Runs 17 and
   18, in folders of 41 and 31 characters, built the same netlist
   (ca050f2c...) and the same databases through global route; run 17
-  stopped in the routed ECO's second router's check, and the routed ECO
-  with the corrected check has not run to its end on the slice.
+  ended `SIGNOFF FAIL` on the clock-pin slew of two gate copies (7 pins,
+  145.9 ps at TT against 60), which 64bd210 corrects and which the
+  clock stage now stops on, and run 18 was killed by the out-of-memory
+  killer in its routed ECO. The correction is shown at the clock stage
+  only; runs 19 and 20 at 64bd210 have not reached sign-off.
+- The routed ECO does not clear its list of nets without an access
+  point when it starts, so a rerun in the same build folder starts from
+  the previous attempt's list and routes differently from a clean build
+  folder (run 17 at 46b3274). The sign-off command's memory was not
+  measured; beside the ECO's route session it pushed the machine's 47 GB
+  over.
 - The routed ECO's route session sweeps the whole die at about 30 GB, so
   it cannot run beside another run's route stage, and its router stops
   (DRT-1231) on scan-enable pins of nets that no edit touched, one pin a
