@@ -44,6 +44,10 @@ for {set round 0} {$round <= $rounds} {incr round} {
   if {![file exists $build/5_3_eco_edits_$round.txt]} {
     break
   }
+  # A list left by an earlier run in this build folder would give the
+  # first edit session nets to route again that this route never named.
+  set access $build/5_3_eco_access_$round.txt
+  file delete $access
   eco_session 5_3_eco_edit.tcl $round $input
   set handle [open $build/reports/5_3_eco_nets_$round.txt]
   set nets   [string trim [read $handle]]
@@ -59,8 +63,6 @@ for {set round 0} {$round <= $rounds} {incr round} {
   # at most. Run 16's routed database stopped it on SE pins of scan
   # flip-flops, one new pin in each try; clearing every pin's preferred
   # access point in the route session did not help (the first pin again).
-  set access $build/5_3_eco_access_$round.txt
-  file delete $access
   for {set try 1} {1} {incr try} {
     if {![catch {eco_session 5_3_eco_route.tcl $round $input} message]} {
       break
