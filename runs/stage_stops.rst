@@ -451,9 +451,10 @@ nets with the edits and ended with 0 violations, 4 changed nets and 9
 neighbours, as run 17's third try had before. Its router's check then
 found 469 markers in the 33 tiles, all at a window edge and none inside,
 where the earlier attempt's third try had left 7 inside, so the two
-routes are not the same. The stage does not clear that list when it
-starts; a run from a clean build folder tries three times, as run 18
-did. The ECO's second check ran inside the stage for the first time:
+routes are not the same. The stage cleared that list only after its
+first edit session; a run from a clean build folder tries three times,
+as run 18 did. Since 10bcac0 the list is cleared before the round's first
+edit session; that commit has not yet run the stage. The ECO's second check ran inside the stage for the first time:
 
 .. code-block:: text
 
@@ -545,9 +546,9 @@ port repair line for line. The fix is 64bd210. Runs 19 and 20, in run
   was killed in its routed ECO.
 * The DRT-1231 retry has been seen on run 16's, run 17's and run 18's
   databases only, each needing three tries from a clean build folder.
-* The routed ECO does not clear its list of nets without an access
-  point when it starts, so a rerun in the same build folder routes
-  differently from a clean one (section 9).
+* The routed ECO's list of nets without an access point is cleared
+  before its first edit session since 10bcac0, which has not yet run the
+  stage (section 9).
 * The clock-pin check reads the placement estimate at SS against a
   limit set from run 17's ratio of SS to TT; TT itself is not read by
   the flow.

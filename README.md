@@ -292,12 +292,12 @@ Open:
   clock stage now stops on, and run 18 was killed by the out-of-memory
   killer in its routed ECO. The correction is shown at the clock stage
   only; runs 19 and 20 at 64bd210 have not reached sign-off.
-- The routed ECO does not clear its list of nets without an access
-  point when it starts, so a rerun in the same build folder starts from
-  the previous attempt's list and routes differently from a clean build
-  folder (run 17 at 46b3274). The sign-off command's memory was not
-  measured; beside the ECO's route session it pushed the machine's 47 GB
-  over.
+- The routed ECO cleared its list of nets without an access point only
+  after its first edit session, so run 17's rerun at 46b3274 started
+  from the earlier attempt's list and routed differently from a clean
+  build folder. 10bcac0 clears it first and has not yet run the stage. The
+  sign-off command's memory was not measured; beside the ECO's route
+  session it pushed the machine's 47 GB over.
 - The routed ECO's route session sweeps the whole die at about 30 GB, so
   it cannot run beside another run's route stage, and its router stops
   (DRT-1231) on scan-enable pins of nets that no edit touched, one pin a
