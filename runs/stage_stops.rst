@@ -472,6 +472,12 @@ The sign-off command then failed one check:
 
 Every other check passed, with setup +2.0 ps at SS, hold +8.0 ps at FF
 and 89.19 mW on the workload; the routing, drc and lvs checks passed.
+The project's own checks that ``make signoff`` runs after the command
+all passed (rule report 0 unpadded cells, 0 low trunk segments, 0 shapes
+on reserved tracks, 0 unrouted nets; design figures at SS and FF; scan
+shift; four-state; the RTL comparison of 768 random runs), and each of
+their bad inputs was rejected. The run holds 83,208 placed instances
+with 10,533 hold buffers.
 The seven pins hang on two gate copies of the tree stage (DW-17). Four
 registers of bank 1's slot 11 gate lay more than 50 um from the
 centroid of its 146, in two pairs about 80 um apart, at x = 175 and
