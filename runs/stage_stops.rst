@@ -531,8 +531,18 @@ stops:
 
 These three clock-stage runs started from run 17's tree-stage input
 with 4 threads, outside make; the run of run 17's own tree repeated its
-port repair line for line. The fix is 64bd210. Runs 19 and 20, in run
-17's and run 18's folders, start from the tree stage at that commit.
+port repair line for line. The fix is 64bd210. Run 20 is run 18's folder moved to 64bd210, with
+``make signoff`` from the tree stage on. Its clock stage repeated the
+trial's lines, and its tree-stage and clock-stage databases are byte for
+byte those of run 19, run 17's folder moved to d06a3da (stage inputs as
+64bd210 up to the routed ECO). Run 20's repair after the tree read:
+
+.. code-block:: text
+
+   cts: 81430 instances, 8875 hold buffers, setup WNS -1.7 ps, TNS -2.2 ps, hold WNS 11.4 ps
+
+against run 17's -15.4 ps, -51.7 ps and -0.1 ps with 8,682 hold buffers.
+Neither run had left global route when this record was written.
 
 10 Not shown
 ============
