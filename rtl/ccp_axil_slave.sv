@@ -40,7 +40,8 @@ module ccp_axil_slave (
   input  logic [31:0] ack_rdata,
   input  logic [1:0]  ack_resp,
   input  logic        busy,
-  input  logic        up
+  input  logic        up,
+  input  logic        core_reset
 );
 
   localparam logic [1:0] SLVERR = 2'b10;
@@ -51,15 +52,20 @@ module ccp_axil_slave (
 
   // No reset, so that the first cycle after an AXI reset already sees the
   // core finishing an access that was handed over before the reset.
+  // core_reset is the core's synchronized reset pin, which leads the core
+  // reset by two clk_core edges, so core_halted is high at every clk_axi edge
+  // from the first after the core reset begins until core_up has fallen.
   logic core_up;
+  logic core_halted;
   logic core_busy;
   logic core_ack;
   logic core_free;
 
   always_ff @(posedge clk) begin
-    core_up   <= up;
-    core_busy <= busy;
-    core_ack  <= ack;
+    core_up     <= up;
+    core_halted <= core_reset;
+    core_busy   <= busy;
+    core_ack    <= ack;
   end
 
   assign core_free = core_up & ~core_busy & ~core_ack;
@@ -70,8 +76,9 @@ module ccp_axil_slave (
 
   // A ready is offered for one cycle after the valids were seen, and the
   // AXI rules keep those valids high until it is taken. The offer is gated
-  // by the captured up once more, so nothing is taken in a cycle in which
-  // the core is seen down, and by the reset like every boundary ready.
+  // by the captured up once more and by the core reset ahead of it, so
+  // nothing is taken in a cycle in which the core is seen down or in reset,
+  // and by the AXI reset like every boundary ready.
   logic write_ready;
   logic read_ready;
   logic write_response;
@@ -86,9 +93,9 @@ module ccp_axil_slave (
   assign offer_write = idle & core_free & s_axil_awvalid & s_axil_wvalid;
   assign offer_read  = idle & core_free & s_axil_arvalid & ~s_axil_awvalid & ~s_axil_wvalid;
 
-  assign s_axil_awready = write_ready & core_up & ~rst;
-  assign s_axil_wready  = write_ready & core_up & ~rst;
-  assign s_axil_arready = read_ready & core_up & ~rst;
+  assign s_axil_awready = write_ready & core_up & ~core_halted & ~rst;
+  assign s_axil_wready  = write_ready & core_up & ~core_halted & ~rst;
+  assign s_axil_arready = read_ready & core_up & ~core_halted & ~rst;
 
   assign accept_write = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
   assign accept_read  = s_axil_arready & s_axil_arvalid;

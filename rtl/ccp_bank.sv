@@ -527,6 +527,7 @@ module ccp_bank
   logic [25:0]             threshold_wide;
   logic [25:0]             refill_sum;
   logic [25:0]             above_bucket;
+  logic [25:0]             below_bucket;
   logic [25:0]             above_threshold;
   logic [25:0]             headroom;
   logic                    refill_capped;
@@ -550,16 +551,14 @@ module ccp_bank
   // The refill is compared with the bucket and the threshold as three-input
   // sums, so no compare waits for the refill sum
   assign above_bucket    = tokens_wide + 26'(s3_row.rate_current) + ~bucket_wide;
+  assign below_bucket    = tokens_wide + 26'(s3_row.rate_current) - bucket_wide;
   assign above_threshold = tokens_wide + 26'(s3_row.rate_current) - threshold_wide;
   assign refill_capped   = !above_bucket[25];
 
-  always_comb begin
-    if (refill_capped) begin
-      full_release = params.bucket_size >= params.xon_threshold;
-    end else begin
-      full_release = !above_threshold[25];
-    end
-  end
+  // The full release comes when the refilled tokens reach the lower of the
+  // threshold and the bucket, so a threshold above the bucket is met once
+  // the tokens are back at the bucket
+  assign full_release    = !above_threshold[25] | !below_bucket[25];
 
   // Both refill cases are added into the credit side by side. A capped
   // refill is below the rate, so the credit sum is exact in 21 bits.

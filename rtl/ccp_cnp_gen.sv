@@ -39,7 +39,7 @@ module ccp_cnp_gen
   output logic                  ev_becn_unwritten
 );
 
-  localparam int          REQUEST_DEPTH = 4;
+  localparam int          REQUEST_DEPTH = 8;
   localparam int          CNP_DEPTH     = 4;
   localparam int          CREDITS       = CNP_DEPTH + 1;
   localparam logic [7:0]  CNP_OPCODE    = 8'h81;
@@ -72,17 +72,16 @@ module ccp_cnp_gen
   // --------------------------------------------------------------------------
 
   // A BECN holds a credit until it resolves without a header, or until its
-  // header is taken at the port. The request queue must also keep room for
-  // one TABLE op and one scrub behind the BECN.
+  // header is taken at the port. The request queue has room for a request of
+  // every credit, one TABLE op and one scrub, so a BECN is dropped only for
+  // want of a credit.
   logic [2:0] credits_used;
-  logic [2:0] request_count;
+  logic [3:0] request_count;
   logic       becn_take;
   logic       release_resolved;
   logic       release_taken;
 
-  assign becn_take       = becn_valid & up
-                         & (credits_used < 3'(CREDITS))
-                         & (request_count <= 3'(REQUEST_DEPTH - 3));
+  assign becn_take       = becn_valid & up & (credits_used < 3'(CREDITS));
   assign ev_becn_dropped = becn_valid & ~becn_take;
 
   always_ff @(posedge clk) begin
@@ -136,28 +135,28 @@ module ccp_cnp_gen
   end
 
   request_t   request_entry [REQUEST_DEPTH];
-  logic [1:0] request_head;
+  logic [2:0] request_head;
   logic       s1_valid;
   logic       s1_advance;
   logic       s1_load;
   logic       bypass;
   request_t   s1_next;
-  logic [3:0] entry_write;
+  logic [7:0] entry_write;
   request_t   entry_data    [REQUEST_DEPTH];
 
-  assign s1_load = (~s1_valid | s1_advance) & ((request_count != 3'd0) | arrival_valid[0]);
-  assign bypass  = s1_load & (request_count == 3'd0);
+  assign s1_load = (~s1_valid | s1_advance) & ((request_count != 4'd0) | arrival_valid[0]);
+  assign bypass  = s1_load & (request_count == 4'd0);
   assign s1_next = bypass ? arrival[0] : request_entry[request_head];
 
   always_comb begin
-    logic [1:0] slot;
+    logic [2:0] slot;
 
     slot        = '0;
     entry_write = '0;
     entry_data  = '{default: '0};
     for (int k = 0; k < 3; k++) begin
       if (arrival_valid[k] && !(bypass && k == 0)) begin
-        slot              = request_head + 2'(request_count) + 2'(k) - 2'(bypass);
+        slot              = request_head + 3'(request_count) + 3'(k) - 3'(bypass);
         entry_write[slot] = 1'b1;
         entry_data[slot]  = arrival[k];
       end
@@ -187,14 +186,14 @@ module ccp_cnp_gen
       request_head  <= '0;
       request_count <= '0;
     end else begin
-      request_head  <= request_head + 2'(s1_load && !bypass);
-      request_count <= request_count + 3'(arrival_count) - 3'(s1_load);
+      request_head  <= request_head + 3'(s1_load && !bypass);
+      request_count <= request_count + 4'(arrival_count) - 4'(s1_load);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (request_count + 3'(arrival_count) - 3'(s1_load) <= 3'(REQUEST_DEPTH));
+      assert (request_count + 4'(arrival_count) - 4'(s1_load) <= 4'(REQUEST_DEPTH));
     end
   end
 
@@ -423,11 +422,13 @@ module ccp_cnp_gen
         merged[s3_request.flow[0]] = entry;
       end
 
-      // The scrub carries its queue-entry time, which no later BECN precedes
+      // The scrub carries its queue-entry time, which no later BECN precedes.
+      // It marks invalid entries too, so that a time that wraps while its
+      // entry is invalid is already expired when the entry is made valid.
       default: begin
         for (int h = 0; h < 2; h++) begin
           elapsed = s3_request.stamp - merged[h].time_stamp;
-          if (merged[h].valid && !merged[h].expired
+          if (!merged[h].expired
               && elapsed >= TIME_W'(params.cnp_interval)) begin
             merged[h].expired = 1'b1;
             s3_write          = 1'b1;

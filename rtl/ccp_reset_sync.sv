@@ -2,14 +2,22 @@
 // ccp_reset_sync.sv : reset synchronizer with test-mode bypass
 // ============================================================================
 
-module ccp_reset_sync (
+// With ASSERT_DELAY > 0 the reset begins that many edges after the
+// synchronized pin, and ends with it. The synchronized pin is given out as
+// rst_soon, so that a register of another clock can act on a reset before it
+// begins.
+module ccp_reset_sync #(
+  parameter int ASSERT_DELAY = 0
+) (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_soon
 );
 
   logic synced;
+  logic held;
 
   // Assertion is synchronized too, so rst changes only after a clock edge
   ccp_sync #(.WIDTH(1)) u_sync (
@@ -18,6 +26,19 @@ module ccp_reset_sync (
     .q   (synced)
   );
 
-  assign rst = test_mode ? ~rst_n_pin : synced;
+  if (ASSERT_DELAY > 0) begin : g_delay
+    logic [ASSERT_DELAY-1:0] stage;
+
+    always_ff @(posedge clk) begin
+      stage <= ASSERT_DELAY'({stage, synced});
+    end
+
+    assign held = synced & stage[ASSERT_DELAY-1];
+  end else begin : g_no_delay
+    assign held = synced;
+  end
+
+  assign rst      = test_mode ? ~rst_n_pin : held;
+  assign rst_soon = test_mode ? ~rst_n_pin : synced;
 
 endmodule

@@ -68,20 +68,26 @@ module ccp_slice
   // ---------------------------------------------------------------------------
 
   logic rst_core;
+  logic rst_core_soon;
   logic rst_axi;
 
-  ccp_reset_sync u_rst_core (
+  // The core reset begins two clk_core edges after its synchronizer has seen
+  // the pin low, so that the register port, which samples the synchronizer on
+  // clk_axi, stops accepting before it begins
+  ccp_reset_sync #(.ASSERT_DELAY(2)) u_rst_core (
     .clk       (clk_core),
     .rst_n_pin (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst_core)
+    .rst       (rst_core),
+    .rst_soon  (rst_core_soon)
   );
 
   ccp_reset_sync u_rst_axi (
     .clk       (clk_axi),
     .rst_n_pin (rst_axi_n),
     .test_mode (test_mode),
-    .rst       (rst_axi)
+    .rst       (rst_axi),
+    .rst_soon  ()
   );
 
   // ---------------------------------------------------------------------------
@@ -204,7 +210,8 @@ module ccp_slice
     .ack_rdata      (ack_rdata),
     .ack_resp       (ack_resp),
     .busy           (busy),
-    .up             (up)
+    .up             (up),
+    .core_reset     (rst_core_soon)
   );
 
   ccp_regs #(.BANKS(BANKS)) u_regs (
