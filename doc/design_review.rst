@@ -248,10 +248,14 @@ The following table lists every finding.
      - run 1 ("Run 1: first placement"), test=reset_min
    * - DW-8
      - A core reset that begins on an edge shared by both clocks is seen by
-       the register port only one clk_axi edge later.
+       the register port only one clk_axi edge later, so the port accepts
+       an access after the core reset has begun.
      - minor
-     - The interface specification allows an access at that edge and
-       answers it SLVERR.
+     - The core reset begins two clk_core edges after its synchronizer has
+       seen the pin low, and the register port holds its readies low while
+       it samples the synchronized pin high, so it accepts no access at any
+       clk_axi edge after the core reset begins (specification, section
+       2.2).
      - test=reset_traffic, test=reset_min
    * - DW-9
      - The bank's S1 flow compares feed the macro address, enable and

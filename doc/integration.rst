@@ -219,9 +219,11 @@ their mean arrival is 22.4 ps later than the clk_core mean (245.1 against
 ========
 
 Both reset pins are asynchronous and active low. Each is sampled by two
-flip-flops on its own clock, which assert and release the domain's reset
-(the interface specification, section 6.1). The clocks must run during
-reset. The following table gives the minimum lengths.
+flip-flops on its own clock. The AXI reset begins at the second clk_axi
+edge at which its pin is seen low, and the core reset at the fourth such
+clk_core edge. Each ends at the second edge at which its pin is seen high
+(interface specification, section 6.1). The clocks must run during reset.
+The following table gives the minimum lengths.
 
 ============  ===================  =====================================
 Reset         Minimum low time     Effect
@@ -233,7 +235,7 @@ rst_axi_n     80 clk_axi cycles    AXI4-Lite protocol state only
 The slice needs no order between the two. Either may be asserted alone or
 both together, and either may be released first. The core accepts no
 descriptor and the AXI port no access until init has ended, 256 clk_core
-cycles after the core reset is released.
+cycles after the core reset ends.
 
 The Liberty views give the reset pins no arc, because their timing
 inside the slice is not a clocked check. The slice bounds its own wire from

@@ -307,11 +307,9 @@ increment                            events of the cycle before. No event is los
 Register read against a counter      The value counts every event up to a cycle
 increment                            within the access. Which one is free.
 Read and write requests together     The write is served first.
-Any access during a core reset or    Not accepted: awready, wready and arready stay
-the init sequence                    low from the second clk_axi edge after the core
-                                     reset begins until init has ended. An access
-                                     accepted at the first such edge is answered
-                                     SLVERR.
+Any access during a core reset or    Not accepted at any clk_axi edge after the edge
+the init sequence                    at which the core reset begins, until init has
+                                     ended.
 An access cut by a core reset        Completed with SLVERR.
 An access during an AXI reset        Not accepted. A request already handed to the
                                      core completes there. Its response is dropped.
@@ -423,13 +421,20 @@ produce a CNP.
 -------------------------------
 
 Each reset pin is sampled by two flip-flops on its own clock, for
-assertion and for release. The slice's reset of a domain therefore begins
-at the second rising edge of that domain's clock at which the pin is seen
-low, and ends at the second rising edge at which it is seen high. A
-transfer can still take place at the edge at which the reset begins, and
-belongs to the time before the reset. From the next edge on, no port of
-the domain accepts or offers a transfer until the reset has ended (for the
-core, until init has ended).
+assertion and for release. The AXI reset begins at the second rising
+clk_axi edge at which ``rst_axi_n`` is seen low. The core reset is held
+back two more edges and begins at the fourth rising clk_core edge at which
+``rst_core_n`` is seen low. Each reset ends at the second rising edge of its
+clock at which its pin is seen high. A transfer can still take place at the
+edge at which a reset begins, and belongs to the time before the reset.
+From the next edge on, no port of the domain accepts or offers a transfer
+until the reset has ended (for the core, until init has ended).
+
+The register port samples the core's synchronized pin on clk_axi. It
+accepts no access at any clk_axi edge after the edge at which the core
+reset begins, until init has ended. An access accepted at or before that
+edge belongs to the time before the reset, and one that the core reset
+cuts is answered SLVERR.
 
 The minimum reset lengths are given below. A shorter pulse may be missed or
 may leave the domain half reset.
@@ -437,8 +442,8 @@ may leave the domain half reset.
 ===========  ==============================  ===============================
 Reset        Minimum low time                Covers
 ===========  ==============================  ===============================
-rst_core_n   4 clk_core cycles               synchronizer, one reset edge,
-                                             two clk_axi edges
+rst_core_n   4 clk_core cycles               synchronizer, two delay edges,
+                                             two edges of core reset
 rst_axi_n    80 clk_axi cycles               synchronizer and the longest
                                              core-side access (128 clk_core
                                              cycles)
@@ -465,13 +470,6 @@ edited descriptor has not been taken, every XON not taken and every
 deferred state. The neighbours must therefore discard, by the end of init,
 every packet that awaits a verdict or an XON from this slice, and every
 descriptor that they offered and that was not answered.
-
-The register port sees the core reset through core-domain registers that
-it samples on clk_axi. It can therefore still accept an access at the
-first clk_axi edge after the core reset begins, and answers that access
-SLVERR. It accepts nothing from the next clk_axi edge until init has ended.
-An AXI access whose request reached the core before a core reset and that
-had not completed is answered SLVERR.
 
 6.3 AXI reset
 -------------

@@ -92,14 +92,31 @@ Assertion is synchronized as well as release, because the synchronized
 reset drives crossing signals and boundary handshakes that a running
 neighbour or the other domain samples. An asynchronously asserted reset
 would change them at any time within a cycle. The cost is two cycles of
-delay before the reset takes effect, which the minimum reset lengths of the
-interface specification include.
+delay before the reset takes effect, four for the core reset, which the
+minimum reset lengths of the interface specification include.
+
+The core's ``ccp_reset_sync`` holds the assertion back by two more
+clk_core edges (``ASSERT_DELAY`` = 2), so the core reset begins at the
+fourth rising edge at which ``rst_core_n`` is seen low. It ends with the
+synchronized pin, at the second edge at which the pin is seen high. The
+synchronized pin itself goes to the register port, which samples it on
+clk_axi and holds its readies low while it is high (section 11.1).
+Whether the core reset begins at an edge that clk_axi shares or between
+two clk_axi edges, the last clk_axi edge up to that point samples the pin
+high. The readies are then low at every later clk_axi edge until the
+core's ready level, which falls with the reset, has crossed, and from then
+until init has ended. The AXI reset has no such delay.
+
+The following table gives each minimum length and what it covers. A pin
+held low for four clk_core cycles is seen low at four edges, so the
+synchronized pin is high at four edges and the core reset at two. A pulse
+that is seen at one edge fewer still gives the core reset for one edge.
 
 ===========  =========  =====================================================
 Reset        Minimum    Reason
 ===========  =========  =====================================================
-rst_core_n   4 cycles   2 synchronizer edges, 1 reset edge, and 2 clk_axi
-             clk_core   edges at which the register port sees the core down
+rst_core_n   4 cycles   2 synchronizer edges, 2 delay edges and 2 edges of
+             clk_core   core reset
 rst_axi_n    80 cycles  2 synchronizer edges and the longest core-side
              clk_axi    access of 128 clk_core cycles (section 11.3)
 ===========  =========  =====================================================
@@ -148,7 +165,7 @@ ccp_skid, ccp_fifo     boundary registers and queues                            
 ccp_sram_256x128       macro wrapper                                              --
 ccp_clock_gate         integrated clock gate wrapper                              --
 ccp_sync               two-stage synchronizer                                     --
-ccp_reset_sync         reset synchronizer with test bypass                        --
+ccp_reset_sync         reset synchronizer with test bypass and assertion delay    --
 =====================  =========================================================  =========
 
 4 Memories
@@ -511,7 +528,10 @@ write when both address and data are valid, and a read when no write is
 waiting. It hands the access to the core over a four-phase request and
 acknowledge, and returns the core's response. The port accepts nothing
 while the core is in reset or init (the core's ready level is low) or
-while the core is busy with an earlier access.
+while the core is busy with an earlier access. The ready level reaches
+clk_axi one clk_axi edge late, so the port also holds its readies low
+while the core's synchronized reset pin, which rises two clk_core edges
+ahead of the core reset, is seen high.
 
 11.2 Crossing
 -------------
@@ -529,6 +549,8 @@ ack            clk_core     level, high from the response until req falls
 rdata, resp    clk_core     stable while ack is high
 busy           clk_core     an access is in progress or ack is high
 up             clk_core     the core is out of reset and init has ended
+rst_core_soon  clk_core     the core's synchronized reset pin, two edges
+                            ahead of the core reset
 =============  ===========  ====================================================
 
 The core starts an access only on a rising req, so a request that an AXI
