@@ -266,18 +266,26 @@ as cut in this period.
 Each accepted IB descriptor with ``becn`` set is passed to the CNP
 generator with its acceptance time. When the generator has no room for it,
 it is dropped and counted in BECN_DROPPED. Room is taken in the order of
-acceptance, so a drop depends only on the ``eth_cnp_ready`` history. The
-generator reads the flow's sender entry:
+acceptance. The generator has room for five BECNs. A BECN holds its room
+until its CNP header is taken, or, when it makes no header, for at most 16
+cycles after its acceptance. The generator reads the flow's sender entry:
 
 * An invalid entry sends nothing and counts BECN_UNWRITTEN.
 * A valid entry whose last CNP lies less than CNP_INTERVAL cycles before
-  the descriptor's acceptance sends nothing and counts CNP_SUPPRESSED.
+  the descriptor's acceptance, and that is not marked expired, sends
+  nothing and counts CNP_SUPPRESSED.
 * Otherwise a CNP header is sent, the entry's time is set to the
-  descriptor's acceptance time, and CNP_SENT counts.
+  descriptor's acceptance time, its expired mark is cleared, and CNP_SENT
+  counts.
 
-So at most one CNP is sent for a flow in any CNP_INTERVAL. The first BECN
-on a valid entry always sends a CNP, and so does one after any silence
-longer than CNP_INTERVAL, however long.
+The scrub marks an entry, valid or not, expired between CNP_INTERVAL and
+CNP_INTERVAL + 65,536 cycles after its last CNP. Raising CNP_INTERVAL does
+not clear the mark.
+
+So at most one CNP is sent for a flow in any CNP_INTERVAL while
+CNP_INTERVAL is not raised. The first BECN on a valid entry always sends a
+CNP, and so does one after any silence longer than CNP_INTERVAL, however
+long. CNP headers leave in the order in which their BECNs were accepted.
 
 4.7 Requests that meet on one resource
 --------------------------------------

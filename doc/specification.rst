@@ -230,19 +230,24 @@ Bits     Field     Width  Meaning
 23:0     dqp       24     destination QP
 39:24    ah        16     address handle
 40       valid     1      written by software
-41       expired   1      the last CNP lies at least CNP_INTERVAL back
+41       expired   1      the scrub found the last CNP CNP_INTERVAL or more
+                          back
 63:42    time      22     acceptance time of the last CNP's BECN, clk_core
                           cycles modulo 2^22
 =======  ========  =====  ==================================================
 
 The time wraps every 4.19 ms. A flow that stays silent longer must still
 get its CNP, so the timer wheel scrubs the sender table. Every 64 cycles the
-CNP generator reads one sender word and sets ``expired`` in each valid half
-whose elapsed time ``(now - time) mod 2^22`` has reached CNP_INTERVAL. Each
-word is scrubbed once every 65,536 cycles. CNP_INTERVAL is at most
-2^21 - 1 cycles, so an entry is marked expired at most 2^21 + 65,536 cycles
-after its last CNP, well before its time can wrap. A BECN then sends a CNP
-when the entry is valid and either expired or at least CNP_INTERVAL old.
+CNP generator reads one sender word and sets ``expired`` in each half,
+valid or not, whose elapsed time ``(now - time) mod 2^22`` has reached
+CNP_INTERVAL. Each word is scrubbed once every 65,536 cycles. CNP_INTERVAL
+is at most 2^21 - 1 cycles, so an entry is marked expired at most
+2^21 + 65,536 cycles after its last CNP, well before its time can wrap. The
+invalid halves are marked too, because a sender TABLE write that makes an
+entry valid keeps its time and mark. A BECN then sends a CNP when the entry
+is valid and either expired or at least CNP_INTERVAL old. Only a CNP
+clears the mark, so an entry marked under a lower CNP_INTERVAL still sends
+at its next BECN after the interval is raised.
 
 6 DCQCN arithmetic
 ==================
@@ -499,23 +504,67 @@ synthesized netlist keeps every E2I register under its RTL name.
 10 CNP generator
 ================
 
+10.1 Credits and request queue
+------------------------------
+
 The CNP generator sits at the west end under the sender macros. It takes
 BECN requests from the I2E intake one edge after acceptance, with the
-acceptance time. A request is taken only when a credit is free. The
-credits count the CNP queue of four headers and the CNP output register,
-less every request queued or in flight. A request without a credit is
-dropped and counted.
+acceptance time. A request is taken whenever one of five credits is free,
+and a request without a credit is dropped and counted in BECN_DROPPED. The
+credits count the CNP queue of four headers and the CNP output register.
+A BECN holds its credit until its header is taken at the port, or, when it
+makes no header, until the edge after it leaves S4.
 
-Requests, sender TABLE ops from the register port and scrub reads share a
-queue of four entries in that order of priority in one cycle, with room
-kept for the TABLE op and the scrub. The pipeline reads the sender word,
-checks the interval, builds the header and writes the word back. It
-compares and forwards on the word address, so a later request on either
-flow of a word sees every earlier update, and it merges the half it
-changes into the word. A sender TABLE write changes the destination QP,
-the address handle and the valid bit, and keeps the time and expired bit
-of the word as the pipeline has them, so a software read-modify-write can
+BECN requests, sender TABLE ops from the register port and scrub requests
+share a request queue of eight entries. Requests that arrive in one cycle
+are written in that order, and an empty queue is bypassed into S1. At most
+five BECNs hold credits, the register port has at most one TABLE op
+outstanding and a scrub comes once every 64 cycles, so the generator never
+holds more than seven requests and the queue never fills. A BECN is thus
+dropped only for want of a credit.
+
+10.2 Pipeline
+-------------
+
+A request issues in S1, reads the sender word in S2, has its interval
+checked and its half merged in S3, and is written back from S4, which also
+pushes its header into the CNP queue. The pipeline compares and forwards
+on the word address, so a later request on either flow of a word sees
+every earlier update, and it merges the half it changes into the word. A
+request on the word of the op in S2 waits one cycle in S1, so that its word
+comes from S4's result, and a request that reads its macro waits while S4
+writes that macro. A sender TABLE write changes the destination QP, the
+address handle and the valid bit, and keeps the time and expired bit of
+the word as the pipeline has them, so a software read-modify-write can
 never restore an old CNP time.
+
+10.3 Longest outcome
+--------------------
+
+The following table gives the edges of a BECN request, counted from the
+edge that accepts its IB descriptor.
+
+=============================================  =============  =======
+Event                                          Nothing ahead  At most
+=============================================  =============  =======
+taken with a credit, into the queue or S1      1              1
+leaves S1                                      2              13
+outcome in S4 (sent, suppressed or unwritten)  4              15
+credit free when no header is made             5              16
+=============================================  =============  =======
+
+At most six requests are ahead of the BECN in the queue and in S1 to S4:
+the four BECNs that can hold the other credits, one TABLE op and one
+scrub. A request waits one cycle in S1 behind an op on its word in S2. A
+read waits while S4 writes its macro, which lasts up to three cycles but
+only behind three ops that left S1 on consecutive edges. Taken over every
+arrangement of the six requests in the queue and in S1 to S4, with every
+choice of words, macros and writes, these waits let the BECN leave S1 by
+edge 13. That edge is reached when all seven requests wait in the queue
+and S1 on one word, each one cycle behind the one ahead. The count takes
+in arrangements that the arrival order may never build, so the bound need
+not be tight. The interface specification gives the credit bound (section
+4.6).
 
 11 Register port
 ================
