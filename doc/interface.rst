@@ -219,9 +219,9 @@ The timer wheel visits every flow once per sweep period. A SWEEP op refills
 the tokens by the current rate up to the bucket size, updates alpha and the
 rates (specification, section 6), and handles a deferred flow:
 
-* When the tokens after refill reach XON_THRESHOLD, an XON with quantum 31
-  is sent and the deferred flag is cleared. The egress then sends all
-  held packets of the flow.
+* When the tokens after refill reach the lower of XON_THRESHOLD and
+  BUCKET_SIZE, an XON with quantum 31 is sent and the deferred flag is
+  cleared. The egress then sends all held packets of the flow.
 * Otherwise the refilled bytes are added to the flow's release credit. When
   the credit holds at least 8,192 bytes, an XON with quantum
   ``q = min(credit / 8192, 30)`` is sent and ``q x 8192`` is taken from
@@ -350,7 +350,7 @@ Address  Name            Type  Width  Default     Meaning
 0x028    RECOVERY_STEPS  RW    4      5           fast recovery steps F
 0x02C    BYTE_THRESHOLD  RW    20     163840      byte counter threshold, 64-byte units
 0x030    BUCKET_SIZE     RW    23     65536       token bucket size, bytes
-0x034    XON_THRESHOLD   RW    23     0           tokens needed for a full release
+0x034    XON_THRESHOLD   RW    23     0           full release level, bytes (section 4.3)
 0x038    CNP_INTERVAL    RW    21     53125       CNP interval, clk_core cycles
 0x03C    CNP_HEADER      RW    24     0x00FFFF    [15:0] pkey, [23:16] traffic class
 0x100    I2E_ACCEPTED    RW    32     0           IB descriptors accepted

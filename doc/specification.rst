@@ -298,8 +298,8 @@ SWEEP then runs on the deferred flag and the release credit::
         release_credit' = 0
     else:
         credit = min(release_credit + refilled, 2^20 - 1)
-        if tokens' >= XON_THRESHOLD:          quantum = 31
-        else:                                 quantum = min(credit >> 13, 30)
+        if tokens' >= min(XON_THRESHOLD, BUCKET_SIZE):  quantum = 31
+        else:                                           quantum = min(credit >> 13, 30)
         if quantum > 0 and an XON slot is free:
             send XON(flow, quantum)
             if quantum == 31: deferred' = 0; release_credit' = 0
@@ -322,7 +322,9 @@ release only at the threshold would stop the flow for good. Each sweep
 therefore releases the bytes that it refilled, as a quantum of 8 KB units,
 and keeps the rest as credit for the next period. The flag stays set, so
 newer packets still queue behind the held ones. The full release comes
-when the backlog has been paid for.
+when the refilled tokens reach the lower of XON_THRESHOLD and BUCKET_SIZE.
+Tokens back at the bucket mean that every held byte has been paid for, so
+a threshold above the bucket never keeps a flow deferred for good.
 
 6.3 Range checks
 ----------------
