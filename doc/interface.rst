@@ -249,7 +249,8 @@ reach the egress in the order in which the flow's bank made them:
   before it has been taken.
 
 Verdicts and XONs of different flows do not wait for each other, so both
-ports can transfer in the same cycle. XONs of different banks leave in any
+ports can transfer in the same cycle. The XONs of one bank leave in the
+order in which the bank made them. XONs of different banks leave in any
 order.
 
 4.5 Rate cut
@@ -366,7 +367,8 @@ Address  Name            Type  Width  Default     Meaning
 0x128    CNP_SUPPRESSED  RW    32     0           BECNs inside the CNP interval
 0x12C    BECN_DROPPED    RW    32     0           BECNs dropped for want of room
 0x130    BECN_UNWRITTEN  RW    32     0           BECNs on invalid sender entries
-0x134    SWEEP_PERIODS   RW    32     0           completed sweep periods
+0x134    SWEEP_PERIODS   RW    32     0           sweep periods completed, counted in
+                                                  wheel cycle 4,249
 0x200    TABLE_CTRL      RW    32     0           indirect access, section 5.2
 0x210    TABLE_DATA0     RW    32     0           table data bits 31:0
 0x214    TABLE_DATA1     RW    32     0           table data bits 63:32
@@ -374,8 +376,18 @@ Address  Name            Type  Width  Default     Meaning
 0x21C    TABLE_DATA3     RW    32     0           table data bits 127:96
 =======  ==============  ====  =====  ==========  =========================================
 
-A new parameter value is used by every op that reaches its bank or the CNP
-generator after the write has completed. The counters wrap at 2^32.
+MIN_RATE must not exceed MAX_RATE. A new parameter value is used by every
+op that reaches its bank or the CNP generator after the write has
+completed. An op that reached it earlier may use the old or the new value.
+
+The counters wrap at 2^32. Each counter counts its event by the second
+clk_core edge after it: the port transfer for I2E_ACCEPTED, BECN_RECEIVED,
+XON_SENT and the E2I counters, the bank's verdict for I2E_PASSED and
+I2E_DEFERRED, the CNP generator's outcome for CNP_SENT, CNP_SUPPRESSED,
+BECN_DROPPED and BECN_UNWRITTEN, and wheel cycle 4,249 for SWEEP_PERIODS.
+The bank makes a descriptor's verdict at most 37 clk_core edges after the
+edge that accepts it, and the CNP generator reaches the outcome of its BECN
+at most 15 edges after that edge, both at edge 4 without contention.
 
 5.2 Indirect table access
 -------------------------
@@ -465,13 +477,14 @@ counter and the table data registers, drops everything in flight on the
 core side, and then runs the init sequence of 256 clk_core cycles. The
 init writes every flow row from the defaults (both rates at MAX_RATE,
 tokens at BUCKET_SIZE, alpha at ALPHA_INIT, stages, counters and flags
-clear) and marks every sender entry invalid and expired. From the edge at
-which the reset begins until the first cycle after init, every descriptor
-input holds ready low, every output holds valid low and the AXI port
-accepts nothing. The first cycle after init is the first in which
-``ib_rx_desc_ready`` and ``eth_rx_desc_ready`` are high. The timer wheel
-and the time counter are 0 in that cycle, so the slot of every SWEEP op
-follows from it.
+clear) and marks every sender entry invalid and expired, with its other
+fields 0. From the edge at which the reset begins until the first cycle
+after init, every descriptor input holds ready low, every output holds
+valid low and the AXI port accepts nothing. The first cycle after init
+begins at the 256th clk_core edge after the edge at which the core reset
+ends. It is the first in which ``ib_rx_desc_ready`` and
+``eth_rx_desc_ready`` are high. The timer wheel and the time counter are 0
+in that cycle, so the slot of every SWEEP op follows from it.
 
 A core reset discards every descriptor accepted before it whose verdict or
 edited descriptor has not been taken, every XON not taken and every
@@ -499,12 +512,17 @@ of every clock gate and shifts the scan chains.
 ========================
 
 The following figures hold with every output ready. They are the
-specification's and the testbench measures them.
+specification's. The testbench measures all but the two E2I rates of
+consumed CNPs.
 
 ==========================================  =============================================
 Traffic                                     Rate
 ==========================================  =============================================
-E2I, any flows                              one descriptor per cycle
+E2I, any flows (consumed CNPs of uniformly  one descriptor per cycle
+random flows included)
+E2I, consumed CNPs of one flow              one descriptor per two cycles
+E2I, consumed CNPs of distinct flows of     about 0.44 descriptor per cycle, as I2E
+one flow-state macro
 I2E, uniformly random flows                 one descriptor per cycle
 I2E, one flow                               1 - 1/(2 x BANKS) descriptor per cycle
 I2E, distinct flows of one flow-state       (4250 - 512) / 8500, about 0.44

@@ -452,6 +452,33 @@ to the verdict merge, each XON (flow and quantum) to its own XON queue in
 the merge, and each TABLE result to the register port. A SWEEP sends an
 XON only when its XON queue has a free slot counting the XON in S4.
 
+7.5 Longest verdict time
+------------------------
+
+The following table gives the edges of a TOKEN op, counted from the edge
+that accepts its IB descriptor.
+
+=============================================  =============  =======
+Event                                          No contention  At most
+=============================================  =============  =======
+written into the op queue, or into S1          1              1
+leaves S1                                      2              35
+verdict in S4                                  4              37
+=============================================  =============  =======
+
+The queue holds 16 ops, so at most 15 are ahead of the TOKEN there and one
+in S1. An op leaves S1 at most two edges after it entered. It waits one
+cycle behind an op of its flow in S2, unless both are TOKENs, and then
+finds its row in S3. An op that reads a new row waits while its macro's
+buffer entries and the new rows of that macro in S2 to S4 number four,
+which they never exceed. Of the ops in S2 to S4 only those on rows already
+buffered hold an entry, so an entry is idle, drains in that cycle, and
+the op leaves S1 at the next edge. The op in S1 at edge 1 leaves by edge
+3 and each of the 16 behind it at most two edges later, so the TOKEN
+leaves S1 by edge 35. The bound counts a full queue of ops that each wait,
+which the intake's reserve may never allow, so it need not be tight. The
+interface specification gives it in section 5.1.
+
 8 Verdict and XON merge
 =======================
 
@@ -566,7 +593,7 @@ edge 13. That edge is reached when all seven requests wait in the queue
 and S1 on one word, each one cycle behind the one ahead. The count takes
 in arrangements that the arrival order may never build, so the bound need
 not be tight. The interface specification gives the credit bound (section
-4.6).
+4.6) and the outcome bound (section 5.1).
 
 11 Register port
 ================
@@ -625,9 +652,11 @@ finishes within 128 clk_core cycles.
 When the core reset ends, ``ccp_regs`` runs a 256-cycle sequence that
 writes row 0 to 255 of all twelve macros at once. Flow rows get both rates
 at MAX_RATE, tokens at BUCKET_SIZE, alpha at ALPHA_INIT and every other
-field 0. Sender words get both entries invalid and expired. The parameters
-hold their defaults during init. The wheel and the time counter start at 0
-in the first cycle after init.
+field 0. Sender words get both entries invalid and expired, with every
+other field 0. The parameters hold their defaults during init. The wheel
+and the time counter start at 0 in the first cycle after init, which
+begins at the 256th clk_core edge after the edge at which the core reset
+ends.
 
 13 Sizing
 =========
