@@ -36,7 +36,7 @@ Port                   Dir    Width  Function                        Clock
 clk_core               in     1      core clock, 1.0625 GHz          
 clk_axi                in     1      register clock, 531.25 MHz      
 rst_core_n             in     1      core reset, active low          async
-rst_axi_n              in     1      register port reset, active low async
+rst_axi_n              in     1      AXI reset, active low           async
 eth_rx_desc_valid      in     1      RoCE descriptor valid           clk_core
 eth_rx_desc_ready      out    1      RoCE descriptor ready           clk_core
 eth_rx_desc_data       in     128    RoCE descriptor                 clk_core
