@@ -230,8 +230,8 @@ Bits     Field     Width  Meaning
 23:0     dqp       24     destination QP
 39:24    ah        16     address handle
 40       valid     1      written by software
-41       expired   1      the scrub found the last CNP CNP_INTERVAL or more
-                          back
+41       expired   1      the scrub found the last CNP at least
+                          CNP_INTERVAL back
 63:42    time      22     acceptance time of the last CNP's BECN, clk_core
                           cycles modulo 2^22
 =======  ========  =====  ==================================================
