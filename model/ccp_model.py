@@ -45,10 +45,12 @@ COUNTERS = {
 # ----------------------------------------------------------------------------
 
 # The release line of a core reset is taken as the first cycle in which the
-# pin is high. The reset ends one edge later and 256 init cycles follow.
+# pin is high. The reset ends one edge later and 256 init cycles follow. The
+# core reset begins RESET_SLACK edges after its low line, at the fourth edge
+# at which the pin is seen low, and a transfer at that edge still counts.
 INIT_OFFSET       = 258
 INIT_SLACK        = 4
-RESET_SLACK       = 1
+RESET_SLACK       = 3
 AXI_RESET_SLACK   = 4
 XON_SLOTS         = 4
 CNP_CREDITS       = 5

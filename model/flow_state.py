@@ -178,7 +178,9 @@ def sweep(row, params):
     if not row.deferred:
         return row._replace(release_credit=0), 0, None
     credit = min(row.release_credit + refilled, CREDIT_MAX)
-    if tokens >= params.xon_threshold:
+
+    # A threshold above the bucket is met once the tokens are back at the bucket
+    if tokens >= min(params.xon_threshold, params.bucket_size):
         quantum = QUANTUM_FULL
     else:
         quantum = min(credit >> 13, QUANTUM_MAX)

@@ -239,6 +239,59 @@ class CnpTest(unittest.TestCase):
         report, output = self.trace(extra=True).run()
         self.assertGreaterEqual(report.mismatches, 1, output)
 
+    def write_sender(self, trace, cycle, flow, valid):
+        entry = fs.SenderEntry(dqp=0x000600 | flow, ah=0x1234, valid=valid, last=None)
+        value = fs.pack_sender(entry, 0, 0)
+        cycle = trace.write(cycle, cm.ADDR_TABLE_DATA[0], value & 0xFFFFFFFF)
+        cycle = trace.write(cycle, cm.ADDR_TABLE_DATA[1], value >> 32)
+        return trace.write(cycle, cm.ADDR_TABLE_CTRL, flow | 1 << 12 | 1 << 13)
+
+    def burst(self, headers, dropped):
+        # CNP_INTERVAL 0 and four BECNs of one flow on consecutive cycles
+        trace = Trace()
+        cycle = trace.write(ORIGIN, 0x038, 0)
+        cycle = self.write_sender(trace, cycle, 600, 1)
+        header = fs.cnp_header(fs.SenderEntry(0x000600 | 600, 0x1234, 1, None), 600,
+                               DEFAULT._replace(cnp_interval=0))
+        first = cycle + 10
+        for n in range(4):
+            trace.descriptor(first + n, 600, 64, tag=n, becn=1)
+        for n in range(headers):
+            trace.txn(first + 8 + n, "cnp", header)
+        last = trace.read(first + 100, 0x12C, dropped)
+        trace.read(last, 0x124, headers)
+        return trace.run()
+
+    def test_burst_of_four_becns(self):
+        # Every BECN of the burst finds a credit
+        report, output = self.burst(4, 0)
+        self.assertEqual(report.mismatches, 0, output)
+        self.assertEqual(report.checked["CNP header"], 4)
+        report, output = self.burst(3, 1)
+        self.assertGreaterEqual(report.mismatches, 1, output)
+        self.assertIn("BECN_DROPPED", output)
+
+    def invalid_entry(self, expired):
+        # A CNP, then the entry made invalid; a read after the longest scrub
+        # delay finds it expired
+        trace = Trace()
+        cycle = self.write_sender(trace, ORIGIN, 4, 1)
+        first = cycle + 10
+        trace.descriptor(first, 4, 64, becn=1)
+        trace.txn(first + 8, "cnp", fs.cnp_header(fs.SenderEntry(0x000604, 0x1234, 1, None), 4, DEFAULT))
+        self.write_sender(trace, first + 100, 4, 0)
+        last = first + DEFAULT.cnp_interval + 65536 + 200
+        last = trace.write(last, cm.ADDR_TABLE_CTRL, 4 | 1 << 12)
+        high = 0x1234 >> 8 | expired << 9 | (first - ORIGIN) << 10
+        trace.read(last + 20, cm.ADDR_TABLE_DATA[1], high)
+        return trace.run()
+
+    def test_invalid_entry_marked_expired(self):
+        report, output = self.invalid_entry(1)
+        self.assertEqual(report.mismatches, 0, output)
+        report, output = self.invalid_entry(0)
+        self.assertEqual(report.mismatches, 1, output)
+
 
 class ResetTest(unittest.TestCase):
 
@@ -255,6 +308,28 @@ class ResetTest(unittest.TestCase):
         trace.read(start + 10, 0x100, 1)
         report, output = trace.run()
         self.assertEqual(report.mismatches, 0, output)
+
+    def transfer_at(self, offset, port):
+        # The pin is seen low from ORIGIN + 12, so the core reset begins at
+        # ORIGIN + 15
+        trace = Trace()
+        cycle = ORIGIN + 12 + offset
+        if port == "ib_rx":
+            trace.txn(cycle, "ib_rx", ib_desc(5, 64))
+        else:
+            trace.txn(cycle, "axi_ar", cm.ADDR_ID)
+            trace.lines.append(f"TXN {cycle + 30} axi_r {0:08x} {cm.RESP_SLVERR:x}")
+        trace.lines.append(f"RESET {ORIGIN + 12} core 0")
+        trace.lines.append(f"RESET {ORIGIN + 20} core 1")
+        return trace.run()
+
+    def test_transfer_up_to_the_fourth_low_edge(self):
+        for port in ("ib_rx", "axi_ar"):
+            report, output = self.transfer_at(3, port)
+            self.assertEqual(report.mismatches, 0, output)
+            report, output = self.transfer_at(4, port)
+            self.assertGreaterEqual(report.mismatches, 1, output)
+            self.assertIn("reset or init", output)
 
 
 # ----------------------------------------------------------------------------

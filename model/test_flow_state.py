@@ -70,6 +70,21 @@ class TokenTest(unittest.TestCase):
         self.assertEqual(held.release_credit, 65536 + 500)
 
 
+    def test_full_release_at_bucket_below_threshold(self):
+        # XON_THRESHOLD above BUCKET_SIZE is met once the tokens are back at
+        # the bucket, so the backlog of a 12,000-byte packet is released
+        params = DEFAULT._replace(max_rate=5000, min_rate=5000, bucket_size=10000, xon_threshold=10001)
+        state, passed = fs.token(row(rate_current=5000, rate_target=5000, tokens=10000), 12000)
+        self.assertFalse(passed)
+        steps = []
+        for _ in range(3):
+            held, quantum, released = fs.sweep(state, params)
+            state = released if quantum else held
+            steps.append((quantum, state.tokens, state.release_credit))
+        self.assertEqual(steps, [(0, 3000, 5000), (1, 8000, 1808), (31, 10000, 0)])
+        self.assertEqual(state.deferred, 0)
+
+
 class CutTest(unittest.TestCase):
 
     def test_alpha_65535(self):
