@@ -195,6 +195,12 @@ module ccp_slice_tb;
   // Reset state of the two domains
   // ==========================================================================
 
+  // Edges at which a pin is seen low when its reset begins. The core reset
+  // waits two edges behind its synchronizer, so that the register port can
+  // stop before the core goes down.
+  localparam int CORE_RESET_DELAY = 4;
+  localparam int AXI_RESET_DELAY  = 2;
+
   bit core_armed              = 1'b0;
   bit core_pin_seen           = 1'b0;
   int core_low_run            = 0;
@@ -206,7 +212,6 @@ module ccp_slice_tb;
   int core_reset_end          = -1;
   int init_edges              = 0;
   bit core_reset_from_up      = 1'b0;
-  int axi_edges_in_core_reset = 0;
   int core_epoch              = 0;
   int w0                      = 0;
 
@@ -664,7 +669,7 @@ module ccp_slice_tb;
       m[63:42] = '0;
     end else begin
       elapsed = longint'(t) - s.sent_edge;
-      if (elapsed >= mp.cnp_interval && !(s.valid && elapsed >= longint'(mp.cnp_interval) + 65536 + 256))
+      if (elapsed >= mp.cnp_interval && elapsed < longint'(mp.cnp_interval) + 65536 + 256)
         m[41] = 1'b0;
     end
     if (!cnp_exact) begin
@@ -1232,7 +1237,7 @@ module ccp_slice_tb;
       core_high_run++;
       core_low_run = 0;
     end
-    reset_began_now = !core_in_reset && core_low_run == 2;
+    reset_began_now = !core_in_reset && core_low_run == CORE_RESET_DELAY;
     if (core_in_reset && core_high_run == 2) begin
       core_in_reset  = 1'b0;
       core_reset_end = t;
@@ -1312,7 +1317,6 @@ module ccp_slice_tb;
   // Core reset begins, and everything in flight is dropped
   function automatic void core_reset_begins(int t);
     core_reset_from_up      = core_up;
-    axi_edges_in_core_reset = 0;
     core_in_reset           = 1'b1;
     core_down               = 1'b1;
     core_up                 = 1'b0;
@@ -1713,7 +1717,7 @@ module ccp_slice_tb;
       axi_high_run++;
       axi_low_run = 0;
     end
-    axi_begins = !axi_in_reset && axi_low_run == 2;
+    axi_begins = !axi_in_reset && axi_low_run == AXI_RESET_DELAY;
     held_in_reset = axi_in_reset;
     if (axi_in_reset && axi_high_run == 2) begin
       axi_in_reset = 1'b0;
@@ -1732,11 +1736,11 @@ module ccp_slice_tb;
       pa_aw = 0; pa_w = 0; pa_b = 0; pa_ar = 0; pa_r = 0;
     end
 
-    // Core reset as the register port sees it. A request taken up to the
-    // first clk_axi edge after the edge at which the reset begins must be
-    // answered SLVERR. A later one fails, and is then treated the same way.
-    if (core_down && t > core_reset_begin) axi_edges_in_core_reset++;
-    early = core_down && core_reset_from_up && axi_edges_in_core_reset <= 1;
+    // Core reset as the register port sees it. A request taken at the edge
+    // at which the reset begins must be answered SLVERR. One taken at any
+    // later clk_axi edge before init has ended fails, and is then treated
+    // the same way.
+    early = core_down && core_reset_from_up && t == core_reset_begin;
     if (core_down && !early && (pa_aw || pa_w || pa_ar))
       fail($sformatf("AXI request accepted at edge %0d, inside the core reset that began at edge %0d or its init",
                      t, core_reset_begin));

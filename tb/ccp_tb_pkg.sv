@@ -318,7 +318,7 @@ package ccp_tb_pkg;
       r.release_credit = 0;
     end else begin
       credit = min_int(r.release_credit + refilled, FIELD20_MAX);
-      if (tokens_new >= p.xon_threshold)
+      if (tokens_new >= min_int(p.xon_threshold, p.bucket_size))
         q = 31;
       else
         q = min_int(credit >> 13, 30);
