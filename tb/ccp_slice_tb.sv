@@ -2903,10 +2903,87 @@ module ccp_slice_tb;
     ib_at(flow, 64, 1'b1, cycle);
   endtask
 
+  // Four BECNs accepted on consecutive edges from the given one
+  task automatic becn_burst(input int flows [4], input int first);
+    int count_before;
+    wait_edge(first - 1);
+    count_before = seq_next;
+    foreach (flows[i]) send_ib(flows[i], 64, 1'b1);
+    wait_cycles(4);
+    if (seq_next != count_before + 4 || last_ib_accept != first + 3)
+      fail($sformatf("BECN burst not accepted on edges %0d to %0d", first, first + 3));
+  endtask
+
+  // Edge at which a burst is accepted so that its first request reaches the
+  // CNP generator at the given time modulo 64. The request follows its
+  // acceptance by one edge, and the scrub comes at time 32 modulo 64.
+  function automatic int burst_edge(int phase);
+    int first;
+    first = core_edge + 12;
+    while ((first + 1 - w0) % 64 != phase) first++;
+    return first;
+  endfunction
+
+  // With CNP_INTERVAL at 0 every BECN of a valid entry sends a header, and a
+  // burst of four never runs out of the five credits
+  int bursts = 0;
+
+  task automatic burst_check(input int flows [4], input int first, input string form);
+    bursts++;
+    becn_burst(flows, first);
+    wait_quiet(100);
+    if (cnp_exp.size() > 0) begin
+      fail($sformatf("BECN burst %s, first request at generator time %0d mod 64: %0d of 4 CNP headers missing",
+                     form, (first + 1 - w0) % 64, cnp_exp.size()));
+      cnp_exp.delete();
+    end
+  endtask
+
+  task automatic becn_bursts();
+    int one_flow [4];
+    int one_word [4];
+    int one_macro [4];
+    int start;
+    logic [127:0] entry;
+    one_flow  = '{600, 600, 600, 600};
+    one_word  = '{600, 601, 600, 601};
+    one_macro = '{600, 608, 616, 624};
+    param_write(10, 0, 1'b0);
+    foreach (one_macro[i]) sender_write(one_macro[i], 24'h060000 + one_macro[i], 16'h6000 + 16'(i), 1'b1);
+    sender_write(601, 24'h060000 + 601, 16'h6001, 1'b1);
+    sender_write(602, 24'h060000 + 602, 16'h6002, 1'b1);
+
+    // Bursts at every phase of the scrub
+    for (int phase = 0; phase < 64; phase++) burst_check(one_flow, burst_edge(phase), "on one flow");
+    for (int phase = 24; phase < 40; phase++) burst_check(one_word, burst_edge(phase), "on one word");
+    for (int phase = 24; phase < 40; phase++) burst_check(one_macro, burst_edge(phase), "on one macro");
+    reg_check(counter_addr(C_BECN_DROPPED));
+
+    // A sender TABLE read of the burst's word, or a write of another word,
+    // requested at the register port at each of 12 edges around the burst
+    entry = '0;
+    entry[63:0] = sender_word(24'h060000 + 602, 16'h6002, 1'b1, 1'b0, 0);
+    for (int write = 0; write < 2; write++) begin
+      for (int lead = 0; lead < 12; lead++) begin
+        if (write) table_data_write(entry);
+        @(posedge clk_axi);
+        #0.05;
+        start = core_edge;
+        fork
+          reg_write(A_TABLE_CTRL, {8'h00, 8'h00, 2'b00, write[0], 1'b1, 1'b0, 11'(write ? 602 : 600)});
+          burst_check(one_flow, start + 2 + lead, write ? "beside a TABLE write" : "beside a TABLE read");
+        join
+        if (!write) table_data_check(2);
+      end
+    end
+    reg_check(counter_addr(C_BECN_DROPPED));
+    $display("BURSTS %0d bursts of four BECNs, BECN_DROPPED read %0d", bursts, counter_last[C_BECN_DROPPED]);
+  endtask
+
   task automatic run_cnp();
     int first;
     logic [31:0] entry_high;
-    max_cycles = 64000;
+    max_cycles = 80000;
     power_up();
 
     // Two flows of one sender word, and one never written
@@ -2986,6 +3063,8 @@ module ccp_slice_tb;
       sender_read(33 + 4 * gap);
       sender_read(34 + 4 * gap);
     end
+
+    becn_bursts();
     counters_check();
     finish_run(1'b0);
   endtask
