@@ -2980,10 +2980,54 @@ module ccp_slice_tb;
     $display("BURSTS %0d bursts of four BECNs, BECN_DROPPED read %0d", bursts, counter_last[C_BECN_DROPPED]);
   endtask
 
+  // The scrub marks an entry expired once the interval has passed, valid or
+  // not, so the time of an invalid entry can never wrap unmarked. The scrub
+  // reads word w at time 64 w + 32 modulo 65,536, so a word is chosen that
+  // comes about 2,000 cycles ahead. The check still allows up to
+  // CNP_INTERVAL + 65,536 cycles for the mark.
+  task automatic invalid_entry_scrub();
+    int flow;
+    int sent;
+    int limit;
+    int scrub_edge;
+    logic [31:0] data;
+    param_write(10, 1000, 1'b0);
+    scrub_edge = (core_edge - w0 + 2000) / 64 * 64 + 32;
+    flow       = 2 * ((scrub_edge / 64) % 1024);
+    scrub_edge = scrub_edge + w0;
+    sender_write(flow, 24'h0A0000 + flow, 16'hA000, 1'b1);
+    sent = core_edge + 10;
+    becn_at(flow, sent);
+    wait_quiet(100);
+    sender_write(flow, 24'h0A0000 + flow, 16'hA000, 1'b0);
+
+    limit = sent + 1000 + 65536;
+    wait_edge(scrub_edge + 64);
+    data = '0;
+    while (!data[9] && core_edge < limit) begin
+      reg_write(A_TABLE_CTRL, {8'h00, 8'h00, 2'b00, 1'b0, 1'b1, 1'b0, 11'(flow)});
+      reg_read(A_TABLE_DATA1, data);
+      if (!data[9]) wait_cycles(2000);
+    end
+    if (!data[9])
+      fail($sformatf("invalid sender entry of flow %0d not marked expired %0d cycles after its last CNP",
+                     flow, core_edge - sent));
+    else
+      $display("SCRUB invalid sender entry of flow %0d read expired %0d cycles after its last CNP",
+               flow, core_edge - sent);
+
+    // Valid again, its next BECN sends
+    sender_write(flow, 24'h0A0000 + flow, 16'hA000, 1'b1);
+    becn_at(flow, core_edge + 10);
+    wait_quiet(100);
+    if (cnp_exp.size() > 0) fail($sformatf("BECN on flow %0d made valid again sent no CNP header", flow));
+    sender_read(flow);
+  endtask
+
   task automatic run_cnp();
     int first;
     logic [31:0] entry_high;
-    max_cycles = 80000;
+    max_cycles = 150000;
     power_up();
 
     // Two flows of one sender word, and one never written
@@ -3064,7 +3108,38 @@ module ccp_slice_tb;
       sender_read(34 + 4 * gap);
     end
 
+    invalid_entry_scrub();
     becn_bursts();
+    counters_check();
+    finish_run(1'b0);
+  endtask
+
+  // The sender entry of a flow is invalid while the time of its last CNP
+  // wraps, and a BECN after it is made valid again must send. This takes
+  // about 4.2 million cycles, so the run is not among the sign-off runs.
+  task automatic run_cnp_wrap();
+    int flow;
+    int sent;
+    max_cycles = 4300000;
+    power_up();
+    param_write(10, (1 << 21) - 1, 1'b0);
+    flow = 44;
+    sender_write(flow, 24'h00002C, 16'h2C2C, 1'b1);
+    sent = core_edge + 10;
+    becn_at(flow, sent);
+    wait_quiet(100);
+    sender_write(flow, 24'h00002C, 16'h2C2C, 1'b0);
+    wait_edge(sent + TIME_MOD + 1000);
+    sender_write(flow, 24'h00002C, 16'h2C2C, 1'b1);
+    becn_at(flow, core_edge + 10);
+    wait_quiet(100);
+    if (cnp_exp.size() > 0)
+      fail($sformatf("BECN on flow %0d sent no CNP header, %0d cycles after its last one", flow,
+                     last_ib_accept - sent));
+    else
+      $display("WRAP BECN on flow %0d sent a CNP header %0d cycles after its last one", flow,
+               last_ib_accept - sent);
+    sender_read(flow);
     counters_check();
     finish_run(1'b0);
   endtask
@@ -3655,6 +3730,7 @@ module ccp_slice_tb;
       "rates":         run_rates();
       "dcqcn":         run_dcqcn();
       "cnp":           run_cnp();
+      "cnp_wrap":      run_cnp_wrap();
       "order":         run_order();
       "backpressure":  run_backpressure();
       "reset_traffic": run_reset_traffic();
