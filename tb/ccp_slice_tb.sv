@@ -2805,6 +2805,40 @@ module ccp_slice_tb;
   // Run: rate cut, rate increase to saturation, partial release
   // ==========================================================================
 
+  // XON_THRESHOLD one byte above BUCKET_SIZE. A 12,000-byte packet defers a
+  // flow with a full bucket, two sweeps release a quantum of 1, and the
+  // third, which brings the tokens back to the bucket, must release the rest.
+  task automatic xon_above_bucket();
+    int flow;
+    logic [127:0] value;
+    param_write(0, 5000);
+    param_write(1, 5000);
+    param_write(8, 10000);
+    param_write(9, 10001);
+
+    flow = 1300;
+    value = '0;
+    value[17:0]  = 18'd5000;
+    value[35:18] = 18'd5000;
+    value[75:52] = 24'd10000;
+    wait_clear_of_sweep(flow, 400);
+    row_write(flow, value, 8'h0B);
+    send_ib(flow, 12000);
+    repeat (3) begin
+      while (cycles_to_sweep(flow) != 0) tick();
+      tick();
+    end
+    wait_cycles(40);
+    $display("XON ABOVE BUCKET flow %0d %0s after three sweeps, tokens %0d", flow,
+             egress_held[flow] ? "still deferred" : "released in full", rows[flow].tokens);
+    if (egress_held[flow] || xon_exp[flow].size() > 0)
+      fail($sformatf("flow %0d still deferred after the sweep that refilled its bucket, %0d XONs outstanding",
+                     flow, xon_exp[flow].size()));
+    send_ib(flow, 1000);
+    wait_quiet(300);
+    row_read(flow);
+  endtask
+
   task automatic run_dcqcn();
     int cut_flow;
     int rise_flows [4];
@@ -2814,7 +2848,7 @@ module ccp_slice_tb;
     longint sent_end;
     longint expected;
     logic [127:0] value;
-    max_cycles = 46000;
+    max_cycles = 60000;
     power_up();
 
     // Consumed CNPs cut the rate, one of them twice in a period
@@ -2891,6 +2925,8 @@ module ccp_slice_tb;
     if (rows[rise_flows[1]].rate_target != mp.max_rate)
       fail("rate increase did not reach saturation");
     wait_quiet(1000);
+
+    xon_above_bucket();
     counters_check();
     finish_run(1'b0);
   endtask
