@@ -217,6 +217,11 @@ module ccp_slice_tb;
 
   bit rtl_checks_on           = 1'b0;
 
+  // Descriptor port offered at every edge while a core reset begins
+  bit probe_on                = 1'b0;
+  int probe_stop              = -1;
+  int probe_epoch             = 0;
+
   bit axi_armed               = 1'b0;
   bit axi_pin_seen            = 1'b0;
   int axi_low_run             = 0;
@@ -1244,6 +1249,8 @@ module ccp_slice_tb;
       rtl_checks_on_after_reset();
     end
 
+    if (probe_on && !core_down && ib_rx_desc_valid && !pend_ib && probe_stop < 0) probe_stop = t;
+
     // Transfers at this edge. At the edge at which a core reset begins they
     // still belong to the running core, so they are judged before the model
     // drops its state.
@@ -1744,6 +1751,13 @@ module ccp_slice_tb;
     if (core_down && !early && (pa_aw || pa_w || pa_ar))
       fail($sformatf("AXI request accepted at edge %0d, inside the core reset that began at edge %0d or its init",
                      t, core_reset_begin));
+
+    // The descriptor port of an idle core stops only for the reset, so the
+    // register port may take nothing after it has stopped until init has ended
+    if (probe_on && probe_stop >= 0 && t >= probe_stop && !(core_up && core_epoch != probe_epoch) &&
+        (pa_aw || pa_w || pa_ar))
+      fail($sformatf("AXI request accepted at edge %0d, after the IB descriptor port stopped at edge %0d for the core reset",
+                     t, probe_stop));
 
     if (pa_aw) begin
       trace_line(t, "axi_aw", $sformatf("%03h", pa_awaddr));
@@ -3527,6 +3541,89 @@ module ccp_slice_tb;
     test_mode = 1'b0;
   endtask
 
+  // A master holds ARVALID, or AWVALID and WVALID, while rst_core_n falls.
+  // The pin falls just after a clk_axi edge or one clk_core edge later, so
+  // the core reset begins at a clk_axi edge or between two. The request is
+  // raised after one of seven clk_axi edges, the middle one being the edge
+  // that the pin falls behind. An idle core takes an IB descriptor at every
+  // edge until the reset begins, and the register port may take nothing at
+  // a later clk_axi edge until init has ended.
+  task automatic register_port_at_core_reset();
+    int status;
+    int pin_low;
+    int taken;
+    int resets;
+    int taken_before;
+    int taken_after;
+    int early_stops;
+    int first_stop;
+    int first_begin;
+    logic [31:0] data;
+    logic [1:0] resp;
+    resets       = 0;
+    taken_before = 0;
+    taken_after  = 0;
+    early_stops  = 0;
+    first_stop   = -1;
+    first_begin  = -1;
+    for (int write = 0; write < 2; write++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int rise = 1; rise <= 7; rise++) begin
+          wait_quiet(300);
+          @(posedge clk_axi);
+          #0.05;
+          for (int i = 0; i < 16; i++) send_ib(i, 64);
+          probe_stop  = -1;
+          probe_epoch = core_epoch;
+          probe_on    = 1'b1;
+          fork
+            begin
+              repeat (rise - 1) @(posedge clk_axi);
+              if (write) axi_write(A_TABLE_DATA0, rand32(), 4'hF, status, resp);
+              else       axi_read(A_ID, status, data, resp);
+              taken = write ? wr_start : rd_start;
+            end
+            begin
+              repeat (4) @(posedge clk_axi);
+              if (phase) @(posedge clk_core);
+              #0.1;
+              rst_core_n = 1'b0;
+              pin_low = core_edge + 1;
+              if (trace) $display("RESET %0d core 0", pin_low);
+              repeat (4) @(posedge clk_core);
+              #0.1;
+              rst_core_n = 1'b1;
+              if (trace) $display("RESET %0d core 1", core_edge + 1);
+            end
+            begin
+              while (!core_in_reset) tick();
+              ib_queue.delete();
+            end
+          join
+          wait_core_up();
+          probe_on = 1'b0;
+          resets++;
+          if (taken <= core_reset_begin) taken_before++;
+          else                           taken_after++;
+          if (probe_stop >= 0) begin
+            early_stops++;
+            if (first_stop < 0) begin
+              first_stop  = probe_stop;
+              first_begin = pin_low + CORE_RESET_DELAY - 1;
+            end
+          end
+          probe_stop = -1;
+          if (write) reg_check(A_TABLE_DATA0);
+        end
+      end
+    end
+    $display("HELD REQUESTS %0d core resets, %0d requests taken up to the edge at which the reset began, %0d after init",
+             resets, taken_before, taken_after);
+    if (early_stops > 0)
+      fail($sformatf("IB descriptor port stopped before the core reset began in %0d of %0d resets, first at edge %0d for the reset at edge %0d",
+                     early_stops, resets, first_stop, first_begin));
+  endtask
+
   task automatic run_reset_min();
     int flows [$];
     int quiet_flow;
@@ -3617,6 +3714,8 @@ module ccp_slice_tb;
     end
     ib_gen_on = 1'b0;
     wait_quiet(2000);
+
+    register_port_at_core_reset();
 
     // Test mode reset, then traffic on the new epoch
     test_mode_reset();
