@@ -2822,35 +2822,44 @@ module ccp_slice_tb;
   // XON_THRESHOLD one byte above BUCKET_SIZE. A 12,000-byte packet defers a
   // flow with a full bucket, two sweeps release a quantum of 1, and the
   // third, which brings the tokens back to the bucket, must release the rest.
+  // Two flows swept just after it, in other banks, are deferred by 10 bytes,
+  // so their second sweep leaves them 10 bytes short of the bucket, which
+  // must not release them in full.
   task automatic xon_above_bucket();
-    int flow;
+    int flows [3];
     logic [127:0] value;
     param_write(0, 5000);
     param_write(1, 5000);
     param_write(8, 10000);
     param_write(9, 10001);
 
-    flow = 1300;
+    flows[0] = 1300;
+    flows[1] = slot_flow(sweep_slot(flows[0], banks) + 2, banks);
+    flows[2] = slot_flow(sweep_slot(flows[0], banks) + 4, banks);
     value = '0;
     value[17:0]  = 18'd5000;
     value[35:18] = 18'd5000;
-    value[75:52] = 24'd10000;
-    wait_clear_of_sweep(flow, 400);
-    row_write(flow, value, 8'h0B);
-    send_ib(flow, 12000);
+    wait_clear_of_sweep(flows[0], 800);
+    foreach (flows[i]) begin
+      value[75:52] = (i == 0) ? 24'd10000 : 24'd990;
+      row_write(flows[i], value, 8'h0B);
+      send_ib(flows[i], (i == 0) ? 12000 : 1000);
+    end
     repeat (3) begin
-      while (cycles_to_sweep(flow) != 0) tick();
+      while (cycles_to_sweep(flows[0]) != 0) tick();
       tick();
     end
     wait_cycles(40);
-    $display("XON ABOVE BUCKET flow %0d %0s after three sweeps, tokens %0d", flow,
-             egress_held[flow] ? "still deferred" : "released in full", rows[flow].tokens);
-    if (egress_held[flow] || xon_exp[flow].size() > 0)
-      fail($sformatf("flow %0d still deferred after the sweep that refilled its bucket, %0d XONs outstanding",
-                     flow, xon_exp[flow].size()));
-    send_ib(flow, 1000);
+    foreach (flows[i]) begin
+      $display("XON ABOVE BUCKET flow %0d %0s after three sweeps, tokens %0d", flows[i],
+               egress_held[flows[i]] ? "still deferred" : "released in full", rows[flows[i]].tokens);
+      if (egress_held[flows[i]] || xon_exp[flows[i]].size() > 0)
+        fail($sformatf("flow %0d still deferred after the sweep that refilled its bucket, %0d XONs outstanding",
+                       flows[i], xon_exp[flows[i]].size()));
+      send_ib(flows[i], 1000);
+    end
     wait_quiet(300);
-    row_read(flow);
+    foreach (flows[i]) row_read(flows[i]);
   endtask
 
   task automatic run_dcqcn();
@@ -3537,6 +3546,7 @@ module ccp_slice_tb;
     if (init_edges != functional_edges)
       fail($sformatf("init in test mode ends %0d edges after the reset, %0d in functional mode",
                      init_edges, functional_edges));
+    reg_check(A_STATUS);
     wait_cycles(4);
     test_mode = 1'b0;
   endtask
