@@ -61,10 +61,10 @@ fails after 1,000 cycles without a response.
 2 Runs
 ======
 
-The runs below are selected by ``+test=NAME`` and take about 10 s of
-processor time together on the RTL (9.8 s in the bench run of section
-2.2). The review findings are those of the design review
-table, and R2-1 to R2-6 are the second-round cases.
+The runs below are selected by ``+test=NAME`` and simulate about 365,000
+clk_core cycles together on the RTL, which took 18.7 s of processor time
+in the bench run of section 2.2. The review findings are those of
+the design review table, and R2-1 to R2-6 are the second-round cases.
 
 =============  ============================================================  =================
 Run            Checks                                                        Covers
@@ -101,12 +101,29 @@ rates          TOKEN accepted in the cycle before, in and after its flow's   DR-
                drains, then read back.
 dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-14, R2-1
                fast recovery, additive and hyper increase to MAX_RATE, and
-               a flow offered 1.5 times its rate over eight periods.
+               a flow offered 1.5 times its rate over eight periods. Then
+               BUCKET_SIZE 10,000, XON_THRESHOLD 10,001 and both rates at
+               5,000: a 12,000-byte packet defers a flow with a full
+               bucket, and the third sweep, which refills the bucket, must
+               send the XON of quantum 31, after which a packet passes.
+               Two flows of other banks are deferred by 10 bytes, so their
+               second sweep leaves them 10 bytes short of the bucket and
+               must send quantum 1.
 cnp            BECNs on flows 4 and 5 one cycle apart, sender writes with    DR-04, DR-13,
                a stale time racing BECNs on the word, suppression up to      R2-6
                53,124 cycles and a CNP at 53,125, a shorter interval and a
                new header, BECNs on the two flows of one word and twice on
-               one flow at spacings of 1 to 6 cycles.
+               one flow at spacings of 1 to 6 cycles. A sender entry made
+               invalid after its CNP, which must read expired within
+               CNP_INTERVAL + 65,536 cycles, and send again once valid.
+               With CNP_INTERVAL 0, bursts of four BECNs on consecutive
+               cycles, each of which must send its header with no drop:
+               on one flow with the first request at every time modulo
+               64, and on the two flows of one word and on four words of
+               one sender macro at times 24 to 39, then on one flow
+               beside a sender TABLE read or write requested at each of
+               12 edges around the burst. The optional run cnp_wrap
+               (section 2.3) lets the CNP time wrap in full.
 order          XON port held while a refilled flow gets new packets,         DR-15, R2-2,
                verdict port held across a refill, bank 0 saturated by one    R2-3
                macro while deferred flows of other banks resume. Three
@@ -120,12 +137,18 @@ reset_traffic  Eight core resets and eight AXI resets in mid-traffic, the    DR-
                combinations at the reset edge, a descriptor and a register
                access in the first cycle after each reset ends.
 reset_min      Both resets at their minimum length together from a random    DR-07, DR-13,
-               start, a BECN on an unwritten entry, core, AXI and both       DR-17
+               start, a BECN on an unwritten entry, core, AXI and both       DR-17, DW-8
                resets at their minimum length started in each cycle of a
                register access, an AXI reset started in each of 24 cycles
                around a write whose master holds AWVALID and WVALID through
                the reset, an AXI reset during a TABLE read queued behind
-               saturated same-macro traffic, a core reset in test mode.
+               saturated same-macro traffic. A master holding ARVALID, or
+               AWVALID and WVALID, while ``rst_core_n`` falls, with the
+               core reset beginning at a clk_axi edge and between two and
+               the request raised in each of seven clk_axi cycles around
+               it, while an IB descriptor is offered at every edge. Then a
+               core reset in test mode and a register read before test
+               mode is left.
 reset_start    From a random start, the first reset of each domain in the    DR-12, DR-13
                order that ``+order`` gives, each held for exactly its
                minimum length. Then descriptors each way at one a cycle
@@ -170,17 +193,42 @@ bench itself has no uninitialised state.
 -----------
 
 The bench run of this change,
-``signoff run signoff/ccp_slice.toml --only lock,design,bench -j 2``,
+``signoff run signoff/ccp_slice.toml --only lock,design,bench,mutants,coverage -j 4``,
 gave the lines below. All 12 runs passed, the random-start runs
-included.
+included. The run was made in a checkout without the locked copies
+beside it, so the lock check judged nothing (N/A). The three locked files
+were compared with their locked copies by ``cmp`` instead and are
+unchanged.
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 33 s
-   PASS  bench        16 of 16 items passed, 75 s
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 149 s
+   PASS  coverage     3 of 3 items passed, 199 s
+   PASS  mutants      2 of 2 items passed, 597 s
    figures: bench_i2e_desc_per_kcycle=1000 bench_e2i_desc_per_kcycle=1000 bench_verdict_latency_cycles=6
-   SIGNOFF PARTIAL ccp_slice (not signed off): 3 passed; not run: coverage, mutants, ...
+   SIGNOFF PARTIAL ccp_slice (not signed off): 4 passed; not applicable: lock; not run: gatesim, ...
+
+Coverage reached 100% of lines and 100% of branches. The run times of
+the bench runs are given below, in simulated time and in processor time
+on a machine shared with a layout run.
+
+===========================  ==============  ==============
+Run                          Simulated time  Processor time
+===========================  ==============  ==============
+workload                     25 us           1.64 s
+latency                      6 us            0.27 s
+registers                    9 us            0.49 s
+rates                        65 us           3.14 s
+dcqcn                        55 us           2.93 s
+cnp                          68 us           3.66 s
+order                        17 us           0.94 s
+backpressure                 30 us           1.96 s
+reset_traffic                20 us           1.18 s
+reset_min                    35 us           1.87 s
+reset_start, core_first      7 us            0.45 s
+reset_start, axi_first       7 us            0.47 s
+===========================  ==============  ==============
 
 The seed sweep of this change ran the same bench binary outside the
 sign-off command: each of the ten other runs from the default start, from
@@ -198,10 +246,26 @@ runs fail:
 
 .. code-block:: text
 
-   FAIL  bench        13 of 16 items passed, 50 s
-     fail run/test=reset_min,...: BENCH FAIL cycle 940: unexpected XON f820 (flow 32 quantum 31)
-     fail run/test=reset_start,order=core_first,...: BENCH FAIL cycle 9387: 32 verdicts never arrived
+   FAIL  bench        13 of 16 items passed, 90 s
+     fail run/test=reset_min,...: BENCH FAIL cycle 938: unexpected XON f820 (flow 32 quantum 31)
+     fail run/test=reset_start,order=core_first,...: BENCH FAIL cycle 9385: 32 verdicts never arrived
      fail run/test=reset_start,order=axi_first,...: BENCH FAIL cycle 1250: unexpected XON f86c (flow 108 quantum 31)
+
+2.3 Optional run
+----------------
+
+``+test=cnp_wrap`` lets the 22-bit CNP time of a sender entry wrap while
+the entry is invalid. With CNP_INTERVAL at 2^21 - 1, the entry is made
+invalid about 100 cycles after its CNP and valid again 2^22 + 1,000
+cycles after it, and a BECN must then send. The run simulates about 4.2
+million clk_core cycles, about 130 s of processor time, so it is not among
+the sign-off runs. The cnp run checks the cause instead, the scrub's mark
+on an invalid entry. On the RTL of this change the run passed with the
+line below.
+
+.. code-block:: text
+
+   WRAP BECN on flow 44 sent a CNP header 4195388 cycles after its last one
 
 3 Checked figures and tolerances
 ================================
@@ -257,8 +321,8 @@ BECN may be dropped. There every CNP header must match a valid sender
 entry, a flow may not get more headers than its BECNs allow within the
 CNP interval, and after drain CNP_SENT must equal the headers taken and
 the four BECN outcome counters must add up to BECN_RECEIVED. In the other
-runs BECNs are at least 12 cycles apart, except in the one-cycle pairs,
-and no drop is expected.
+runs BECNs are at least 12 cycles apart, except in the one-cycle pairs
+and the bursts of four of the cnp run, and no drop is expected.
 
 5 Trace
 =======
@@ -290,6 +354,10 @@ axi_r      {rresp, rdata}, 34 bits
 * The k-th macro of bank b is macro b + BANKS x j in ascending order, so
   the k-th row of the bank is row k div (8 / BANKS) of macro
   b + BANKS x (k mod (8 / BANKS)).
+* The core reset begins at the fourth clk_core edge at which
+  ``rst_core_n`` is seen low, and the AXI reset at the second clk_axi edge
+  at which ``rst_axi_n`` is seen low. Each ends at the second edge at which
+  its pin is seen high.
 * A transfer at the edge at which a reset begins is judged with the time
   before the reset. After a core reset the model then drops it with
   everything else in flight, and after an AXI reset a request taken there
@@ -299,11 +367,13 @@ axi_r      {rresp, rdata}, 34 bits
   valid low from the cycle that follows the edge.
 * A transfer at the edge at which an AXI reset ends fails, because its
   ready or valid was offered while the reset was still asserted.
-* The bench counts the clk_axi edges after the edge at which a core
-  reset begins. A request taken at that edge or at the first clk_axi edge
-  after it must be answered SLVERR. A request taken at a later clk_axi
-  edge before init has ended fails, and so does one that is never
-  answered.
+* A register request taken at the edge at which a core reset begins must
+  be answered SLVERR. A request taken at any later clk_axi edge before
+  init has ended fails, and so does one that is never answered.
+* While a core reset begins in the reset_min run, an idle core is offered
+  an IB descriptor at every edge and must take each one up to the edge at
+  which the reset begins. The register port must take nothing at or after
+  the first edge at which the descriptor port stops, until init has ended.
 * The interface figure of one descriptor per two cycles for distinct rows
   of one macro leaves out the SWEEP's two accesses per 16 cycles on that
   macro. The bench holds the rate to 7/16 (437 per kcycle).
@@ -454,11 +524,14 @@ the verdict port, so a parameter register left unknown is seen only
 where it reaches a verdict, XON or CNP of that short traffic, and
 backpressure on the other outputs is not simulated at gate level.
 
-The mutants run of this change
-(``signoff run signoff/ccp_slice.toml --only mutants -j 2``) caught 28 of
-30 mutants and 19 of 20 control mutants, as run 5 did. Three mutants of
-the sign-off command's mutation check survive the bench, and no test
-through the ports can catch them, for the reasons below.
+The wrap of the CNP time is simulated only in the optional run of
+section 2.3. No run makes a register access while a core reset begins in
+test mode.
+
+The mutants run of this change (section 2.2) caught 28 of 30 mutants and
+19 of 20 control mutants. Three mutants of the sign-off command's
+mutation check survive the bench, and no test through the ports can
+catch them, for the reasons below.
 
 =====================================  ==========================================================
 Mutant                                 Why no port shows it
