@@ -2983,10 +2983,10 @@ module ccp_slice_tb;
     return first;
   endfunction
 
-  // With CNP_INTERVAL at 0 every BECN of a valid entry sends a header, and a
-  // burst of four never runs out of the five credits
   int bursts = 0;
 
+  // With CNP_INTERVAL at 0 every BECN of a valid entry sends a header, and a
+  // burst of four never runs out of the five credits
   task automatic burst_check(input int flows [4], input int first, input string form);
     bursts++;
     becn_burst(flows, first);
