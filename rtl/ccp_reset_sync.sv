@@ -3,9 +3,10 @@
 // ============================================================================
 
 // With ASSERT_DELAY > 0 the reset begins that many edges after the
-// synchronized pin, and ends with it. The synchronized pin is given out as
-// rst_soon, so that a register of another clock can act on a reset before it
-// begins.
+// synchronized pin and ends one edge after it. It then comes from a register
+// of its own, so the reset tree does not start at the synchronizer. The
+// synchronized pin is given out as rst_soon, so that a register of another
+// clock can act on a reset before it begins.
 module ccp_reset_sync #(
   parameter int ASSERT_DELAY = 0
 ) (
@@ -30,10 +31,13 @@ module ccp_reset_sync #(
     logic [ASSERT_DELAY-1:0] stage;
 
     always_ff @(posedge clk) begin
-      stage <= ASSERT_DELAY'({stage, synced});
+      stage[0] <= synced;
+      for (int k = 1; k < ASSERT_DELAY; k++) begin
+        stage[k] <= stage[k-1] & synced;
+      end
     end
 
-    assign held = synced & stage[ASSERT_DELAY-1];
+    assign held = stage[ASSERT_DELAY-1];
   end else begin : g_no_delay
     assign held = synced;
   end

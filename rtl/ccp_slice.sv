@@ -73,7 +73,8 @@ module ccp_slice
 
   // The core reset begins two clk_core edges after its synchronizer has seen
   // the pin low, so that the register port, which samples the synchronizer on
-  // clk_axi, stops accepting before it begins
+  // clk_axi, stops accepting before it begins. It ends one edge after the
+  // synchronizer has seen the pin high.
   ccp_reset_sync #(.ASSERT_DELAY(2)) u_rst_core (
     .clk       (clk_core),
     .rst_n_pin (rst_core_n),
