@@ -201,6 +201,15 @@ module ccp_slice_tb;
   localparam int CORE_RESET_DELAY = 4;
   localparam int AXI_RESET_DELAY  = 2;
 
+  // Edges at which a pin is seen high when its reset ends. The core reset
+  // comes from a register one edge behind its synchronizer.
+  localparam int CORE_RELEASE_DELAY = 3;
+  localparam int AXI_RELEASE_DELAY  = 2;
+
+  // The first cycle after init begins at the 256th edge after the core reset
+  // ends, so IB ready is first taken at the 257th
+  localparam int INIT_EDGES = 257;
+
   bit core_armed              = 1'b0;
   bit core_pin_seen           = 1'b0;
   int core_low_run            = 0;
@@ -1243,7 +1252,7 @@ module ccp_slice_tb;
       core_low_run = 0;
     end
     reset_began_now = !core_in_reset && core_low_run == CORE_RESET_DELAY;
-    if (core_in_reset && core_high_run == 2) begin
+    if (core_in_reset && core_high_run == CORE_RELEASE_DELAY) begin
       core_in_reset  = 1'b0;
       core_reset_end = t;
       rtl_checks_on_after_reset();
@@ -1392,9 +1401,9 @@ module ccp_slice_tb;
     // First cycle after init. It follows from the core's own reset, because
     // the core may finish init before the AXI reset of a random start.
     if (core_armed && core_down && !core_in_reset && core_reset_end >= 0 && ib_rx_desc_ready) begin
-      if (core_edge + 1 - core_reset_end < 256 || core_edge + 1 - core_reset_end > 272)
-        fail($sformatf("IB descriptor ready rises %0d edges after the core reset ends",
-                       core_edge + 1 - core_reset_end));
+      if (core_edge + 1 - core_reset_end != INIT_EDGES)
+        fail($sformatf("IB descriptor ready rises %0d edges after the core reset ends, %0d expected",
+                       core_edge + 1 - core_reset_end, INIT_EDGES));
       core_down  = 1'b0;
       core_up    = 1'b1;
       w0         = core_edge + 1;
@@ -1726,7 +1735,7 @@ module ccp_slice_tb;
     end
     axi_begins = !axi_in_reset && axi_low_run == AXI_RESET_DELAY;
     held_in_reset = axi_in_reset;
-    if (axi_in_reset && axi_high_run == 2) begin
+    if (axi_in_reset && axi_high_run == AXI_RELEASE_DELAY) begin
       axi_in_reset = 1'b0;
     end
 
