@@ -45,10 +45,11 @@ COUNTERS = {
 # ----------------------------------------------------------------------------
 
 # The release line of a core reset is taken as the first cycle in which the
-# pin is high. The reset ends one edge later and 256 init cycles follow. The
-# core reset begins RESET_SLACK edges after its low line, at the fourth edge
-# at which the pin is seen low, and a transfer at that edge still counts.
-INIT_OFFSET       = 258
+# pin is high. The reset ends two edges later, at the third edge at which the
+# pin is seen high, and 256 init cycles follow. The core reset begins
+# RESET_SLACK edges after its low line, at the fourth edge at which the pin
+# is seen low, and a transfer at that edge still counts.
+INIT_OFFSET       = 259
 INIT_SLACK        = 4
 RESET_SLACK       = 3
 AXI_RESET_SLACK   = 4

@@ -286,6 +286,26 @@ class CnpTest(unittest.TestCase):
         trace.read(last + 20, cm.ADDR_TABLE_DATA[1], high)
         return trace.run()
 
+    def time_from(self, zero):
+        # The pin is seen high from edge 42, so the core reset ends at edge 44
+        # and the time counter is 0 in cycle 301
+        trace = Trace()
+        cycle = self.write_sender(trace, 320, 4, 1)
+        first = cycle + 10
+        trace.descriptor(first, 4, 64, becn=1)
+        trace.txn(first + 8, "cnp", fs.cnp_header(fs.SenderEntry(0x000604, 0x1234, 1, None), 4, DEFAULT))
+        last = trace.write(first + 100, cm.ADDR_TABLE_CTRL, 4 | 1 << 12)
+        high = 0x1234 >> 8 | 1 << 8 | (first - zero) << 10
+        trace.read(last + 20, cm.ADDR_TABLE_DATA[1], high)
+        return trace.run()
+
+    def test_time_counts_from_the_third_high_edge(self):
+        report, output = self.time_from(301)
+        self.assertEqual(report.mismatches, 0, output)
+        for zero in (300, 302):
+            report, output = self.time_from(zero)
+            self.assertEqual(report.mismatches, 1, output)
+
     def test_invalid_entry_marked_expired(self):
         report, output = self.invalid_entry(1)
         self.assertEqual(report.mismatches, 0, output)
