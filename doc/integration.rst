@@ -220,8 +220,9 @@ their mean arrival is 22.4 ps later than the clk_core mean (245.1 against
 
 Both reset pins are asynchronous and active low. Each is sampled by two
 flip-flops on its own clock. The AXI reset begins at the second clk_axi
-edge at which its pin is seen low, and the core reset at the fourth such
-clk_core edge. Each ends at the second edge at which its pin is seen high
+edge at which its pin is seen low and ends at the second edge at which it
+is seen high. The core reset begins at the fourth clk_core edge at which
+its pin is seen low and ends at the third edge at which it is seen high
 (interface specification, section 6.1). The clocks must run during reset.
 The following table gives the minimum lengths.
 

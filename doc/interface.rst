@@ -442,13 +442,14 @@ produce a CNP.
 
 Each reset pin is sampled by two flip-flops on its own clock, for
 assertion and for release. The AXI reset begins at the second rising
-clk_axi edge at which ``rst_axi_n`` is seen low. The core reset is held
-back two more edges and begins at the fourth rising clk_core edge at which
-``rst_core_n`` is seen low. Each reset ends at the second rising edge of its
-clock at which its pin is seen high. A transfer can still take place at the
-edge at which a reset begins, and belongs to the time before the reset.
-From the next edge on, no port of the domain accepts or offers a transfer
-until the reset has ended (for the core, until init has ended).
+clk_axi edge at which ``rst_axi_n`` is seen low and ends at the second
+rising edge at which it is seen high. The core reset is held back two more
+edges and begins at the fourth rising clk_core edge at which ``rst_core_n``
+is seen low. It ends at the third rising edge at which the pin is seen
+high. A transfer can still take place at the edge at which a reset
+begins, and belongs to the time before the reset. From the next edge on,
+no port of the domain accepts or offers a transfer until the reset has
+ended (for the core, until init has ended).
 
 The register port samples the core's synchronized pin on clk_axi. It
 accepts no access at any clk_axi edge after the edge at which the core
@@ -463,7 +464,7 @@ may leave the domain half reset.
 Reset        Minimum low time                Covers
 ===========  ==============================  ===============================
 rst_core_n   4 clk_core cycles               synchronizer, two delay edges,
-                                             two edges of core reset
+                                             three edges of core reset
 rst_axi_n    80 clk_axi cycles               synchronizer and the longest
                                              core-side access (128 clk_core
                                              cycles)

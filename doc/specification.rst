@@ -97,10 +97,13 @@ minimum reset lengths of the interface specification include.
 
 The core's ``ccp_reset_sync`` holds the assertion back by two more
 clk_core edges (``ASSERT_DELAY`` = 2), so the core reset begins at the
-fourth rising edge at which ``rst_core_n`` is seen low. It ends with the
-synchronized pin, at the second edge at which the pin is seen high. The
-synchronized pin itself goes to the register port, which samples it on
-clk_axi and holds its readies low while it is high (section 11.1).
+fourth rising edge at which ``rst_core_n`` is seen low. The core reset is
+the output of the last delay flip-flop, which is cleared one edge after
+the synchronized pin falls, so it ends at the third edge at which the pin
+is seen high. The reset tree therefore starts at a flip-flop of its own
+and not at the synchronizer. The synchronized pin itself goes to the
+register port, which samples it on clk_axi and holds its readies low while
+it is high (section 11.1).
 Whether the core reset begins at an edge that clk_axi shares or between
 two clk_axi edges, the last clk_axi edge up to that point samples the pin
 high. The readies are then low at every later clk_axi edge until the
@@ -109,13 +112,14 @@ until init has ended. The AXI reset has no such delay.
 
 The following table gives each minimum length and what it covers. A pin
 held low for four clk_core cycles is seen low at four edges, so the
-synchronized pin is high at four edges and the core reset at two. A pulse
-that is seen at one edge fewer still gives the core reset for one edge.
+synchronized pin is high at four edges and the core reset at three. A
+pulse that is seen at one edge fewer still gives the core reset for two
+edges.
 
 ===========  =========  =====================================================
 Reset        Minimum    Reason
 ===========  =========  =====================================================
-rst_core_n   4 cycles   2 synchronizer edges, 2 delay edges and 2 edges of
+rst_core_n   4 cycles   2 synchronizer edges, 2 delay edges and 3 edges of
              clk_core   core reset
 rst_axi_n    80 cycles  2 synchronizer edges and the longest core-side
              clk_axi    access of 128 clk_core cycles (section 11.3)
