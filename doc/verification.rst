@@ -62,7 +62,7 @@ fails after 1,000 cycles without a response.
 ======
 
 The runs below are selected by ``+test=NAME`` and simulate about 365,000
-clk_core cycles together on the RTL, which took 18.7 s of processor time
+clk_core cycles together on the RTL, which took 13.4 s of processor time
 in the bench run of section 2.2. The review findings are those of
 the design review table, and R2-1 to R2-6 are the second-round cases.
 
@@ -202,39 +202,41 @@ unchanged.
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 12 s
-   PASS  bench        16 of 16 items passed, 149 s
-   PASS  coverage     3 of 3 items passed, 199 s
-   PASS  mutants      2 of 2 items passed, 597 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  bench        16 of 16 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 470 s
    figures: bench_i2e_desc_per_kcycle=1000 bench_e2i_desc_per_kcycle=1000 bench_verdict_latency_cycles=6
    SIGNOFF PARTIAL ccp_slice (not signed off): 4 passed; not applicable: lock; not run: gatesim, ...
 
-Coverage reached 100% of lines and 100% of branches. The run times of
-the bench runs are given below, in simulated time and in processor time
-on a machine shared with a layout run.
+Coverage reached 100% of lines (881) and 100% of branches (345). The run
+times of the bench runs are given below, in simulated time and in
+processor time on a machine shared with a layout run.
 
 ===========================  ==============  ==============
 Run                          Simulated time  Processor time
 ===========================  ==============  ==============
-workload                     25 us           1.64 s
-latency                      6 us            0.27 s
-registers                    9 us            0.49 s
-rates                        65 us           3.14 s
-dcqcn                        55 us           2.93 s
-cnp                          68 us           3.66 s
-order                        17 us           0.94 s
-backpressure                 30 us           1.96 s
-reset_traffic                20 us           1.18 s
-reset_min                    35 us           1.87 s
-reset_start, core_first      7 us            0.45 s
-reset_start, axi_first       7 us            0.47 s
+workload                     25 us           1.44 s
+latency                      6 us            0.34 s
+registers                    9 us            0.34 s
+rates                        65 us           2.48 s
+dcqcn                        55 us           2.02 s
+cnp                          68 us           2.34 s
+order                        17 us           0.67 s
+backpressure                 30 us           1.11 s
+reset_traffic                20 us           0.77 s
+reset_min                    35 us           1.27 s
+reset_start, core_first      7 us            0.30 s
+reset_start, axi_first       7 us            0.30 s
 ===========================  ==============  ==============
 
 The seed sweep of this change ran the same bench binary outside the
 sign-off command: each of the ten other runs from the default start, from
 all ones (``+verilator+rand+reset+1``) and from random seeds 11 to 13, and
-reset_start in each order from random seeds 101 to 120, from all ones and
-from the default start. All 116 runs passed.
+reset_start in each of its three orders from random seeds 101 to 120,
+from all ones and from the default start. All 116 runs passed, and in
+each of them init ended exactly 257 edges after every core reset.
 
 The bad input tests/cases/bench_xon_queue_no_reset.patch removes the
 reset of the occupied bits of the XON queues in ``ccp_verdict_merge``, so
@@ -246,10 +248,10 @@ runs fail:
 
 .. code-block:: text
 
-   FAIL  bench        13 of 16 items passed, 90 s
-     fail run/test=reset_min,...: BENCH FAIL cycle 938: unexpected XON f820 (flow 32 quantum 31)
-     fail run/test=reset_start,order=core_first,...: BENCH FAIL cycle 9385: 32 verdicts never arrived
-     fail run/test=reset_start,order=axi_first,...: BENCH FAIL cycle 1250: unexpected XON f86c (flow 108 quantum 31)
+   FAIL  bench        13 of 16 items passed, 58 s
+     fail run/test=reset_min,...: BENCH FAIL cycle 965: unexpected XON f8c3 (flow 195 quantum 31)
+     fail run/test=reset_start,order=core_first,...: BENCH FAIL cycle 799: unexpected XON 4b34 (flow 820 quantum 9)
+     fail run/test=reset_start,order=axi_first,...: BENCH FAIL cycle 1251: unexpected XON f86c (flow 108 quantum 31)
 
 2.3 Optional run
 ----------------
@@ -258,7 +260,7 @@ runs fail:
 the entry is invalid. With CNP_INTERVAL at 2^21 - 1, the entry is made
 invalid about 100 cycles after its CNP and valid again 2^22 + 1,000
 cycles after it, and a BECN must then send. The run simulates about 4.2
-million clk_core cycles, about 130 s of processor time, so it is not among
+million clk_core cycles, about 160 s of processor time, so it is not among
 the sign-off runs. The cnp run checks the cause instead, the scrub's mark
 on an invalid entry. On the RTL of this change the run passed with the
 line below.
@@ -355,9 +357,12 @@ axi_r      {rresp, rdata}, 34 bits
   the k-th row of the bank is row k div (8 / BANKS) of macro
   b + BANKS x (k mod (8 / BANKS)).
 * The core reset begins at the fourth clk_core edge at which
-  ``rst_core_n`` is seen low, and the AXI reset at the second clk_axi edge
-  at which ``rst_axi_n`` is seen low. Each ends at the second edge at which
-  its pin is seen high.
+  ``rst_core_n`` is seen low and ends at the third edge at which it is seen
+  high. The AXI reset begins at the second clk_axi edge at which
+  ``rst_axi_n`` is seen low and ends at the second edge at which it is seen
+  high. ``ib_rx_desc_ready`` must rise exactly in the first cycle after
+  init (interface specification, section 6.2), so every run checks the
+  edge at which the core reset ends.
 * A transfer at the edge at which a reset begins is judged with the time
   before the reset. After a core reset the model then drops it with
   everything else in flight, and after an AXI reset a request taken there
