@@ -509,6 +509,11 @@ With ``test_mode`` high the reset synchronizers are bypassed and each
 domain is in reset while its pin is low. ``scan_en`` enables the test input
 of every clock gate and shifts the scan chains.
 
+The rule of section 6.1 for the register port is not met in test mode.
+The core reset then follows ``rst_core_n`` with no lead that a clk_axi
+register could act on, so the port can still accept an access at the
+first clk_axi edge after the core reset begins, and answers it SLVERR.
+
 7 Throughput and latency
 ========================
 
