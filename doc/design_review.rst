@@ -551,3 +551,44 @@ The following table lists every finding.
        new tree (worst 57.7 ps, passed) and with
        tests/cases/clocks_slow_clock_pin.tcl (stopped), "Stages that
        stop on what they leave", section 9; not yet shown to sign-off
+   * - DW-34
+     - The CNP generator took a BECN only while its request queue of four
+       held at most one request, to keep room for a TABLE op and a scrub,
+       so a burst of four BECNs with all credits free lost one whenever
+       its issue stage waited beside a queued scrub or TABLE op.
+     - serious
+     - The request queue holds eight entries, room for a request of every
+       credit, a TABLE op and a scrub, and a BECN is dropped only without
+       a credit (specification, section 10).
+     - test=cnp, bursts of four BECNs at every phase of the scrub and
+       beside sender TABLE ops (test plan, section 2); not yet shown to
+       sign-off
+   * - DW-35
+     - The scrub marked only valid sender entries expired, so the CNP time
+       of an entry kept invalid could wrap unmarked, and a BECN after the
+       entry was made valid again was suppressed for up to 2^21 cycles.
+     - serious
+     - The scrub marks an entry expired once CNP_INTERVAL has passed since
+       its last CNP, valid or not (specification, section 5.2).
+     - test=cnp, an invalid entry read expired after the scrub; the
+       optional run cnp_wrap lets the time wrap in full; not yet shown
+       to sign-off
+   * - DW-36
+     - With XON_THRESHOLD above BUCKET_SIZE a deferred flow was never
+       released in full, since the tokens stop at the bucket, and its
+       held packets stayed at the egress for good.
+     - serious
+     - The full release comes when the refilled tokens reach the lower of
+       XON_THRESHOLD and BUCKET_SIZE (specification, section 6.1).
+     - test=dcqcn, XON_THRESHOLD 10,001 over a bucket of 10,000; not yet
+       shown to sign-off
+   * - DW-37
+     - Holding the core reset back two edges behind a gate after the
+       synchronizer made the synchronizer's second stage a port register,
+       clocked late, at the head of the reset tree. Run 21 read setup
+       -57.7 ps on global routes from it to the bank macros.
+     - serious
+     - The core reset comes from a register of its own, and the reset
+       ends one edge later, at the third edge at which the pin is seen
+       high (specification, section 2.2).
+     - run 22 (the record of runs 21 and 22); not yet shown to sign-off

@@ -99,7 +99,8 @@ rates          TOKEN accepted in the cycle before, in and after its flow's   DR-
                through the table. In each macro, a new row that lands in
                the last buffer entry and waits there while a lower entry
                drains, then read back.
-dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-14, R2-1
+dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-14, R2-1,
+                                                                             DW-36
                fast recovery, additive and hyper increase to MAX_RATE, and
                a flow offered 1.5 times its rate over eight periods. Then
                BUCKET_SIZE 10,000, XON_THRESHOLD 10,001 and both rates at
@@ -110,8 +111,8 @@ dcqcn          Consumed CNPs and the rate cut, a rate increase through       DR-
                second sweep leaves them 10 bytes short of the bucket and
                must send quantum 1.
 cnp            BECNs on flows 4 and 5 one cycle apart, sender writes with    DR-04, DR-13,
-               a stale time racing BECNs on the word, suppression up to      R2-6
-               53,124 cycles and a CNP at 53,125, a shorter interval and a
+               a stale time racing BECNs on the word, suppression up to      R2-6, DW-34,
+               53,124 cycles and a CNP at 53,125, a shorter interval and a   DW-35
                new header, BECNs on the two flows of one word and twice on
                one flow at spacings of 1 to 6 cycles. A sender entry made
                invalid after its CNP, which must read expired within
