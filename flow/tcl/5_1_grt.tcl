@@ -139,8 +139,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Setup repair removes no buffer here. In run 22 its first move, on a
+# buffer chain that drove a bank's op-queue select, stopped the incremental
+# global route with GRT-0228 (an edge usage of 65535, below zero), at 7 and
+# at 14 threads alike. Without buffer removal the same database repaired
+# from -89.0 to -6.6 ps.
 repair_design -slew_margin 30 -cap_margin 10
-repair_timing -setup -setup_margin 5 -max_passes 50
+repair_timing -setup -setup_margin 5 -max_passes 50 -skip_buffer_removal
 repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 # Timing repair resizes and swaps the loads of nets that design repair has
 # already judged, and keeps no slew margin of its own. In run 12 the BUFx8
