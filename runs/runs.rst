@@ -36,6 +36,8 @@ run15   68a5dc3   clock tree          --        --         --    --        --   
 run16   2cedd29   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
 run17   46b3274   GDS, sign-off       +2.0      0          +8.0  0         0    28,221     stage_stops.rst
 run18   46b3274   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
+run21   01589e4   global route        -57.7     -2,680.2   +19   0         --   --         run21_rtl_repair.rst
+run22   2f23220   global route        -6.3      -10.2      +18   0         --   --         run21_rtl_repair.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -108,8 +110,18 @@ routed as run 17 did, and was killed by the out-of-memory killer in its
 routed ECO's third route try while run 17's sign-off ran beside it. Its
 WNS, TNS and hold are those of global route. Runs 19 and 20 start from
 the tree stage in the same two folders at 64bd210, which corrects the
-gate copies and adds the clock stage's check of the clock-pin slew; they
-had not reached the route stage when this table was written.
+gate copies and adds the clock stage's check of the clock-pin slew. Both
+were ended by a stop before the route stage and are not in the table. Run
+21 is ``make gds`` from a clean checkout of 01589e4, the repaired RTL, in a
+folder of 28 characters: it read setup -57.7 ps on global routes from the
+core reset's synchronizer to the bank macros and was stopped in the route
+stage, and its figures are those of global route. Run 22 is the same
+from a clean checkout of 82cdbb8, which gives the core reset a register
+of its own (the record of runs 21 and 22). Its global-route stage
+stopped on GRT-0228 at the first move of its setup repair; 2f23220 leaves
+buffer removal out of that repair, and the folder went on at 2f23220 from
+that stage. Its figures are those of global route. It was in the route
+stage when this table was written, and a stop ends it.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

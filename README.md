@@ -16,58 +16,62 @@ the macro row along the north edge as six face-to-face pairs, the sender
 table at the west end, the banks' logic below their macros and E2I along
 the south band.
 
-**Status: release 1.1 is commit 15a32ae, signed off on run 14's layout
-only. Release 1.1.1 is in preparation on main and has not been made.**
-Run 14, `make signoff SIGNOFF_FLAGS=--record` and then `make handoff`
-from a clean checkout of 15a32ae with an empty HOME, ends
-`SIGNOFF PASS ccp_slice: 27 passed` (not applicable: lock, frozen,
-antenna, rebuilt, levels, faults, record), and every project check and
-every hand-off check passes (the run 14 record). The figures in this
-README come from run 14 unless a row names another run.
+**Status: main carries a repaired RTL (01589e4 and 82cdbb8) that has not
+been laid out to sign-off. The last signed-off design is release 1.1,
+commit 15a32ae (run 14), whose RTL has the four faults below.**
 
-Release 1.1's commit does not close in every folder. A clean checkout of
-15a32ae in a folder whose path is 22 characters long, with an empty HOME
-and 6 threads, synthesized another netlist (62,261 cells against run
-14's 61,575), and its `make signoff` ended with exit status 2 after
-13,544 s: `SIGNOFF FAIL ccp_slice (not signed off): 25 passed; failed:
-routing, lvs, clocks`. It left a Short on M6 between two trunk nets of
-one XON queue and a port register 65.3 ps after its clock's mean against
-47.1 ps, and sign-off read hold +0.16 ps at FF and setup +2.2 ps at SS.
-The causes are fixed on main ("Synthesis that follows the checkout folder" and
-"Stages that stop on what they leave"): synthesis writes one netlist for a commit in any
-folder, at any log level and thread count (62,728 cells, SHA-256
-ca050f2c...), and the trunk pass, the router's check, the routed ECO and
-the clock stage each stop on what they leave. Run 15, the first clean
-checkout of those fixes (68a5dc3), stopped in the clock stage on 18 port
-registers, and run 16 continued its build with the corrected clock
-stage and with the clock network held through timing repair. Run 16
-routed with 0 violations and no marker of the router's check inside a
-window, and its routed ECO then stopped on its new margin check: one scan
-hop kept +1.5 ps of hold at FF against the ECO's 3 ps, with setup at
-+2.0 ps, and no threshold-voltage swap was left on that path. The routed
-ECO now inserts and resizes cells in rounds of three sessions, and puts
-a hold buffer of its own in front of each endpoint that its swaps leave
-under the hold margin ("Routed ECO: cause of the router runaway",
-sections 4 to 6). Run 17 is a clean checkout of 21ca315 in a 41-character
-folder, continued at 46b3274 from the routed ECO on, whose scripts are
-the only stage inputs that differ ("Stages that stop on what they
-leave", sections 8 and 9). Its netlist has the checksum above, it routed
-with 0 violations and no marker inside a window, and its routed ECO put
-one hold buffer on the same scan hop, routed it with 0 violations and
-passed its router's check. Its `make signoff SIGNOFF_FLAGS=--record`
-then ended `SIGNOFF FAIL ccp_slice (not signed off): 26 passed; failed:
-clocks`, with setup +2.0 ps at SS, hold +8.0 ps at FF and every other
-check passing: 7 register clock pins read up to 145.9 ps of slew at TT
-against 60 ps, on two gate copies of the tree stage that each served
-distant registers lying far apart from one point between them. The
-tree stage now makes one copy for each group of such registers, and the
-clock stage stops on any register clock pin over 70 ps at SS on its own
-estimate (64bd210, review row DW-33). Run 18, a clean checkout in a
-31-character folder, built the same netlist and the same databases
-through global route and routed as run 17 did; its routed ECO was
-killed by the out-of-memory killer while run 17's sign-off ran beside
-it. Runs 19 and 20 start in the same two folders from the tree stage at
-64bd210 and have not reached the route stage. Release 1.1.1 is not made.
+The repair mends four faults against the interface specification and the
+requirements (review rows DW-8 and DW-34 to DW-37):
+
+- A BECN was dropped while credits were free, whenever the CNP
+  generator's issue stage waited beside a queued scrub or TABLE op. The
+  request queue now has room for every credit, a TABLE op and a scrub.
+- The scrub marked only valid sender entries expired, so an entry kept
+  invalid while its CNP time wrapped suppressed BECNs for up to 2^21
+  cycles once valid again. Invalid entries are now marked too.
+- With XON_THRESHOLD above BUCKET_SIZE a deferred flow was never
+  released in full. The full release now comes at the lower of the two.
+- The register port could accept an access at the first clk_axi edge
+  after a core reset began, and the interface specification allowed it.
+  The core reset now begins two clk_core edges after its synchronizer
+  sees the pin low, and the port, which samples the synchronizer on
+  clk_axi, accepts nothing after the edge at which the core reset
+  begins. The core reset ends at the third edge at which the pin is seen
+  high (interface specification, section 6.1). In test mode, where the
+  synchronizers are bypassed, the rule is not met (open items below).
+
+Each fault has a test in the bench that fails on the RTL before the
+repair and passes on the repaired one (test plan, section 2). `.ci/run`
+on a fresh clone of 3c4998f with an empty HOME ended rc 0 in 1,806 s: all
+12 bench runs passed, coverage 100% of lines (881) and branches (345),
+mutants 28 of 30 and 19 of 20 control, and the floorplan and scan check
+passed and rejected both bad inputs.
+
+Run 21, a clean checkout of 01589e4, read setup -57.7 ps on global
+routes, from the core reset's synchronizer, which the repair had put at
+the head of the reset tree behind a gate, to the bank macros. 82cdbb8
+gives the reset a register of its own. Run 22, a clean checkout of
+82cdbb8, stopped in global route, where the router failed (GRT-0228) on
+the setup repair's first move, a buffer removal. 2f23220 leaves buffer
+removal out of that repair, and run 22 went on at 2f23220: global route
+read setup -6.3 ps, TNS -10.2 ps and hold +17.6 ps with no overflow,
+against run 14's -5.5 ps, -9.5 ps and +19.9 ps (the record of runs 21
+and 22). Its route stage had begun when this was written, and a stop
+ends it.
+
+Release 1.1 was built from 15a32ae in run 14 with `make signoff
+SIGNOFF_FLAGS=--record` and `make handoff` from a clean checkout with an
+empty HOME, and ended `SIGNOFF PASS ccp_slice: 27 passed`. That commit
+does not close in every folder: another clean checkout synthesized
+another netlist and failed routing, lvs and clocks. The causes are fixed
+on main ("Synthesis that follows the checkout folder" and "Stages that
+stop on what they leave"): synthesis writes one netlist for a commit in
+any folder and at any thread count (run 22 and `.ci/run` wrote the same
+one, SHA-256 de2900d8..., at 14 and 5 threads), and the trunk pass, the
+router's check, the routed ECO and the clock stage each stop on what
+they leave. Runs 15 to 20 carried those fixes on the RTL before the
+repair, and only run 17 reached sign-off: it ended `SIGNOFF FAIL` on
+clock-pin slew alone, which 64bd210 fixes. Release 1.1.1 was not made.
 
 Since release 1.0 (37d5ec2, run 10, which ended `SIGNOFF OPEN` on rtl):
 the synthesized netlist keeps every flip-flop under its RTL register's
@@ -86,20 +90,22 @@ the way (the run 11, run 12 and run 13 records). The RTL was frozen at
 ## Targets and results
 
 The following table gives each target against what was measured, with the
-run that measured it.
+run that measured it. The layout and gate-level figures are run 14's,
+on release 1.1's RTL, before the repair; the RTL figures are those of
+`.ci/run` at 3c4998f, on the repaired RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 14 sign-off |
-| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, run 14 sign-off |
-| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, run 14 sign-off |
+| I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, `.ci/run` at 3c4998f |
+| E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload`, `.ci/run` at 3c4998f |
+| Verdict latency without contention | at most 6 edges | 6 | bench `test=latency`, `.ci/run` at 3c4998f |
 | One flow, BANKS = 2 | 750 per kcycle | 758 | bench `test=rates` |
 | Distinct flows of one macro | about 440 per kcycle | 461 | bench `test=rates` |
-| Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | run 14 sign-off |
+| Bench runs pass, RTL | all 12 | 12 of 12 (three from random start states) | `.ci/run` at 3c4998f |
 | Gate-level runs, synthesized and final netlists | all | 24 of 24 | run 14 sign-off |
 | Netlist against RTL (rtl check) | pass | 479 of 479 outputs and 11,898 of 11,978 registers proved, no difference in 64 random runs | run 14 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | run 14 sign-off |
-| RTL coverage, all runs | 90% of lines and branches | 100% of lines (880), 100% of branches (345) | run 14 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | `.ci/run` at 3c4998f |
+| RTL coverage, all runs | 90% of lines and branches | 100% of lines (881), 100% of branches (345) | `.ci/run` at 3c4998f |
 | Setup at SS, func, extracted | met | +2.9 ps (+141.2 ps at TT, +194.1 ps at FF) | run 14 sign-off |
 | Hold at SS, TT and FF, func | met | +4.7 ps at FF, +14.2 ps at TT, +26.0 ps at SS | run 14 sign-off |
 | Hold, shift | met | +4.7 ps at FF, +26.0 ps at SS | run 14 sign-off |
@@ -231,9 +237,10 @@ timing-model-cases` rejected both bad inputs.
 
 ## Closed and open
 
-Closed: the block is signed off (release 1.1, run 14, `SIGNOFF PASS`).
-Also closed: specification and interface, review table, reference model,
-RTL (frozen at 6b8cf61, changed at 71fa4ab and 9ec861f), testbench with
+Closed: release 1.1 is signed off (run 14, `SIGNOFF PASS`), on the RTL
+before the repair. Also closed: specification and interface, review
+table, reference model, RTL (frozen at 6b8cf61, changed at 71fa4ab,
+9ec861f, 01589e4 and 82cdbb8), testbench with
 full line and branch coverage, scan shift and four-state runs,
 constraints for func and shift, and the flow from synthesis to GDS with
 clock trees, clock-gate balance, macro clocks, clk_axi balance, repair,
@@ -270,6 +277,34 @@ they leave"); the clock stage also stops on a register clock pin over
 
 Open:
 
+- The repaired RTL (82cdbb8) is not signed off. Run 22 reached global
+  route only; a clean checkout of main through `make signoff
+  SIGNOFF_FLAGS=--record` and `make handoff` takes about five hours of
+  this machine. No gate-level
+  run, scan shift, four-state run or RTL comparison has run on its
+  netlists, and every layout figure above is release 1.1's.
+- In test mode the register port can still accept an access at the
+  first clk_axi edge after a core reset begins (one clk_axi edge), and
+  answers it SLVERR, because the synchronizers are bypassed and the core
+  reset then follows its pin with no lead for a clk_axi register to act
+  on (interface specification, section 6.4). The bench does not test it,
+  and signoff/pending cannot list it, since the sign-off command refuses
+  a row under which no check fails.
+- The room that a BECN without a header holds, at most 16 cycles after
+  its acceptance (interface specification, section 4.6), and the bounds
+  of 37 and 15 edges on a verdict and a BECN outcome (section 5.1) come
+  from reading the RTL and from an exhaustive model of the generator's
+  issue stage, not from simulation. A search from an empty generator
+  found no BECN held past 14 cycles, so 16 may not be tight.
+- The 2^22-cycle wrap of a CNP time is simulated only by the optional
+  run `cnp_wrap` (about 130 s), outside the sign-off bench, which checks
+  the scrub's mark instead. That check picks its flow from the scrub's
+  word order, which no document states. Of the drop forms that the
+  repair was asked for, BECNs on four words of one sender macro never
+  dropped on the old RTL, and the drops beside a TABLE op came with the
+  op taken 0 to 2 edges before the burst.
+- The Python model is checked by its own unit tests only, not against a
+  bench trace.
 - The margins are thin: setup +2.9 ps at SS and hold +4.7 ps at FF in
   run 14, which the routed ECO sets with margins of 2 and 3 ps, and the
   worst slew 0.3014 ns against 0.32 at FF.
@@ -282,16 +317,11 @@ Open:
 - The timing model's input check arcs are single values that hold at the
   slew of a BUFx4 at each pin; an input driven more slowly at the top is
   read optimistically by the views.
-- Release 1.1.1 is not made: no clean checkout of main has ended
-  `SIGNOFF PASS` since the fixes of "Synthesis that follows the checkout
-  folder" and "Stages that stop on what they leave" landed. Runs 17 and
-  18, in folders of 41 and 31 characters, built the same netlist
-  (ca050f2c...) and the same databases through global route; run 17
-  ended `SIGNOFF FAIL` on the clock-pin slew of two gate copies (7 pins,
-  145.9 ps at TT against 60), which 64bd210 corrects and which the
-  clock stage now stops on, and run 18 was killed by the out-of-memory
-  killer in its routed ECO. The correction is shown at the clock stage
-  only; runs 19 and 20 at 64bd210 have not reached sign-off.
+- The fixes of "Synthesis that follows the checkout folder" and "Stages
+  that stop on what they leave" have not been through a sign-off run
+  that passed. Run 17 (RTL before the repair) ended `SIGNOFF FAIL` on
+  clock-pin slew, which 64bd210 corrects at the clock stage; the
+  correction is shown at the clock stage of runs 20 to 22 only.
 - The routed ECO cleared its list of nets without an access point only
   after its first edit session, so run 17's rerun at 46b3274 started
   from the earlier attempt's list and routed differently from a clean
@@ -317,7 +347,9 @@ Open:
   stage cases run by hand, not from a make target.
 - The integration notes carry run 14's figures since they were read
   again in full on run 14's build folder; they must be read again on the
-  release 1.1.1 run. Release 1.1's notes gave the clock alignment that
+  first signed-off run of the repaired RTL, whose scan chains (seven of
+  1,679 to 1,685 flip-flops and one of 91 in `.ci/run` at 3c4998f) and
+  reset timing differ from run 14's. Release 1.1's notes gave the clock alignment that
   the top must keep as 27 ps (run 5's figure) where run 14 leaves 15 ps
   at FF, and described the chains as run 10's; both are corrected.
 - Timed flat with the slice's own SDC, run 14 leaves only +4.7 ps on
