@@ -538,8 +538,12 @@ Section  Figures                         Source
                                          ``make timing-model-cases``
 =======  ==============================  ==========================================
 
-No target of the repository repeats the readings of sections 4.2 and 5,
-and the use of the views in sta (section 9.3) was tried on run 5's views
-only. The views of release 1.1 are handed over signed off (section 1). No
+``make integration-figures`` repeats the readings of sections 4.2 and 5
+at SS and FF, one corner to an openroad session, from the routed database
+and the sign-off run's SPEF, and ``make integration-figures-cases`` must
+see it fail on a slice whose clk_axi reaches no register. The target came
+after run 14 and has not yet read a signed-off database, so the figures of
+sections 4.2 and 5 are still those read once on run 14. The use of the
+views in sta (section 9.3) was tried on run 5's views only. The views of release 1.1 are handed over signed off (section 1). No
 chip top with eight slices has been timed or analysed for IR drop, so
 every limit above is the slice's side of its budget only.

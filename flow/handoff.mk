@@ -132,6 +132,58 @@ handoff-cases: $(HANDOFF)/ccp_slice.lef $(HANDOFF)/ccp_slice.gds
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Integration figures
+# ----------------------------------------------------------------------------
+# The clk_axi alignment limits and the reset wire of the integration notes,
+# read at SS and FF from the routed database and the sign-off run's
+# parasitics. Like the views, they never start the flow. An empty
+# INTEGRATION_SPEF reads a database that has no extraction yet on its
+# global routes. Each bad input in tests/cases/ is a patch applied in
+# memory, and counts as rejected only when the run prints its FAIL line.
+INTEGRATION_DB    ?= $(FINAL_DB)
+INTEGRATION_SPEF  ?= $(HANDOFF_SPEF)
+INTEGRATION_CASES := $(sort $(wildcard tests/cases/integration_figures_*.tcl))
+
+# The inputs must exist and each SPEF must be newer than the database.
+integration_inputs = test -e $(INTEGRATION_DB) \
+    || { echo "integration_figures: FAIL, $(INTEGRATION_DB) is missing, make signoff builds it"; exit 1; }; \
+  for spef in $(if $(INTEGRATION_SPEF),$(INTEGRATION_SPEF)/SS.spef $(INTEGRATION_SPEF)/FF.spef); do \
+    test -e $$spef || { echo "integration_figures: FAIL, $$spef is missing, make signoff builds it"; exit 1; }; \
+    test $$spef -nt $(INTEGRATION_DB) || { echo "integration_figures: FAIL, $$spef is older than $(INTEGRATION_DB)"; exit 1; }; \
+  done
+
+# Usage in a recipe: $(call integration_run,CORNER,SPEF NAME)
+integration_run = env INTEGRATION_DB=$(INTEGRATION_DB) INTEGRATION_CORNER=$(1) \
+  $(if $(INTEGRATION_SPEF),INTEGRATION_SPEF=$(INTEGRATION_SPEF)/$(2).spef) \
+  openroad -no_init -exit scripts/integration_figures.tcl
+
+.PHONY: integration-figures integration-figures-cases
+integration-figures:
+	@mkdir -p $(STAGE_LOGS); \
+	$(integration_inputs); \
+	failed=0; \
+	for corner in ss ff; do \
+	  $(call integration_run,$$corner,$${corner^^}) | tee $(STAGE_LOGS)/integration_figures_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+integration-figures-cases:
+	@mkdir -p $(STAGE_LOGS); \
+	$(integration_inputs); \
+	failed=0; \
+	for patch in $(INTEGRATION_CASES); do \
+	  name=$$(basename $$patch .tcl); \
+	  if INTEGRATION_PATCH=$$patch $(call integration_run,ff,FF) > $(STAGE_LOGS)/$$name.log 2>&1; then \
+	    echo "$$name: accepted, but must be rejected"; failed=1; \
+	  elif grep -q '^integration_figures: FAIL' $(STAGE_LOGS)/$$name.log; then \
+	    echo "$$name: rejected"; grep '^integration_figures: FAIL' $(STAGE_LOGS)/$$name.log; \
+	  else \
+	    echo "$$name: no verdict"; tail -n 5 $(STAGE_LOGS)/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 # The timing model comes from flow/timing_model.mk. The manifest fails when

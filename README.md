@@ -180,7 +180,7 @@ design is one level, so no flat timing across a hierarchy is needed.
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco`, `make gds`, `make rule-report`,
-`make design-figures`, `make scan-shift`, `make four-state`,
+`make design-figures`, `make integration-figures`, `make scan-shift`, `make four-state`,
 `make rtl-sim-equiv`,
 `make check-floorplan`, `make picture`, `make BANKS=8 synth` for a sizing
 run. Each stage reruns when the hash of its inputs changes.
