@@ -15,22 +15,17 @@ macros. The chip top places eight of them, one for each port pair. The
 ports and their behaviour are in the interface specification, and the plan
 behind the figures is in the specification.
 
-Release 1.1 is commit 15a32ae, and it is signed off: run 14, ``make
+Release 1.2 is commit 69cd092, and it is signed off: in run 23, ``make
 signoff`` and then ``make handoff`` from a clean checkout of that commit,
-ends ``SIGNOFF PASS`` with 27 checks passed, and every project check and
-every hand-off check passes (the run 14 record). The views handed over
-are the ones that run 14's ``make handoff`` built from its routed and
+the sign-off command ends ``SIGNOFF PASS`` with 28 checks passed, and
+every project check and every hand-off check passes. The views handed
+over are the ones that run 23's ``make handoff`` built from its routed and
 filled database and the parasitics that its sign-off run extracted.
+Release 1.1 (commit 15a32ae, run 14) is superseded.
 
-The figures of sections 2 to 11 are run 14's, apart from comparisons with
-earlier runs, and each names its run. Section 11 gives where each was
-read.
-
-Release 1.0 was not signed off. Its sign-off run ended ``SIGNOFF OPEN``
-on the comparison of the netlist against the RTL, whose cause lay in a
-netlist that did not carry the RTL's register names and encodings; the
-run 11 record, section 2, gives the fix, and rtl passes since run 11.
-``make handoff`` builds every view named here from the routed database.
+The figures of sections 2 to 11 are run 23's, and each names its run.
+Section 11 gives where each was read. ``make handoff`` builds every view
+named here from the routed database.
 
 2 Placement
 ===========
@@ -39,8 +34,8 @@ run 11 record, section 2, gives the fix, and rtl passes since run 11.
 -----------
 
 The slice is a hard block whose outline is the die. The following table
-gives its sizes, read from run 14's DEF and abstract. They are the same
-as run 10's, and the abstract is the same file.
+gives its sizes, read from run 23's DEF and abstract. They are the same
+as run 14's, and the abstract is the same file (section 8).
 
 ==========================  ==================================
 Item                        Value
@@ -77,7 +72,7 @@ slices above each other at least 190.080 um apart in y.
 Every signal pin lies on the outline, 0.084 um deep and 0.024 um wide, on
 the layer of its edge. No pin lies on the north edge or on M6 or M7. The
 pins of each edge are given below, with the span of their centres, as run
-14's abstract places them.
+23's abstract places them. They are the same as run 14's.
 
 ======  =====  ====  =================  ======================================
 Edge    Layer  Pins  Span               Interfaces
@@ -117,7 +112,7 @@ or M5 at their own pitch.
 The grid of the slice has rails on M1 and M2, vertical straps on M5 and a
 mesh on M8 and M9. The M9 straps are its supply pins, and the top feeds
 them from above. The mesh is given in the following table, read from the
-supply pins of run 14's abstract.
+supply pins of run 23's abstract. It is the same as run 14's.
 
 =====  ==========  ===  ======  ===========  ======  ======================
 Layer  Direction   Net  Straps  First strap  Pitch   Extent
@@ -136,25 +131,25 @@ The vias from M5 to M8 land between the reserved tracks of M6 and M7.
 ------------------------------
 
 The specification allows 3% of static drop on each rail, and the drops of
-the top and the slice add. The sign-off run of run 14 found the following
-drop inside the slice, at 0.70 V, with the 88.7 mW of the sustained
+the top and the slice add. The sign-off run of run 23 found the following
+drop inside the slice, at 0.70 V, with the 90.2 mW of the sustained
 workload at TT and an ideal supply along every M9 strap.
 
 ====  ============  ==========  ========================  ===================
 Rail  Slice's drop  In mV       Worst point               Left for the top
 ====  ============  ==========  ========================  ===================
-VDD   0.932%        6.52        (209.358, 180.630) um     2.068%, 14.5 mV
-VSS   1.053%        7.37        (156.600, 127.980) um     1.947%, 13.6 mV
+VDD   0.921%        6.45        (209.142, 181.170) um     2.079%, 14.6 mV
+VSS   1.052%        7.36        (156.006, 125.820) um     1.948%, 13.6 mV
 ====  ============  ==========  ========================  ===================
 
 The top must hold its own drop at the slice's M9 straps, at the worst
 point along each strap, to the share that is left. A top that feeds the
 straps at a few points must count the drop along them as its own, because
 the slice's analysis took every strap as ideal over its whole length. The
-worst VDD point lies on a clk_core delay buffer at the clock pin of a
-flow-state macro, and the worst VSS point on the delay buffer of a clock
-gate beside a clk_core leaf buffer. The macro power comes from the
-typical-only macro view, 66.0 mW of the 88.7 mW or 5.5 mW for each macro
+worst VDD point lies on the clk_core buffer at the clock pin of a
+flow-state macro of bank 1, and the worst VSS point on a clk_core leaf
+buffer that drives clock gates of bank 0. The macro power comes from the
+typical-only macro view, 66.1 mW of the 90.2 mW or 5.5 mW for each macro
 against the 2.5 mW that the specification assumes, so the drop is an
 estimate (section 10).
 
@@ -168,24 +163,24 @@ Both clocks are plain inputs with rising-edge registers behind them. The
 following table gives the arrival of the rising edge at the slice's clock
 pins of flip-flops and macros, from an ideal edge at the slice pin, without
 derates and with extracted parasitics. ``make timing-model`` prints it,
-and the figures are those of its logs on run 14.
+and the figures are those that it printed in run 23's ``make handoff``.
 
 =========  ======  =========================  =====================  ===========
 Clock      Corner  Flip-flops min/mean/max    Macros min/max         Sinks
 =========  ======  =========================  =====================  ===========
-clk_core   SS      308.2 / 374.3 / 501.7 ps   221.5 / 287.1 ps       11,649 + 12
-clk_core   TT      229.7 / 277.2 / 369.9 ps   166.5 / 212.6 ps       11,649 + 12
-clk_core   FF      185.3 / 222.7 / 295.9 ps   135.4 / 170.6 ps       11,649 + 12
-clk_axi    SS      395.2 / 426.3 / 457.6 ps   none                   92
-clk_axi    TT      289.8 / 312.2 / 334.7 ps   none                   92
-clk_axi    FF      228.0 / 245.1 / 262.4 ps   none                   92
+clk_core   SS      291.8 / 387.3 / 547.7 ps   196.0 / 304.3 ps       11,793 + 12
+clk_core   TT      220.0 / 285.7 / 402.3 ps   147.5 / 223.3 ps       11,793 + 12
+clk_core   FF      179.3 / 229.2 / 322.7 ps   119.5 / 178.5 ps       11,793 + 12
+clk_axi    SS      379.1 / 409.0 / 439.6 ps   none                   93
+clk_axi    TT      278.0 / 299.5 / 321.8 ps   none                   93
+clk_axi    FF      218.6 / 235.2 / 252.6 ps   none                   93
 =========  ======  =========================  =====================  ===========
 
 The macro clocks lead their flip-flops on purpose (the specification,
 section 15). The Liberty views carry the earliest and latest sink of each
-clock as their clock tree arcs. The clk_core clocks of the 539 port
-registers lie within 37.2 ps of each other at SS, against the
-specification's 47.1 ps, as run 14's sign-off run measured them.
+clock as their clock tree arcs. The clk_core clocks of the 540 port
+registers lie within 38.0 ps of each other at SS, against the
+specification's 47.1 ps, as run 23's sign-off run measured them.
 
 The port budgets of section 6 count from the mean flip-flop arrival. The
 top must clock the registers at the other end of each port at that time,
@@ -198,22 +193,19 @@ clk_axi must be clk_core divided by two, with its rising edges aligned
 with those of clk_core at the slice's pins. Every transfer between the two
 clocks inside the slice is timed as a synchronous path. A misalignment at
 the pins adds to one side of the crossing paths and takes from the other.
-The following table gives the limits that run 14 leaves, read from the
-crossing paths' slack with the sign-off derates and uncertainty.
+The following table gives the limits that run 23 leaves, as ``make
+integration-figures`` read them from the crossing paths' slack with the
+sign-off derates, uncertainty and parasitics.
 
 ==================================  ========  ========  ===========================
 clk_axi at its pin                  SS        FF        Binding paths
 ==================================  ========  ========  ===========================
-earlier than clk_core, at most      96.8 ps   38.2 ps   hold, clk_axi to clk_core
-later than clk_core, at most        29.7 ps   15.2 ps   hold, clk_core to clk_axi
+earlier than clk_core, at most      103.4 ps  43.1 ps   hold, clk_axi to clk_core
+later than clk_core, at most        33.4 ps   17.4 ps   hold, clk_core to clk_axi
 ==================================  ========  ========  ===========================
 
-The top must therefore deliver the two rising edges within 15 ps of each
-other, the FF limit, at every corner. TT was not measured. The limit for
-a late clk_axi at FF is less than half of run 5's 32.7 ps. The clk_axi
-flip-flops of run 14 are clocked later against the clk_core ones: at FF
-their mean arrival is 22.4 ps later than the clk_core mean (245.1 against
-222.7 ps), where run 5's was 2.4 ps earlier (230.2 against 232.6 ps).
+The top must therefore deliver the two rising edges within 17 ps of each
+other, the FF limit, at every corner. TT was not measured.
 
 5 Resets
 ========
@@ -240,8 +232,11 @@ cycles after the core reset ends.
 
 The Liberty views give the reset pins no arc, because their timing
 inside the slice is not a clocked check. The slice bounds its own wire from
-each pin to the first synchronizer flip-flop to 941 ps, and run 14 reads
-at most 229 ps at SS and 117 ps at FF. In test mode the synchronizers
+each pin to the first synchronizer flip-flop to 941 ps. ``make
+integration-figures`` reads the wire to flip-flops only, because the path
+into the test-mode bypass ends at a gate held constant in func mode. On
+run 23 it reads 243.1 ps at SS and 125.6 ps at FF for rst_core_n, and
+246.9 ps and 127.4 ps for rst_axi_n. In test mode the synchronizers
 are bypassed and each reset pin becomes a synchronous input of its own
 clock (section 7).
 
@@ -267,59 +262,58 @@ the same budgets at the slice's pins. Each adds the late arrival of the
 clock at a reference register inside the slice to its ``-max`` input
 delays and the early arrival to its ``-min`` input delays, and takes them
 from its output delays, so the west and scan outputs get a negative
-``-max`` output delay at SS (-46.4 ps in run 14). The
-following table gives the arrivals of run 14, as ``make handoff`` printed
-them.
+``-max`` output delay at SS (-61.7 ps in run 23). The following table
+gives the arrivals of run 23, as ``make handoff`` printed them.
 
 ======  ======  ====================  ====================
 Mode    Corner  clk_core late/early   clk_axi late/early
 ======  ======  ====================  ====================
-func    SS      421.4 / 361.3 ps      465.3 / 403.2 ps
-func    TT      309.7 / 267.5 ps      339.6 / 295.6 ps
-func    FF      247.4 / 214.2 ps      265.5 / 232.2 ps
-shift   SS      404.9 / 349.0 ps      465.3 / 403.2 ps
-shift   TT      301.7 / 260.1 ps      339.6 / 295.6 ps
-shift   FF      243.7 / 210.8 ps      265.5 / 232.2 ps
+func    SS      436.7 / 374.2 ps      445.0 / 385.4 ps
+func    TT      319.7 / 275.7 ps      325.0 / 282.7 ps
+func    FF      254.5 / 220.8 ps      254.1 / 222.2 ps
+shift   SS      400.8 / 343.2 ps      445.0 / 385.4 ps
+shift   TT      298.5 / 256.6 ps      325.0 / 282.7 ps
+shift   FF      241.0 / 208.3 ps      254.1 / 222.2 ps
 ======  ======  ====================  ====================
 
 The Liberty views give the same ports as windows at the pins, counted from
 the clock edge at the slice's own clock pin, with the slice's OCV and
 without uncertainty. The following table gives the worst port of each
-edge in the views of run 14 in ps, with outputs at 10 fF. The scan ports
+edge in the views of run 23 in ps, with outputs at 10 fF. The scan ports
 lie on the south edge, and ``scan_in[3]`` and ``scan_out[3]`` belong to
 clk_axi.
 
 ============================  =========  =========  =========  =========
 Window at the pin             West       East       South      Scan
 ============================  =========  =========  =========  =========
-input setup, SS               128.0      1.3        96.1       -50.4
-input hold, SS                281.1      295.3      337.8      267.2
-input hold, FF                172.8      176.9      201.6      168.4
-clock-to-output late, SS      857.2      761.6      718.8      605.5
-clock-to-output early, SS     472.1      445.2      512.4      433.7
-clock-to-output early, FF     271.2      261.2      289.6      254.1
+input setup, SS               85.6       -18.7      183.5      -55.3
+input hold, SS                272.0      313.1      314.9      272.3
+input hold, FF                173.0      188.8      188.2      167.5
+clock-to-output late, SS      884.5      802.2      747.5      623.4
+clock-to-output early, SS     469.5      452.0      504.2      450.1
+clock-to-output early, FF     273.1      259.0      284.0      258.8
 ============================  =========  =========  =========  =========
 
-A west input, for example, may change from 281 ps after the clk_core edge
-at the pin at SS and must settle 128 ps before the next one, each widened
+A west input, for example, may change from 272 ps after the clk_core edge
+at the pin at SS and must settle 86 ps before the next one, each widened
 by the top's uncertainty. The specification's budget of 375 ps after the
-mean of 374 ps asks the input to settle 192 ps before the next edge, so
-36 ps are left with 28 ps of uncertainty.
+mean of 387 ps asks the input to settle 179 ps before the next edge, so
+65 ps are left with 28 ps of uncertainty.
 
 7 Scan
 ======
 
 Scan is full, with eight chains stitched after placement. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``, and a chain never mixes the two
-clocks. Run 14's scan shift run shifted all eight without a wrong bit.
-The chains of run 14 are given in the following table.
+clocks. Run 23's scan shift run shifted all eight without a wrong bit.
+The chains of run 23 are given in the following table.
 
 =========================  ========  ==========  ======================
 Chains                     Clock     Flip-flops  Output
 =========================  ========  ==========  ======================
-0, 1, 2, 4, 5, 6           clk_core  1,664 each  not inverted
-7                          clk_core  1,663       inverted
-3                          clk_axi   90          not inverted
+0, 1, 2, 4, 5, 6           clk_core  1,685 each  inverted
+7                          clk_core  1,679       inverted
+3                          clk_axi   91          inverted
 =========================  ========  ==========  ======================
 
 ASAP7 scan flip-flops have only an inverted output, so each stage inverts
@@ -328,8 +322,9 @@ Shift runs at 200 MHz on both clocks, with ``scan_en`` and ``test_mode``
 held high. In test mode the reset pins act as synchronous inputs of their
 own clocks. Every port in shift mode has a budget of 2000 ps for input and
 output delay from the mean flip-flop arrival (the slice's shift
-constraints). Run 14's sign-off run met shift mode with 336.7 ps of setup
-slack at SS and 4.7 ps of hold slack at FF.
+constraints). Run 23's sign-off run met shift mode with 322.2 ps of setup
+slack at SS on the outputs and 1,863.8 ps on the registers, and with
+4.9 ps of hold slack at FF.
 
 The Liberty views hold func mode only. ``scan_in`` and ``scan_out`` have
 arcs there, because the path from ``scan_in`` to the first flip-flop and
@@ -342,9 +337,9 @@ top times shift mode with the budgets above.
 
 Every fifth M6 and M7 track over the slice belongs to the top, counted
 from the first track of the kit's grid at the slice's origin. The slice
-keeps every shape off them, its power vias included, and run 14's rule
+keeps every shape off them, its power vias included, and run 23's rule
 report counts zero shapes on them. The following table gives the tracks
-in outline coordinates, as run 14's abstract check counted them.
+in outline coordinates, as run 23's abstract check counted them.
 
 =====  ==========  =====  ===========  ===========  ===========  =====
 Layer  Direction   Width  First track  Track pitch  Reserved     Count
@@ -359,15 +354,14 @@ the wire and one spacing on each side, across the whole outline. The top
 can route a legal M6 or M7 wire along any of them, and must use no other
 track over the slice.
 
-Since run 7 the clock trunks reach their buffers and clock gates by
-straight via stacks from M6, so no trunk wire runs below M6 (run 14's
-rule report counts none). Each stack's M6 pad lies on a free track. The
-abstract and the reserved tracks are unchanged by this. Run 14's abstract
-is the same file as those of runs 5, 8 and 10 byte for byte, with 2,847
-obstructions. Run 14's abstract check found no obstruction or pin on a
-reserved track, no shape of the GDS on one (0 of 43,276 M6 and 0 of
-21,681 M7 shapes, against 43,887 and 21,751 in run 10) and no shape of
-the GDS outside the abstract.
+The clock trunks reach their buffers and clock gates by straight via
+stacks from M6, so no trunk wire runs below M6 (run 23's rule report
+counts none). Each stack's M6 pad lies on a free track. Run 23's abstract
+has 834 signal pins and 2,847 obstructions, and its SHA-256 sum is the
+one that the run 14 record lists for run 14's abstract, so it is the
+same file. Run 23's abstract check found no obstruction or pin on a
+reserved track, no shape of the GDS on one (0 of 48,434 M6 and 0 of
+23,588 M7 shapes) and no shape of the GDS outside the abstract.
 
 9 Timing model
 ==============
@@ -376,18 +370,18 @@ the GDS outside the abstract.
 ---------
 
 The slice is timed at the top from Liberty views in func mode. The
-following table lists them with their sizes and arcs for run 14
-(release 1.1).
+following table lists them with their sizes and arcs for run 23
+(release 1.2).
 
 =========================  ======  ===================  ============  ============================
 View                       Corner  Clock-to-output      Size          Arcs
 =========================  ======  ===================  ============  ============================
-ccp_slice_ss.lib           SS      late, for setup      507,727 B     247 setup, 247 hold,
+ccp_slice_ss.lib           SS      late, for setup      507,586 B     247 setup, 247 hold,
                                                                       299 clock-to-output,
                                                                       4 clock tree
-ccp_slice_ss_early.lib     SS      early, for hold      507,731 B     as above
-ccp_slice_tt.lib           TT      late                 507,065 B     as above
-ccp_slice_ff.lib           FF      early, for hold      506,425 B     as above
+ccp_slice_ss_early.lib     SS      early, for hold      507,586 B     as above
+ccp_slice_tt.lib           TT      late                 506,916 B     as above
+ccp_slice_ff.lib           FF      early, for hold      506,238 B     as above
 =========================  ======  ===================  ============  ============================
 
 Each view holds one cell, ``ccp_slice``, with 347 inputs and 487 outputs
@@ -427,7 +421,7 @@ arcs, and the script then corrects them as follows.
 
 At SS the late view is read for max and the early view for min in one
 corner (``read_liberty -max`` and ``read_liberty -min``, which was tried in
-sta on the views of run 5 and not again on those of runs 8 and 10). At FF
+sta on the views of run 5 only). At FF
 the FF view serves hold, and setup is not judged there. The TT view
 serves typical estimates.
 
@@ -451,45 +445,43 @@ its clock. The sample holds every one-bit port and four bits of every bus,
 spread along the edge as the database places them.
 
 An arc passes when its slack or arrival is within 5 ps of flat timing.
-The following table gives the results of run 10, which passed at every
+The following table gives the results of run 23, which passed at every
 corner.
 
 ======  =================  ======================  ==========  ===================================
 Corner  Views              Arcs of 86 ports        Worst       At
 ======  =================  ======================  ==========  ===================================
-SS      late and early     216 each                +0.8 ps     eth_cnp_valid, late clock-to-output,
-                                                               rising (-0.7 ps in the early view)
-TT      late               216                     +0.8 ps     eth_cnp_valid, clock-to-output, rising
-FF      early              216                     -0.8 ps     eth_cnp_valid, clock-to-output, rising
+SS      late and early     216 each                +1.1 ps     s_axil_awready, late clock-to-output,
+                                                               rising (-0.9 ps in the early view)
+TT      late               216                     +1.0 ps     s_axil_awready, clock-to-output, rising
+FF      early              216                     -0.9 ps     s_axil_awready, clock-to-output, rising
 ======  =================  ======================  ==========  ===================================
 
-A positive difference is optimistic. Up to run 13 the input checks were
-characterized at zero input slew, while flat timing has the driver's
-slew, so every input's setup read 3 to 5 ps optimistic at SS and its hold
-as much pessimistic (+5.2 ps in run 13, over the tolerance). Since
-15a32ae they are characterized at the driver's slew (section 9.2); on run
-13's database every input arc then lay within 0.44 ps of flat timing at
-SS, and on run 14's within 0.44 ps at every corner. An input driven with
-a slower slew than a BUFx4's is read optimistically by the views.
-Clock-to-output agrees within about 1 ps at 10 fF (at most 0.8 ps in run
-14's reports, at ``eth_cnp_valid``; 1.00 ps in run 10's). The
-input checks are single values, so the top's input slew does not change
-them, and the clock-to-output tables cover loads of 2.88 to 184 fF.
+A positive difference is optimistic. The input checks are characterized
+at the driver's slew (section 9.2), which moves an input's check by up to
+5.61 ps at SS (``s_axil_wdata[23]``), 3.53 ps at TT and 2.44 ps at FF in
+run 23, and every input arc of run 23 lies within 0.42 ps of flat timing
+at every corner. An input driven with a slower slew than a BUFx4's is
+read optimistically by the views. Clock-to-output agrees within about
+1 ps at 10 fF (at most 1.08 ps in run 23's reports, at
+``s_axil_awready``). The input checks are single values, so the top's
+input slew does not change them, and the clock-to-output tables cover
+loads of 2.88 to 184 fF.
 
 ``make timing-model-cases`` runs the check on two bad inputs in
 tests/cases/, and the check must reject both. One scales the late
 clock-to-output of ``eth_verdict_valid`` by 1.05, the other reads the FF
-view in place of the SS view. On run 14 the check rejected both, with
-the scaled arc 36.7 ps off flat timing and 211 of the 216 arcs beyond
-5 ps in the FF view (run 10: 40.9 ps and 211).
+view in place of the SS view. On run 23 the check rejected both, with
+the scaled arc 43.7 ps off flat timing and 213 of the 216 arcs beyond
+5 ps in the FF view.
 
 9.5 What the views leave out
 ----------------------------
 
 The views leave out shift mode (section 7), the reset pins (section 5),
 clock uncertainty, the hold view at TT and a setup view at FF. The 94
-inputs that the slice ignores and its 188 constant outputs have no arc.
-The views carry no limits on input slew or output load.
+inputs that the slice ignores and its 188 constant outputs have no arc in
+run 23's views. The views carry no limits on input slew or output load.
 
 10 Estimates
 ============
@@ -500,50 +492,66 @@ that rest on it are estimates.
 * The earliest clock arc of clk_core in every view, whose sink is a macro
   clock pin. No port arc passes through a macro, since every port is
   registered at the boundary, and each view's header lists the arcs that
-  rest on a macro.
+  rest on a macro (in run 23's views, the clk_core minimum clock tree arc
+  alone).
 * The macros' share of the IR drop and of the power in section 3.2.
 
 11 What was run
 ===============
 
-``make handoff`` ran once in run 14's build folder, a clean checkout of
-15a32ae, after its ``make signoff`` had ended with ``SIGNOFF PASS``. It
-built every view, ran the abstract check and its two bad inputs, wrote
-the timing model and ran its check at SS, TT and FF, and ended with exit
-status 0 after 14 min 44 s. ``make timing-model-cases`` followed and
-rejected both bad inputs. The run 14 record, section 4, gives the lines
-of each. The views of release 1.0 came in the same way from run 10
-("Hand-off views of run 10"). The following table gives the source of
-the figures in each section.
+``make handoff`` ran once in run 23's build folder, a clean checkout of
+69cd092, after its sign-off command had ended with ``SIGNOFF PASS`` and
+while ``make signoff`` ran its own checks. It built every view, ran the
+abstract check and its two bad inputs, wrote the timing model and ran its
+check at SS, TT and FF, and ended with exit status 0 after 22 min 37 s.
+``make timing-model-cases`` followed and rejected both bad inputs. The
+following table gives the source of the figures in each section.
 
 =======  ==============================  ==========================================
 Section  Figures                         Source
 =======  ==============================  ==========================================
-2        outline, pins                   run 14, DEF and abstract
-3.1      power mesh                      run 14, abstract
-3.2      IR drop, power                  run 14, sign-off run
-4.1      insertion delay                 run 14, ``make timing-model``
-4.1      port-register spread            run 14, sign-off run
-4.2      clk_axi alignment limits        run 14, read once in openroad with the
-                                         functional SDC and the sign-off run's
-                                         parasitics at SS and FF
-5        reset wire                      run 14, in the same sessions
-6        arrivals in the hand-off SDCs   run 14, ``make handoff``
-6        windows at the pins             run 14, read from its Liberty views
-7        chains, shift slack             run 14, chain list, scan shift run and
+2        outline, pins                   run 23, DEF and abstract
+3.1      power mesh                      run 23, abstract
+3.2      IR drop, power                  run 23, sign-off run
+4.1      insertion delay                 run 23, ``make timing-model``
+4.1      port-register spread            run 23, sign-off run
+4.2      clk_axi alignment limits        run 23, ``make integration-figures``
+5        reset wire                      run 23, ``make integration-figures``
+6        arrivals in the hand-off SDCs   run 23, ``make handoff``
+6        windows at the pins             run 23, read from its Liberty views
+7        chains, shift slack             run 23, chain list, scan shift run and
                                          sign-off run
-8        tracks, abstract                run 14, abstract check and rule report
-9        views, arcs, check              run 14, ``make timing-model``,
+8        tracks, abstract                run 23, abstract check and rule report
+9        views, arcs, check              run 23, ``make timing-model``,
                                          ``make timing-model-check`` and
                                          ``make timing-model-cases``
 =======  ==============================  ==========================================
 
-``make integration-figures`` repeats the readings of sections 4.2 and 5
-at SS and FF, one corner to an openroad session, from the routed database
-and the sign-off run's SPEF, and ``make integration-figures-cases`` must
-see it fail on a slice whose clk_axi reaches no register. The target came
-after run 14 and has not yet read a signed-off database, so the figures of
-sections 4.2 and 5 are still those read once on run 14. The use of the
-views in sta (section 9.3) was tried on run 5's views only. The views of release 1.1 are handed over signed off (section 1). No
-chip top with eight slices has been timed or analysed for IR drop, so
-every limit above is the slice's side of its budget only.
+``make integration-figures`` read the figures of sections 4.2 and 5 on
+run 23 at SS and FF, one corner to an openroad session, from the routed
+database, the functional SDC and the sign-off run's SPEF, and every
+figure was met. At SS it printed the following lines.
+
+.. code-block:: text
+
+   integration_figures: clk_axi earlier than clk_core by at most   103.4 ps, bound by hold, clk_axi to clk_core, met
+   integration_figures: clk_axi later than   clk_core by at most    33.4 ps, bound by hold, clk_core to clk_axi, met
+   integration_figures: rst_core_n wire   243.1 ps to u_rst_core.u_sync.first_reg/D, bound 941.17 ps, met
+   integration_figures: rst_axi_n  wire   246.9 ps to u_rst_axi.u_sync.first_reg/D, bound 941.17 ps, met
+   integration_figures: PASS, every figure read at ss
+
+At FF it printed the following lines.
+
+.. code-block:: text
+
+   integration_figures: clk_axi earlier than clk_core by at most    43.1 ps, bound by hold, clk_axi to clk_core, met
+   integration_figures: clk_axi later than   clk_core by at most    17.4 ps, bound by hold, clk_core to clk_axi, met
+   integration_figures: rst_core_n wire   125.6 ps to u_rst_core.u_sync.first_reg/D, bound 941.17 ps, met
+   integration_figures: rst_axi_n  wire   127.4 ps to u_rst_axi.u_sync.first_reg/D, bound 941.17 ps, met
+   integration_figures: PASS, every figure read at ff
+
+``make integration-figures-cases`` then ran it on a slice whose clk_axi
+port is cut from its tree, and the case was rejected (``no register on
+clk_axi``). The use of the views in sta (section 9.3) was tried on run
+5's views only. No chip top with eight slices has been timed or analysed
+for IR drop, so every limit above is the slice's side of its budget only.
