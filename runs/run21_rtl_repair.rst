@@ -123,13 +123,14 @@ written; a stop ends it.
 4 What is not shown
 ===================
 
-* No run of the repaired RTL has been routed in detail, through the
-  routed ECO, the GDS, sign-off or hand-off, and no gate-level run, scan
-  shift, four-state run or RTL comparison has run on its netlists.
+* Neither run was routed in detail. Run 23, a clean checkout of
+  69cd092, took the repaired RTL through the routed ECO, sign-off and
+  hand-off ("Run 23: release 1.2, a clean checkout of 69cd092, SIGNOFF
+  PASS").
 * Run 21's worst class after the reset path, bank 1's rate clamp into
   the write-buffer slots (-43.4 ps), follows placement: run 22's setup
   repair on global routes left its six endpoints under -6.6 ps on the
-  same class in bank 0. Whether the routed ECO mends that is not shown.
+  same class in bank 0. Run 23's routed ECO met every endpoint by 2 ps.
 * Why the placement repair builds a chain of five buffers, some of them
   BUFx2 driving 29 to 36 loads, on one select of a bank's op queue, and
   why placement parasitics read setup +15.2 ps where global routes read

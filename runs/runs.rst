@@ -38,6 +38,7 @@ run17   46b3274   GDS, sign-off       +2.0      0          +8.0  0         0    
 run18   46b3274   routed ECO          -7.2      -73.9      +18   0         0    --         stage_stops.rst
 run21   01589e4   global route        -57.7     -2,680.2   +19   0         --   --         run21_rtl_repair.rst
 run22   2f23220   global route        -6.3      -10.2      +18   0         --   --         run21_rtl_repair.rst
+run23   69cd092   GDS, sign-off       +2.0      0          +4.9  0         0    28,413     run23_release.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -120,8 +121,14 @@ from a clean checkout of 82cdbb8, which gives the core reset a register
 of its own (the record of runs 21 and 22). Its global-route stage
 stopped on GRT-0228 at the first move of its setup repair; 2f23220 leaves
 buffer removal out of that repair, and the folder went on at 2f23220 from
-that stage. Its figures are those of global route. It was in the route
-stage when this table was written, and a stop ends it.
+that stage. Its figures are those of global route. It was ended by a
+stop in its route stage. Run 23 is release 1.2: ``make gds``, ``make
+signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` from a clean
+checkout of 69cd092, which carries the repaired RTL and 2f23220. It
+repeats run 22 through global route, and every sign-off check passes
+(``SIGNOFF PASS``), and so do the project's checks and the hand-off
+checks. Its area is the sign-off run's cell area (11,559 um2) and the
+macros (16,854 um2).
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the
