@@ -223,7 +223,7 @@ The following table lists every finding.
        read and a write each.
      - minor
      - The interface specification states about 0.44 a cycle.
-     - test=rates (461 per kcycle)
+     - test=rates (463 per kcycle in run 23)
    * - DW-5
      - A write buffer rule that counts every op in S2 to S4, rather than
        the ops that read a new row, stalls a hot flow at every sweep of its

@@ -18,9 +18,10 @@ behind the figures is in the specification.
 Release 1.2 is commit 69cd092, and it is signed off: in run 23, ``make
 signoff`` and then ``make handoff`` from a clean checkout of that commit,
 the sign-off command ends ``SIGNOFF PASS`` with 28 checks passed, and
-every project check and every hand-off check passes. The views handed
-over are the ones that run 23's ``make handoff`` built from its routed and
-filled database and the parasitics that its sign-off run extracted.
+every project check and every hand-off check passes (the run 23
+record). The views handed over are the ones that run 23's ``make
+handoff`` built from its routed and filled database and the parasitics
+that its sign-off run extracted.
 Release 1.1 (commit 15a32ae, run 14) is superseded.
 
 The figures of sections 2 to 11 are run 23's, and each names its run.

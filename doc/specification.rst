@@ -16,11 +16,11 @@ places eight of them. The slice is hardened flat as one level on ASAP7 at
 estimate was about 50,000 placed instances; the plan derived from the
 synthesis counts is about 82,500 (section 13).
 
-Release 1.1 of the slice is commit 15a32ae, built and checked by ``make
-signoff`` and ``make handoff`` from a clean checkout in run 14 (the run
-14 record). Its sign-off run ends ``SIGNOFF PASS``, every project check
-and every hand-off check passes, and release 1.1 is signed off. Release
-1.0 (37d5ec2, run 10) passed every check but rtl and was not signed off.
+Release 1.2 of the slice is commit 69cd092, built and checked by ``make
+gds``, ``make signoff`` and ``make handoff`` from a clean checkout in run
+23 (the run 23 record). Its sign-off run ends ``SIGNOFF PASS``, every
+project check and every hand-off check passes, and release 1.2 is signed
+off.
 
 Three paths share one store of 2,048 flows:
 
@@ -750,9 +750,9 @@ The planned size of the slice is about 62,000 synthesized cells and about
 82,500 placed instances with taps, or about 76,200 without them. The
 design is neither padded nor cut to meet the first estimate.
 
-Release 1.1 (run 14) places 82,793 instances with taps, fill left out, of
-which 11,002 are hold buffers and 2,812 clock buffers and inverters
-(release 1.0, run 10: 82,317, 10,734 and 2,918).
+Release 1.2 (run 23) places 84,633 instances with taps, fill left out, of
+which 11,418 are hold buffers and 3,471 clock buffers and inverters, from
+62,693 synthesized cells.
 
 14 Floorplan
 ============

@@ -40,6 +40,17 @@ passed`` with exit status 0, 4,256 s after its second start. ``make
 handoff`` (1,357 s) and ``make timing-model-cases`` ran beside those
 checks and ended with exit status 0. This run is release 1.2.
 
+signoff/pending, which lists the test-mode miss of the register port
+under the project's own key ``register_port_test_mode``, came after
+69cd092. With that file added to the checkout, the sign-off command ran
+again on the same build folder into a folder of its own, with 12
+threads, and ended::
+
+    SIGNOFF PASS ccp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared 18 figures with runs/signoff.csv, which the
+first run had written, and passed.
+
 The following table gives each stage's wall time in seconds
 (logs/stage_times.txt). Synthesis and the GDS merge are not timed there;
 ``make gds`` took 3 h 2 min in all.
