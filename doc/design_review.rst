@@ -255,7 +255,8 @@ The following table lists every finding.
        seen the pin low, and the register port holds its readies low while
        it samples the synchronized pin high, so it accepts no access at any
        clk_axi edge after the core reset begins (specification, section
-       2.2).
+       2.2), in functional mode; in test mode one clk_axi edge remains
+       (interface specification, section 6.4).
      - test=reset_traffic, test=reset_min
    * - DW-9
      - The bank's S1 flow compares feed the macro address, enable and
@@ -507,8 +508,8 @@ The following table lists every finding.
        72 buffers, hold +3.1 ps at FF after one round); the three ECO bad
        inputs in tests/cases/ run again there; on the slice, run 17 put
        one buffer on that hop and routed it with 0 violations ("Stages
-       that stop on what they leave", section 8); not yet shown to
-       sign-off
+       that stop on what they leave", section 8);
+       shown to sign-off in run 23
    * - DW-31
      - The ECO's route session stopped with DRT-1231 on scan-enable pins
        of nets that no edit had touched, first
@@ -550,7 +551,7 @@ The following table lists every finding.
      - the check on run 17's tree (stopped on the seven pins), on the
        new tree (worst 57.7 ps, passed) and with
        tests/cases/clocks_slow_clock_pin.tcl (stopped), "Stages that
-       stop on what they leave", section 9; not yet shown to sign-off
+       stop on what they leave", section 9; shown to sign-off in run 23
    * - DW-34
      - The CNP generator took a BECN only while its request queue of four
        held at most one request, to keep room for a TABLE op and a scrub,
@@ -561,8 +562,8 @@ The following table lists every finding.
        credit, a TABLE op and a scrub, and a BECN is dropped only without
        a credit (specification, section 10).
      - test=cnp, bursts of four BECNs at every phase of the scrub and
-       beside sender TABLE ops (test plan, section 2); not yet shown to
-       sign-off
+       beside sender TABLE ops (test plan, section 2);
+       shown to sign-off in run 23
    * - DW-35
      - The scrub marked only valid sender entries expired, so the CNP time
        of an entry kept invalid could wrap unmarked, and a BECN after the
@@ -571,8 +572,8 @@ The following table lists every finding.
      - The scrub marks an entry expired once CNP_INTERVAL has passed since
        its last CNP, valid or not (specification, section 5.2).
      - test=cnp, an invalid entry read expired after the scrub; the
-       optional run cnp_wrap lets the time wrap in full; not yet shown
-       to sign-off
+       optional run cnp_wrap lets the time wrap in full; shown to sign-off
+       in run 23
    * - DW-36
      - With XON_THRESHOLD above BUCKET_SIZE a deferred flow was never
        released in full, since the tokens stop at the bucket, and its
@@ -580,8 +581,8 @@ The following table lists every finding.
      - serious
      - The full release comes when the refilled tokens reach the lower of
        XON_THRESHOLD and BUCKET_SIZE (specification, section 6.1).
-     - test=dcqcn, XON_THRESHOLD 10,001 over a bucket of 10,000; not yet
-       shown to sign-off
+     - test=dcqcn, XON_THRESHOLD 10,001 over a bucket of 10,000;
+       shown to sign-off in run 23
    * - DW-37
      - Holding the core reset back two edges behind a gate after the
        synchronizer made the synchronizer's second stage a port register,
@@ -591,4 +592,4 @@ The following table lists every finding.
      - The core reset comes from a register of its own, and the reset
        ends one edge later, at the third edge at which the pin is seen
        high (specification, section 2.2).
-     - run 22 (the record of runs 21 and 22); not yet shown to sign-off
+     - run 22 (the record of runs 21 and 22); shown to sign-off in run 23

@@ -137,7 +137,9 @@ runs outside CI. It fails while any check fails. The sign-off command
 exits with status 0 on `SIGNOFF OPEN`, where every remaining failure
 stands in a pending list (signoff/pending), so a passing `make signoff`
 does not mean that the block is signed off: only the command's `SIGNOFF
-PASS` line does. There is no pending list.
+PASS` line does. signoff/pending holds one row of the project's own,
+the register port's test-mode miss, which no check of the sign-off
+command judges.
 `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The
 design is one level, so no flat timing across a hierarchy is needed.
 
