@@ -101,6 +101,10 @@ eco_report "extracted"
 set misses [eco_misses]
 set slew   [eco_slew_violators]
 puts "eco: round $round, [llength $misses] endpoints under their margins, [llength $slew] pins over the slew limit"
+# The round's input as extracted, which a round without edits leaves as
+# it is (see the edit list below).
+set extracted_misses $misses
+set extracted_slew   $slew
 
 # ----------------------------------------------------------------------------
 # Margin stop
@@ -542,8 +546,15 @@ foreach net [$block getNets] {
 close $handle
 puts [format "eco: round %d edits, %d masters changed, %d cells inserted, %d removed, %d nets with new pins" \
   $round [dict get $counts master] [dict get $counts insert] [dict get $counts remove] [dict get $counts net]]
+# A round without edits leaves its input as it was, so the stop names what
+# the extraction of that input read. This session's timing no longer is
+# the extraction's there: a hold buffer taken back and the resizer's
+# trials that it undid leave their nets without the extracted parasitics.
 if {[dict get $counts master] + [dict get $counts insert] + [dict get $counts remove] == 0} {
   file delete $edits_file
-  eco_stop [eco_misses] [eco_slew_violators] "in round $round, which found no edit"
+  set session_misses [eco_misses]
+  set session_slew   [eco_slew_violators]
+  puts "eco: round $round, this session's timing after its trials reads [llength $session_misses] endpoints under their margins and [llength $session_slew] pins over the slew limit"
+  eco_stop $extracted_misses $extracted_slew "on the extraction in round $round, which found no edit"
 }
 file delete $spef
