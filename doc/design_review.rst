@@ -593,3 +593,15 @@ The following table lists every finding.
        ends one edge later, at the third edge at which the pin is seen
        high (specification, section 2.2).
      - run 22 (the record of runs 21 and 22); shown to sign-off in run 23
+   * - DW-38
+     - The routed ECO's stop in a round that found no edit measured
+       again after the round's undone trials, whose nets had lost the
+       extraction's parasitics, and stopped a clean checkout at 6 threads
+       with "0 endpoints under their margins and 0 pins over the slew
+       limit in round 2, which found no edit", naming nothing.
+     - serious
+     - Such a round leaves its input as it was, and its stop lists the
+       endpoints and pins that the extraction of that input read, each
+       with its slack; the margins and the stop are unchanged.
+     - the flow's gcd example ("Run 24: a clean checkout at the default
+       thread count", section 3); not yet shown on the slice

@@ -39,6 +39,7 @@ run18   46b3274   routed ECO          -7.2      -73.9      +18   0         0    
 run21   01589e4   global route        -57.7     -2,680.2   +19   0         --   --         run21_rtl_repair.rst
 run22   2f23220   global route        -6.3      -10.2      +18   0         --   --         run21_rtl_repair.rst
 run23   69cd092   GDS, sign-off       +2.0      0          +4.9  0         0    28,413     run23_release.rst
+run24   96dc295   global route        -5.8      -5.8       +18   0         --   --         run24_six_threads.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -129,6 +130,12 @@ repeats run 22 through global route, and every sign-off check passes
 (``SIGNOFF PASS``), and so do the project's checks and the hand-off
 checks. Its area is the sign-off run's cell area (11,559 um2) and the
 macros (16,854 um2).
+
+Run 24 is ``make gds`` from a clean checkout of 96dc295 at the
+Makefile's default of 6 threads, moved to 424975e before its routed ECO.
+It repeats run 23's stage lines through the repair after the tree, and
+its global route's repair read -5.8 ps where run 23's read -6.3 ps, so
+its layout is another. Its figures are those of global route.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

@@ -17,15 +17,30 @@ table at the west end, the banks' logic below their macros and E2I along
 the south band.
 
 **Status: release 1.2, commit 69cd092, is signed off. Run 23 built it
-from a clean checkout with an empty HOME: `make signoff
-SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS ccp_slice: 28 passed` and
-every project check passed, and `make handoff` passed its checks.**
+from a clean checkout with an empty HOME at 14 threads: `make signoff
+SIGNOFF_FLAGS=--record THREADS=14` ended `SIGNOFF PASS ccp_slice: 28
+passed` and every project check passed, and `make handoff` passed its
+checks. At the Makefile's default of 6 threads a clean checkout builds
+another layout, and no sign-off of it has run (open items below).**
 
-The commits on main after 69cd092 change no input of any stage. They add
-run 23's record and figures, the documents, the `make
-integration-figures` target and signoff/pending, which lists the
-test-mode miss of the register port (open items below) under a key of
-the project's own. With that list added to run 23's checkout, the
+The layout follows the thread count: run 24, a clean checkout at 6
+threads, repeated run 23's stage lines through the repair after the
+tree and read setup -5.8 ps on global routes where run 23 read -6.3 ps.
+`make signoff` from a clean checkout of 96dc295 at 6 threads stopped in
+round 2 of the routed ECO with "0 endpoints under their margins and 0
+pins over the slew limit in round 2, which found no edit", and ran no
+sign-off. That stop measured the session's timing after the round's
+undone trials, whose nets no longer carried the extraction; since
+424975e it lists what the round's extraction read, endpoint by
+endpoint ("Run 24: a clean checkout at the default thread count").
+
+The commits on main after 69cd092 change one input of a stage, the
+routed ECO's stop in a round that finds no edit (424975e). Run 23's
+ECO ended in round 1 on an extraction within every margin and did not
+reach that stop. The other commits add run 23's and run 24's records
+and figures, the documents, the `make integration-figures` target and
+signoff/pending, which lists the test-mode miss of the register port
+(open items below) under a key of the project's own. With that list added to run 23's checkout, the
 sign-off command run again on run 23's build ended `SIGNOFF PASS
 ccp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults`, its record check comparing the figures with runs/signoff.csv.
@@ -95,7 +110,7 @@ and `make handoff`.
 | Scan shift, eight chains | every chain shifts | 8 of 8 (clk_core chains of 1,685 flip-flops six times and 1,679 once, one clk_axi chain of 91) | `make scan-shift` |
 | Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown in 721 samples | `make four-state` |
 | Timing model against flat timing | within 5 ps | within 1.1 ps at SS, TT and FF | `make handoff` |
-| `make signoff` from a clean checkout | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, exit status 0, 1 h 11 min after `make gds` (3 h 2 min); `make handoff` exit status 0, 22 min 37 s | run 23 |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` | at 14 threads: `SIGNOFF PASS`, 28 checks passed, exit status 0, 1 h 11 min after `make gds` (3 h 2 min); `make handoff` exit status 0, 22 min 37 s. At the default 6 threads: not shown (open items) | run 23; run 24 |
 
 BANKS is 2, chosen from the trial synthesis counts in "Sizing run: BANKS".
 
@@ -220,6 +235,16 @@ hierarchy is needed.
 
 Open:
 
+- `make signoff` from a clean checkout at the default of 6 threads is
+  not shown to end with a sign-off, so a clean checkout signs off only
+  at the 14 threads of run 23. Run 24 (96dc295, moved to 424975e before
+  its routed ECO) is that build; its record gives the stages that it
+  finished. No run has yet reached the round of the routed ECO that
+  stopped at 96dc295, so the endpoints that the extraction read there,
+  and whether the ECO can mend them within its margins of 2 ps of setup
+  at SS and 3 ps of hold at FF, are not known. Should it not, the stage
+  still stops there, naming each endpoint with its slack, and no
+  sign-off runs.
 - In test mode the register port can still accept an access at the
   first clk_axi edge after a core reset begins (one clk_axi edge), and
   answers it SLVERR, because the synchronizers are bypassed and the core
