@@ -26,8 +26,8 @@ another layout, and no sign-off of it has run (open items below).**
 The layout follows the thread count: run 24, a clean checkout at 6
 threads, repeated run 23's stage lines through the repair after the
 tree and read setup -5.8 ps on global routes where run 23 read -6.3 ps.
-`make signoff` from a clean checkout of 96dc295 at 6 threads stopped in
-round 2 of the routed ECO with "0 endpoints under their margins and 0
+`make signoff` from a clean checkout of 96dc295 at 6 threads stopped on
+two other machines in round 2 of the routed ECO with "0 endpoints under their margins and 0
 pins over the slew limit in round 2, which found no edit", and ran no
 sign-off. That stop measured the session's timing after the round's
 undone trials, whose nets no longer carried the extraction; since
