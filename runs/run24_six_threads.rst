@@ -54,6 +54,27 @@ Stage              Seconds  Stage              Seconds
 3_4_dplace         59
 =================  =======  =================  =======
 
+The route stage took 13,877 s and ended with 0 violations after
+detailed route; the router's check ran in 96 tiles (2,191 s, peak 7,619
+MB) and found 971 markers, all at a window edge. The routed ECO's first
+round then read, with the script of 424975e:
+
+.. code-block:: text
+
+   eco: round 0, extracted, setup WNS -36.1 ps, TNS -539.9 ps at SS, hold WNS 5.4 ps at FF, 14.7 ps at SS, 0 pins over the slew limit
+   eco: round 0, after the swaps, setup WNS -16.3 ps, TNS -34.9 ps at SS, hold WNS 5.4 ps at FF, 14.7 ps at SS, 0 pins over the slew limit
+   eco: round 0, after repair, placement estimate for changed nets, setup WNS 2.7 ps, TNS 0.0 ps at SS, hold WNS 5.4 ps at FF, 14.7 ps at SS, 0 pins over the slew limit
+   eco: round 0 edits, 284 masters changed, 0 cells inserted, 0 removed, 6 nets with new pins
+
+Three setup passes swapped 284 cells faster and left -16.3 ps on the
+extraction. The resizer's setup repair then inserted no cell and
+changed the pins of 6 nets, and the session read +2.7 ps after it, on
+timing whose changed and tried nets carry placement estimates (section
+3). The rounds after this one had not run when this record was written,
+so whether their extractions confirm that gain is not known. The
+session's reading after the resizer is the same kind of reading that
+the stop of 96dc295 trusted.
+
 3 The routed ECO's stop in a round without edits
 ================================================
 
