@@ -252,6 +252,124 @@ for {set pass 0} {$pass < 10 && [sta::worst_slack -corner ss -max] < $eco_setup_
 }
 puts "eco: $swapped cells swapped to a faster threshold voltage for setup"
 
+# Setup: what the swaps leave goes to other drive strengths of the same
+# function and flavour, on the cells that drive each failing path at SS.
+# A resized cell keeps its nets' extracted parasitics, whose pins move
+# only within its new outline, so each trial is timed on this session's
+# extraction. Each cell tries the kit's sizes of at least its width, four
+# at most, and takes the one that gives its path's endpoint the most
+# setup slack at SS, if that gains 0.1 ps or more, the worst setup slack
+# and total negative slack at SS do not fall, and the worst hold slack
+# stays at or over the lesser of the hold margin and its value before.
+# The next round's extraction judges each resize on its new wires.
+set eco_sizes {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.+)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavour]} {
+      dict lappend eco_sizes ${base}_$flavour $master
+    }
+  }
+}
+proc eco_signal_mterms {master} {
+  set names {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend names [$mterm getName]
+    }
+  }
+  lsort $names
+}
+proc eco_larger_masters {master} {
+  if {![regexp {^(.+)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavour]} {
+    return {}
+  }
+  set pins [eco_signal_mterms $master]
+  set larger {}
+  foreach other [dict get $::eco_sizes ${base}_$flavour] {
+    if {$other ne $master && [$other getWidth] >= [$master getWidth] && [eco_signal_mterms $other] eq $pins} {
+      lappend larger [list [$other getWidth] [$other getName] $other]
+    }
+  }
+  lmap entry [lrange [lsort -integer -index 0 [lsort -index 1 $larger]] 0 3] {lindex $entry 2}
+}
+proc eco_endpoint_setup {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -corner ss -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  expr {1e12 * [[lindex $paths 0] slack]}
+}
+set resized 0
+set sized {}
+for {set pass 0} {$pass < 5 && [sta::worst_slack -corner ss -max] < $eco_setup_margin} {incr pass} {
+  # The paths are read in full before any resize, since a resize updates
+  # the timing graph.
+  set plan {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [$inst getName]
+      if {[dict exists $sized $name] || [[$inst getMaster] isSequential] || [eco_drives_clock $inst]} {
+        continue
+      }
+      dict set sized $name 1
+      lappend drivers $name
+    }
+    if {[llength $drivers] > 0} {
+      lappend plan [get_full_name [$path pin]] $drivers
+    }
+  }
+  set kept 0
+  foreach {endpoint drivers} $plan {
+    set pin [sta::find_pin $endpoint]
+    foreach name $drivers {
+      set inst   [$block findInst $name]
+      set master [$inst getMaster]
+      set larger [eco_larger_masters $master]
+      if {[llength $larger] == 0} {
+        continue
+      }
+      set wns_was   [sta::worst_slack -corner ss -max]
+      set tns_was   [sta::total_negative_slack -corner ss -max]
+      set hold_was  [sta::worst_slack -min]
+      set best       $master
+      set best_slack [expr {[eco_endpoint_setup $pin] + 0.1}]
+      foreach other $larger {
+        $inst swapMaster $other
+        set slack [eco_endpoint_setup $pin]
+        if {$slack >= $best_slack} {
+          set best       $other
+          set best_slack $slack
+        }
+      }
+      $inst swapMaster $best
+      if {$best eq $master} {
+        continue
+      }
+      if {[sta::worst_slack -corner ss -max] < min($wns_was, $eco_setup_margin) - 0.01
+          || [sta::total_negative_slack -corner ss -max] < $tns_was - 0.01
+          || [sta::worst_slack -min] < min($eco_hold_margin, $hold_was)} {
+        $inst swapMaster $master
+        continue
+      }
+      incr kept
+    }
+  }
+  incr resized $kept
+  puts [format "eco: setup size pass %d, %d failing endpoints, %d cells resized, setup WNS %.1f ps" \
+    $pass [expr {[llength $plan] / 2}] $kept [sta::worst_slack -corner ss -max]]
+  if {$kept == 0} {
+    break
+  }
+}
+puts "eco: $resized cells resized for setup"
+
 # Hold: the cells of each path under the margin at FF, the launching
 # register included, move one flavour slower. A swap is kept only if setup
 # stays at or above the lesser of 1 ps and its value before, and the worst
@@ -345,12 +463,12 @@ eco_report "after the swaps"
 # ----------------------------------------------------------------------------
 # Repair with new and resized cells
 # ----------------------------------------------------------------------------
-# What the swaps leave gets new cells. The resizer stops with signal 11 in
-# the global router's pin-grid lookup on a routed database, so this
-# session's copy loses every wire and guide first. The placement estimate
-# then serves the nets that the repairs make or change, and the extracted
-# parasitics are read again over it for every other net, which must give
-# the timing of the extraction.
+# Hold misses and slew that the swaps leave get new cells. The resizer
+# stops with signal 11 in the global router's pin-grid lookup on a routed
+# database, so this session's copy loses every wire and guide first. The
+# placement estimate then serves the nets that the repairs make or change,
+# and the extracted parasitics are read again over it for every other
+# net, which must give the timing of the extraction.
 #
 # Hold misses are read on the extraction before any repair command runs.
 # The resizer's repairs estimate every net from placement again, over the
@@ -358,13 +476,16 @@ eco_report "after the swaps"
 # scan hop into u_verdict_merge.g_rob[21].flow[5]_reg/SI at -1.9 ps at its
 # start and at +8.0 ps at its end without any edit, and made none. Hold is
 # therefore mended here by a delay cell in front of each endpoint, chosen
-# on this session's timing of that endpoint alone, and only setup and
-# slew go to the resizer. The next round's extraction judges every edit.
+# on this session's timing of that endpoint alone, and only slew goes to
+# the resizer. Setup does not: the placement estimate reads the nets that
+# its repair changes faster than their routes, and in run 24 its repair
+# after the swaps of round 0 read +2.7 ps of setup at SS, with 6 nets
+# given new pins, where the extraction of round 1 read -23.2 ps against
+# -16.3 ps before it. The next round's extraction judges every edit.
 set misses [eco_misses]
 set slew   [eco_slew_violators]
 set hold_left  [lsearch -all -inline -index 0 $misses hold]
-set setup_left [lsearch -all -inline -index 0 $misses setup]
-if {[llength $misses] > 0 || [llength $slew] > 0} {
+if {[llength $hold_left] > 0 || [llength $slew] > 0} {
   set before [eco_slacks]
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -497,9 +618,6 @@ if {[llength $misses] > 0 || [llength $slew] > 0} {
         -net_name eco_slew_${round}_ -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       puts "eco: one buffer in front of [llength $pins] loads of $net_name over the slew limit"
     }
-  }
-  if {[llength $setup_left] > 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50
   }
   eco_report "after repair, placement estimate for changed nets"
 }
