@@ -12,6 +12,9 @@ SHELL       := bash
 # ----------------------------------------------------------------------------
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 6
+# The GDS merge and the hand-off checks run Python scripts that import
+# the klayout module; the machine's python3 has it.
+PYTHON_EXE ?= python3
 
 # BANKS stays empty for the RTL's default. A sizing run (make BANKS=8 synth)
 # builds in a folder of its own.
@@ -22,7 +25,7 @@ NETLIST := $(BUILD)/synth.v
 SDC     := flow/constraints/ccp_slice_func.sdc
 SIGNOFF := signoff/ccp_slice.toml
 
-export FLOW_HOME THREADS BANKS BUILD NETLIST SDC
+export FLOW_HOME THREADS BANKS BUILD NETLIST SDC PYTHON_EXE
 
 # ----------------------------------------------------------------------------
 # Input fingerprints
