@@ -502,8 +502,9 @@ The following table lists every finding.
      - serious
      - Each endpoint left under the hold margin after the swaps gets a
        hold buffer of the stage's own in front of its pin, chosen on the
-       extraction's timing of that endpoint; the resizer keeps setup and
-       slew, and the next round's extraction judges every edit.
+       extraction's timing of that endpoint; the resizer keeps slew
+       (setup: row DW-39), and the next round's extraction judges
+       every edit.
      - trial block ("Routed ECO: cause of the router runaway", section 6:
        72 buffers, hold +3.1 ps at FF after one round); the three ECO bad
        inputs in tests/cases/ run again there; on the slice, run 17 put
@@ -604,4 +605,21 @@ The following table lists every finding.
        endpoints and pins that the extraction of that input read, each
        with its slack; the margins and the stop are unchanged.
      - the flow's gcd example ("Run 24: a clean checkout at the default
-       thread count", section 3); not yet shown on the slice
+       thread count", section 4); on the slice, the bad input
+       eco_hold_against_setup.tcl on run 24's database, named with its
+       hold of -1004.1 ps (same record, section 4)
+   * - DW-39
+     - The routed ECO gave the setup misses that its swaps left to the
+       resizer, which times the nets that it changes on placement
+       estimates. In run 24 it read +2.7 ps of setup at SS after
+       changing the pins of 6 nets, and the next round's extraction read
+       -23.2 ps, against -16.3 ps before it.
+     - serious
+     - Setup misses left after the swaps go to other drive strengths of
+       the same function and flavour, each trial timed on the round's
+       extraction; the resizer keeps slew repair only.
+     - run 24 ("Run 24: a clean checkout at the default thread count",
+       section 3: setup +2.7 ps at SS and hold +5.4 ps at FF on round
+       1's extraction); its sign-off read +2.698 ps of setup at SS
+       (``SIGNOFF PASS``, a build across three commits, same record);
+       not yet shown from a clean checkout

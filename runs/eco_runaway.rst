@@ -81,8 +81,11 @@ no wire. What they leave is mended on a copy whose wires and guides are
 removed and whose timing must equal the extraction's: a hold buffer in
 front of each endpoint still under the hold margin (section 6; up to
 8c70383 this was ``repair_timing -hold``), then design repair (with
-scan_en and test_mode free), a buffer in front of the loads that stay
-over the slew limit, and setup repair. The edits are written as a list. The edit session applies them to a fresh
+scan_en and test_mode free) and a buffer in front of the loads that stay
+over the slew limit. Setup misses that the swaps leave go to other drive
+strengths of the same cells, each trial timed on the extraction before
+the wires are removed (c18d199; before it, to the resizer's setup
+repair after the hold buffers). The edits are written as a list. The edit session applies them to a fresh
 copy of the input with every other cell locked through legalization,
 removes the wiring of the nets whose pins changed or moved, and gives
 those nets guides by an incremental global route. The route session
@@ -194,7 +197,8 @@ that leaves the endpoint 1 ps over the margin at FF while its setup at
 SS stays at or over the setup margin, or the largest that setup allows.
 Where setup allows none, the buffer is taken back in the database and
 the endpoint stays, so that the round that finds no edit names it. The
-resizer keeps design repair and setup repair. The next round's
+resizer kept design repair and setup repair; since c18d199 it keeps
+design repair alone. The next round's
 extraction judges every edit.
 
 On the trial database of section 5, at 2 threads, the present stage
