@@ -39,7 +39,8 @@ run18   46b3274   routed ECO          -7.2      -73.9      +18   0         0    
 run21   01589e4   global route        -57.7     -2,680.2   +19   0         --   --         run21_rtl_repair.rst
 run22   2f23220   global route        -6.3      -10.2      +18   0         --   --         run21_rtl_repair.rst
 run23   69cd092   GDS, sign-off       +2.0      0          +4.9  0         0    28,413     run23_release.rst
-run24   96dc295   global route        -5.8      -5.8       +18   0         --   --         run24_six_threads.rst
+run24   d4bd36b   GDS, sign-off       +2.7      0          +5.6  0         0    28,415     run24_six_threads.rst
+run25   d4bd36b   global route        -6.3      -10.2      +18   0         --   --         run25_clean_head.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -132,10 +133,24 @@ checks. Its area is the sign-off run's cell area (11,559 um2) and the
 macros (16,854 um2).
 
 Run 24 is ``make gds`` from a clean checkout of 96dc295 at the
-Makefile's default of 6 threads, moved to 424975e before its routed ECO.
-It repeats run 23's stage lines through the repair after the tree, and
-its global route's repair read -5.8 ps where run 23's read -6.3 ps, so
-its layout is another. Its figures are those of global route.
+Makefile's default of 6 threads through detailed route, and ``make
+signoff`` in the same folder at c18d199 from the routed ECO on and at
+d4bd36b from the GDS merge on; the commits between change only the
+routed ECO's analysis script, the Makefile's default of PYTHON_EXE and
+documents. It repeats run 23's stage lines through the repair after the
+tree, and its global route's repair read -5.8 ps where run 23's read
+-6.3 ps, so its layout is another. Its routed ECO ended on round 1's
+extraction within its margins, and the sign-off command ended ``SIGNOFF
+PASS``. A stop of the machine's runs ended it in the project's scripts
+after the sign-off, so it has no exit status of ``make signoff``. Its
+area is the sign-off run's cell area (11,561 um2) and the macros (16,854
+um2).
+
+Run 25 is ``make signoff`` from a clean checkout of d4bd36b at the
+default of 6 threads. Its stage lines repeat runs 23 and 24 through the
+repair after the tree, and its global route's repair read run 23's -6.3
+ps, not run 24's -5.8 ps. Its figures are those of global route; it was
+in its route stage when its record was last written.
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

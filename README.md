@@ -16,34 +16,49 @@ the macro row along the north edge as six face-to-face pairs, the sender
 table at the west end, the banks' logic below their macros and E2I along
 the south band.
 
-**Status: release 1.2, commit 69cd092, is signed off. Run 23 built it
-from a clean checkout with an empty HOME at 14 threads: `make signoff
+**Status: release 1.2, commit 69cd092, is signed off at 14 threads. Run
+23 built it from a clean checkout with an empty HOME: `make signoff
 SIGNOFF_FLAGS=--record THREADS=14` ended `SIGNOFF PASS ccp_slice: 28
-passed` and every project check passed, and `make handoff` passed its
-checks. At the Makefile's default of 6 threads a clean checkout builds
-another layout, and no sign-off of it has run (open items below).**
+passed`, every project check passed, and `make handoff` passed its
+checks. That is the last finished, signed-off layout. The head of main
+at the Makefile's default of 6 threads is not signed off: no `make
+signoff` from a clean checkout of it has finished (signoff/pending, key
+`make_signoff_default_threads`). Run 25, a clean checkout of d4bd36b at
+6 threads, had finished global route when this was written (setup -6.3 ps at SS, TNS -10.2 ps, hold +17.6 ps on global routes) and was in detailed route. Run 24, also at 6 threads, built another
+layout through detailed route at 96dc295 and went on in the same folder
+at c18d199 and d4bd36b, whose changes lie in no input of the earlier
+stages; its sign-off ended `SIGNOFF PASS ccp_slice: 29 passed`, with
+setup +2.698 ps at SS and hold +5.616 ps at FF, and a stop of the
+machine's runs ended it in the project's scripts, before make's exit status.**
 
-The layout follows the thread count: run 24, a clean checkout at 6
-threads, repeated run 23's stage lines through the repair after the
-tree and read setup -5.8 ps on global routes where run 23 read -6.3 ps.
-`make signoff` from a clean checkout of 96dc295 at 6 threads stopped on
-two other machines in round 2 of the routed ECO with "0 endpoints under their margins and 0
-pins over the slew limit in round 2, which found no edit", and ran no
-sign-off. That stop measured the session's timing after the round's
-undone trials, whose nets no longer carried the extraction; since
-424975e it lists what the round's extraction read, endpoint by
-endpoint ("Run 24: a clean checkout at the default thread count").
+Runs 23, 24 and 25 repeat each other's stage lines through the repair
+after the tree. Global route's repair then read setup -6.3 ps at SS in
+run 23 (14 threads) and run 25 (6 threads), and -5.8 ps in run 24 (6
+threads), whose layout is therefore another; what made run 24 differ was
+not found. The routed ECO mends the setup misses that its
+threshold-voltage swaps leave by other drive strengths of the same
+cells, each trial timed on the round's extraction. In run 24 its first
+round swapped 284 cells and resized 20, and the second round's
+extraction read setup +2.7 ps at SS and hold +5.4 ps at FF, within the
+margins of 2 and 3 ps; sign-off then read setup +2.7 ps at SS and
+hold +5.6 ps at FF. A round that finds no edit stops on what the
+extraction of its input read, naming each endpoint and pin with its
+slack ("Run 24: a clean checkout at the default thread count").
 
-The commits on main after 69cd092 change one input of a stage, the
-routed ECO's stop in a round that finds no edit (424975e). Run 23's
-ECO ended in round 1 on an extraction within every margin and did not
-reach that stop. The other commits add run 23's and run 24's records
-and figures, the documents, the `make integration-figures` target and
-signoff/pending, which lists the test-mode miss of the register port
-(open items below) under a key of the project's own. With that list added to run 23's checkout, the
-sign-off command run again on run 23's build ended `SIGNOFF PASS
-ccp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults`, its record check comparing the figures with runs/signoff.csv.
+The commits on main after 69cd092 change two inputs of the flow: the
+routed ECO's analysis script, in its stop in a round that finds no edit
+(424975e) and its setup repair (c18d199), and the Makefile's default of
+PYTHON_EXE, python3 (d4bd36b). Run 23's ECO ended in round 1
+on an extraction within every margin with the script before them; main
+at 14 threads was not run again. The other commits add the records and
+figures of runs 23 to 25, the documents, the `make integration-figures`
+target and signoff/pending, which lists the test-mode miss of the
+register port and the sign-off at the default thread count (open items
+below) under keys of the project's own. With
+that list added to run 23's checkout, the sign-off command run again on
+run 23's build ended `SIGNOFF PASS ccp_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, its record check comparing
+the figures with runs/signoff.csv.
 
 Release 1.2 carries these rules of the RTL (review rows DW-8 and DW-34 to
 DW-37), each with a test in the bench that fails on the RTL of release
@@ -110,7 +125,7 @@ and `make handoff`.
 | Scan shift, eight chains | every chain shifts | 8 of 8 (clk_core chains of 1,685 flip-flops six times and 1,679 once, one clk_axi chain of 91) | `make scan-shift` |
 | Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown in 721 samples | `make four-state` |
 | Timing model against flat timing | within 5 ps | within 1.1 ps at SS, TT and FF | `make handoff` |
-| `make signoff` from a clean checkout | `SIGNOFF PASS` | at 14 threads: `SIGNOFF PASS`, 28 checks passed, exit status 0, 1 h 11 min after `make gds` (3 h 2 min); `make handoff` exit status 0, 22 min 37 s. At the default 6 threads: not shown (open items) | run 23; run 24 |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` | at 14 threads: `SIGNOFF PASS`, 28 checks passed, exit status 0, 1 h 11 min after `make gds` (3 h 2 min); `make handoff` exit status 0, 22 min 37 s. At the default 6 threads: not signed off, no clean-checkout run finished (run 25 in detailed route when this was written); run 24, a build continued from the routed ECO on at later commits: `SIGNOFF PASS`, 29 checks passed, setup +2.7 ps at SS, hold +5.6 ps at FF, no exit status of make (open items) | run 23; run 24; run 25 |
 
 BANKS is 2, chosen from the trial synthesis counts in "Sizing run: BANKS".
 
@@ -235,16 +250,24 @@ hierarchy is needed.
 
 Open:
 
-- `make signoff` from a clean checkout at the default of 6 threads is
-  not shown to end with a sign-off, so a clean checkout signs off only
-  at the 14 threads of run 23. Run 24 (96dc295, moved to 424975e before
-  its routed ECO) is that build; its record gives the stages that it
-  finished. No run has yet reached the round of the routed ECO that
-  stopped at 96dc295, so the endpoints that the extraction read there,
-  and whether the ECO can mend them within its margins of 2 ps of setup
-  at SS and 3 ps of hold at FF, are not known. Should it not, the stage
-  still stops there, naming each endpoint with its slack, and no
-  sign-off runs.
+- The head at the default of 6 threads is not signed off. Run 25, a
+  clean checkout of d4bd36b, had reached detailed route when this was written (setup -6.3 ps at SS on global routes). Such a run takes about 10 h
+  here (run 24: 5.6 h through detailed route, 2.0 h of routed ECO, and
+  about 2 h of sign-off and project scripts), so it finishes only where
+  its build folder outlives a stop of the machine's runs; make then goes
+  on from the last stage that it wrote. Run 24 is not one clean checkout
+  of one commit: its stages through detailed route ran at 96dc295 and
+  the rest at c18d199 and d4bd36b, and its project scripts after the
+  sign-off did not finish.
+- Main at 14 threads, with the routed ECO of c18d199, was not run, so
+  that it rebuilds release 1.2's layout is not shown.
+- The routed ECO's setup repair tries at most four sizes a cell, each
+  cell once a round, and inserts no buffer: a miss that sizing cannot
+  mend stays, and the stage then stops naming it. Its hold buffers and
+  slew repair read the nets that they change on placement estimates, and
+  only the next round's extraction judges them; in run 24 neither
+  changed a net, so how far that estimate reads them from their routes
+  is not known.
 - In test mode the register port can still accept an access at the
   first clk_axi edge after a core reset begins (one clk_axi edge), and
   answers it SLVERR, because the synchronizers are bypassed and the core
@@ -287,7 +310,10 @@ Open:
   than run 17's did from the same clock-stage database, and their layouts
   differ from there on. Runs 22 and 23, two clean checkouts at 14
   threads, wrote the same databases through global route. Why run 16's
-  continued build differs was not found.
+  continued build differs was not found. Runs 24 and 25, two clean
+  checkouts at 6 threads on two machines of one kind, read setup -5.8
+  and -6.3 ps after global route's repair from the same stage lines
+  before it; why was not found either.
 - The clock stage's port-register margins (4 ps late, 20 ps early) rest
   on one comparison of placement parasitics with extraction (run 14).
   The trunk planner's 192 nm reach for a pad's way up was chosen, not
