@@ -620,6 +620,7 @@ The following table lists every finding.
        extraction; the resizer keeps slew repair only.
      - run 24 ("Run 24: a clean checkout at the default thread count",
        section 3: setup +2.7 ps at SS and hold +5.4 ps at FF on round
-       1's extraction); its sign-off read +2.698 ps of setup at SS
-       (``SIGNOFF PASS``, a build across three commits, same record);
-       not yet shown from a clean checkout
+       1's extraction); run 25, a clean checkout ("Run 25: make signoff
+       from a clean checkout of d4bd36b", section 3: round 1's
+       extraction +0.8 ps, mended by 17 swaps, round 2's +2.1 ps;
+       sign-off +2.076 ps at SS, ``SIGNOFF PASS``)

@@ -40,7 +40,7 @@ run21   01589e4   global route        -57.7     -2,680.2   +19   0         --   
 run22   2f23220   global route        -6.3      -10.2      +18   0         --   --         run21_rtl_repair.rst
 run23   69cd092   GDS, sign-off       +2.0      0          +4.9  0         0    28,413     run23_release.rst
 run24   d4bd36b   GDS, sign-off       +2.7      0          +5.6  0         0    28,415     run24_six_threads.rst
-run25   d4bd36b   global route        -6.3      -10.2      +18   0         --   --         run25_clean_head.rst
+run25   d4bd36b   GDS, sign-off       +2.1      0          +4.7  0         0    28,415     run25_clean_head.rst
 ======  ========  ==================  ========  =========  ====  ========  ===  =========  ==========================
 
 Run 1 stopped in timing repair, which made no progress in 30 minutes. Run
@@ -147,10 +147,13 @@ area is the sign-off run's cell area (11,561 um2) and the macros (16,854
 um2).
 
 Run 25 is ``make signoff`` from a clean checkout of d4bd36b at the
-default of 6 threads. Its stage lines repeat runs 23 and 24 through the
-repair after the tree, and its global route's repair read run 23's -6.3
-ps, not run 24's -5.8 ps. Its figures are those of global route; it was
-in its route stage when its record was last written.
+default of 6 threads. Its stage lines repeat run 23's through detailed
+route; its global route's repair read run 23's -6.3 ps, not run 24's
+-5.8 ps. Its routed ECO ended in round 2 on an extraction within its
+margins, and the sign-off command ended ``SIGNOFF PASS``; every project check passed,
+and ``make signoff`` exited with status 0.
+Its area is the sign-off run's cell area (11,561 um2) and the macros
+(16,854 um2).
 
 The CI command (``make ci``: lock, design, bench, mutants and coverage,
 then the flow through global placement, the early sign-off run and the

@@ -16,32 +16,27 @@ the macro row along the north edge as six face-to-face pairs, the sender
 table at the west end, the banks' logic below their macros and E2I along
 the south band.
 
-**Status: release 1.2, commit 69cd092, is signed off at 14 threads. Run
-23 built it from a clean checkout with an empty HOME: `make signoff
-SIGNOFF_FLAGS=--record THREADS=14` ended `SIGNOFF PASS ccp_slice: 28
-passed`, every project check passed, and `make handoff` passed its
-checks. That is the last finished, signed-off layout. The head of main
-at the Makefile's default of 6 threads is not signed off: no `make
-signoff` from a clean checkout of it has finished (signoff/pending, key
-`make_signoff_default_threads`). Run 25, a clean checkout of d4bd36b at
-6 threads, had finished global route when this was written (setup -6.3 ps at SS, TNS -10.2 ps, hold +17.6 ps on global routes) and was in detailed route. Run 24, also at 6 threads, built another
-layout through detailed route at 96dc295 and went on in the same folder
-at c18d199 and d4bd36b, whose changes lie in no input of the earlier
-stages; its sign-off ended `SIGNOFF PASS ccp_slice: 29 passed`, with
-setup +2.698 ps at SS and hold +5.616 ps at FF, and a stop of the
-machine's runs ended it in the project's scripts, before make's exit status.**
+**Status: the head of main is signed off at the Makefile's default of
+6 threads. Run 25, `make signoff` from a clean checkout of d4bd36b with
+an empty HOME, ended `SIGNOFF PASS ccp_slice: 28 passed`, every project check
+passed, and make's exit status was 0, 5 h 39 min after its start. The commits
+after d4bd36b change documents, run records and signoff/pending only. Release 1.2
+(69cd092, run 23) was signed off the same way at 14 threads, with `make
+handoff`; `make handoff` was not run on run 25.**
 
-Runs 23, 24 and 25 repeat each other's stage lines through the repair
-after the tree. Global route's repair then read setup -6.3 ps at SS in
-run 23 (14 threads) and run 25 (6 threads), and -5.8 ps in run 24 (6
-threads), whose layout is therefore another; what made run 24 differ was
-not found. The routed ECO mends the setup misses that its
-threshold-voltage swaps leave by other drive strengths of the same
-cells, each trial timed on the round's extraction. In run 24 its first
-round swapped 284 cells and resized 20, and the second round's
-extraction read setup +2.7 ps at SS and hold +5.4 ps at FF, within the
-margins of 2 and 3 ps; sign-off then read setup +2.7 ps at SS and
-hold +5.6 ps at FF. A round that finds no edit stops on what the
+Run 25 repeats run 23's stage lines through detailed route and the
+router's check (setup -6.3 ps at SS on global routes, 979 markers of the
+check, all at a window edge), though run 23 ran at 14 threads. Run 24,
+also at 6 threads but on another machine, read -5.8 ps after global
+route's repair, so its layout is another; what made it differ was not
+found. The routed ECO mends the setup misses that its threshold-voltage
+swaps leave by other drive strengths of the same cells, each trial timed
+on the round's extraction. In run 25 its first round swapped 402 cells,
+resized 27 and put one buffer in front of 12 loads over the slew limit;
+the second round's extraction read setup +0.8 ps at SS, 17 more swaps
+mended it, and the third read +2.1 ps at SS and hold +4.5 ps at FF,
+within the margins of 2 and 3 ps ("Run 25: make signoff from a clean
+checkout of d4bd36b"). A round that finds no edit stops on what the
 extraction of its input read, naming each endpoint and pin with its
 slack ("Run 24: a clean checkout at the default thread count").
 
@@ -49,16 +44,17 @@ The commits on main after 69cd092 change two inputs of the flow: the
 routed ECO's analysis script, in its stop in a round that finds no edit
 (424975e) and its setup repair (c18d199), and the Makefile's default of
 PYTHON_EXE, python3 (d4bd36b). Run 23's ECO ended in round 1
-on an extraction within every margin with the script before them; main
-at 14 threads was not run again. The other commits add the records and
+on an extraction within every margin with the script before them; the
+head at 14 threads was not run. The other commits add the records and
 figures of runs 23 to 25, the documents, the `make integration-figures`
 target and signoff/pending, which lists the test-mode miss of the
-register port and the sign-off at the default thread count (open items
-below) under keys of the project's own. With
+register port (open items below) under a key of the project's own. With
 that list added to run 23's checkout, the sign-off command run again on
 run 23's build ended `SIGNOFF PASS ccp_slice: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults`, its record check comparing
-the figures with runs/signoff.csv.
+the figures with the record then in runs/signoff.csv; that file now
+holds run 25's figures, written by the sign-off command's --record on
+run 25's build.
 
 Release 1.2 carries these rules of the RTL (review rows DW-8 and DW-34 to
 DW-37), each with a test in the bench that fails on the RTL of release
@@ -85,11 +81,12 @@ found and fixed on the way.
 ## Targets and results
 
 The following table gives each target against what was measured. Every
-figure is run 23's, a clean checkout of 69cd092 (release 1.2): its
-sign-off run, the project's checks that `make signoff` runs after it,
-and `make handoff`.
+figure is run 25's, a clean checkout of d4bd36b at the default of 6
+threads: its sign-off run and the project's checks that `make signoff`
+runs after it. The timing model's row is run 23's `make handoff`
+(release 1.2), which was not run on run 25.
 
-| Target | Specification | Measured | Source in run 23 |
+| Target | Specification | Measured | Source in run 25 |
 |---|---|---|---|
 | I2E throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload` |
 | E2I throughput, sustained workload | 1000 per kcycle | 1000 | bench `test=workload` |
@@ -102,10 +99,10 @@ and `make handoff`.
 | Netlist against RTL, random simulation | no difference | none in 768 runs of 100,000 clk_core cycles | `make rtl-sim-equiv` |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | sign-off run |
 | RTL coverage, all runs | 90% of lines and branches | 100% of lines (881), 100% of branches (345) | sign-off run |
-| Setup at SS, func, extracted | met | +2.0 ps (+133.5 ps at TT, +185.9 ps at FF) | sign-off run |
-| Hold at SS, TT and FF, func | met | +4.9 ps at FF, +18.3 ps at TT, +14.6 ps at SS | sign-off run |
-| Hold, shift | met | +4.9 ps at FF, +14.6 ps at SS | sign-off run |
-| Setup, shift | met | +322.2 ps at SS (to outputs; +1,863.8 ps to registers) | sign-off run |
+| Setup at SS, func, extracted | met | +2.1 ps (+135.0 ps at TT, +185.9 ps at FF) | sign-off run |
+| Hold at SS, TT and FF, func | met | +4.7 ps at FF, +18.3 ps at TT, +14.4 ps at SS | sign-off run |
+| Hold, shift | met | +4.7 ps at FF, +14.4 ps at SS | sign-off run |
+| Setup, shift | met | +330.2 ps at SS (to outputs; +1,864.6 ps to registers) | sign-off run |
 | Port registers' clock spread | 5% of the period | 38.0 ps against 47.1 at SS, 0 of 540 registers over | sign-off run |
 | Clock-pin slew at TT | 60 ps | 50.3 ps, 0 of 11,886 pins over | sign-off run |
 | Slew, capacitance, fanout | Liberty's | worst slew 0.2944 ns at FF against 0.32, worst capacitance 14.5 fF against 23.04, 0 pins over | sign-off run |
@@ -117,15 +114,15 @@ and `make handoff`.
 | Placed instances | about 82,500 (specification, section 13; first estimate 50,000) | 84,633 (taps included, fill left out; 11,418 hold and 3,471 clock buffers) | design figures |
 | Utilization | 56% at floorplan | 56.0% planned in the fixed outline, 58.98% routed | floorplan stage, design figures |
 | Outline | 3:2, long side horizontal | core 270.432 x 179.280 um, die 274.752 x 183.600 um | floorplan stage |
-| SLVT share | at most 32% | 8.72% | design figures |
+| SLVT share | at most 32% | 8.74% | design figures |
 | Unpadded flip-flops and pin-dense cells, routed | 0 | 0 | rule report |
 | Shapes on reserved tracks, power via landings included, routed | 0 | 0 | rule report |
 | Clock trunk segments below M6, routed | 0 | 0 | rule report |
 | Macro clock lead at FF | at least 30 ps | 35.6 to 82.1 ps | design figures |
 | Scan shift, eight chains | every chain shifts | 8 of 8 (clk_core chains of 1,685 flip-flops six times and 1,679 once, one clk_axi chain of 91) | `make scan-shift` |
 | Four-state run, control outputs after reset and under traffic | none unknown | 0 of 15 unknown in 721 samples | `make four-state` |
-| Timing model against flat timing | within 5 ps | within 1.1 ps at SS, TT and FF | `make handoff` |
-| `make signoff` from a clean checkout | `SIGNOFF PASS` | at 14 threads: `SIGNOFF PASS`, 28 checks passed, exit status 0, 1 h 11 min after `make gds` (3 h 2 min); `make handoff` exit status 0, 22 min 37 s. At the default 6 threads: not signed off, no clean-checkout run finished (run 25 in detailed route when this was written); run 24, a build continued from the routed ECO on at later commits: `SIGNOFF PASS`, 29 checks passed, setup +2.7 ps at SS, hold +5.6 ps at FF, no exit status of make (open items) | run 23; run 24; run 25 |
+| Timing model against flat timing | within 5 ps | within 1.1 ps at SS, TT and FF | `make handoff`, run 23 |
+| `make signoff` from a clean checkout | `SIGNOFF PASS` | at the default 6 threads: `SIGNOFF PASS`, 28 checks passed, every project check passed, exit status 0, 5 h 39 min from the start (run 25, d4bd36b); at 14 threads (run 23, 69cd092): `SIGNOFF PASS`, 28 checks passed, exit status 0, and `make handoff` exit status 0 | run 25; run 23 |
 
 BANKS is 2, chosen from the trial synthesis counts in "Sizing run: BANKS".
 
@@ -228,8 +225,9 @@ tests/cases/, and the rule report meets every rule. `make handoff` took
 
 ## Closed and open
 
-Closed: release 1.2 is signed off (run 23, `SIGNOFF PASS`, with every
-project check passed and the hand-off views built and checked). Also
+Closed: the head is signed off at the default of 6 threads (run 25,
+`SIGNOFF PASS`, with every project check passed), and release 1.2 at 14
+threads (run 23, with the hand-off views built and checked). Also
 closed: specification and interface, review table, reference model, RTL
 (frozen at 6b8cf61, changed at 71fa4ab, 9ec861f, 01589e4 and 82cdbb8),
 testbench with full line and branch coverage, scan shift and four-state
@@ -250,24 +248,17 @@ hierarchy is needed.
 
 Open:
 
-- The head at the default of 6 threads is not signed off. Run 25, a
-  clean checkout of d4bd36b, had reached detailed route when this was written (setup -6.3 ps at SS on global routes). Such a run takes about 10 h
-  here (run 24: 5.6 h through detailed route, 2.0 h of routed ECO, and
-  about 2 h of sign-off and project scripts), so it finishes only where
-  its build folder outlives a stop of the machine's runs; make then goes
-  on from the last stage that it wrote. Run 24 is not one clean checkout
-  of one commit: its stages through detailed route ran at 96dc295 and
-  the rest at c18d199 and d4bd36b, and its project scripts after the
-  sign-off did not finish.
-- Main at 14 threads, with the routed ECO of c18d199, was not run, so
-  that it rebuilds release 1.2's layout is not shown.
+- The head at 14 threads was not run, so that it rebuilds release 1.2's
+  layout is not shown; run 25 at 6 threads repeated that layout's lines
+  through detailed route. `make handoff` was not run on the head.
 - The routed ECO's setup repair tries at most four sizes a cell, each
   cell once a round, and inserts no buffer: a miss that sizing cannot
   mend stays, and the stage then stops naming it. Its hold buffers and
   slew repair read the nets that they change on placement estimates, and
-  only the next round's extraction judges them; in run 24 neither
-  changed a net, so how far that estimate reads them from their routes
-  is not known.
+  only the next round's extraction judges them. In run 25 a slew buffer
+  and a swap for slew read 0 pins over the limit on the estimate and on
+  the next extraction; runs 24 and 25 inserted no hold buffer, so how
+  far the estimate reads one from its route is not known.
 - In test mode the register port can still accept an access at the
   first clk_axi edge after a core reset begins (one clk_axi edge), and
   answers it SLVERR, because the synchronizers are bypassed and the core
@@ -291,8 +282,8 @@ Open:
   came with the op taken 0 to 2 edges before the burst.
 - The Python model is checked by its own unit tests only, not against a
   bench trace.
-- The margins are thin: setup +2.0 ps at SS and hold +4.9 ps at FF in
-  run 23, which the routed ECO sets with margins of 2 and 3 ps. The
+- The margins are thin: setup +2.1 ps at SS and hold +4.7 ps at FF in
+  run 25, which the routed ECO sets with margins of 2 and 3 ps. The
   routed ECO began at -43.8 ps of setup on its extraction, against
   -6.3 ps on global routes, and which paths lost the difference between
   global and detailed routes was not read.
